@@ -1,0 +1,778 @@
+==============================
+Dumai-MPE Specification
+==============================
+
+Dumai-MPE is a gray-scale morphology coprocessor in IHP SG13G2. It sits
+between an inspection camera and the line's FPGA, takes tiles of up to
+128 x 128 8-bit pixels on a 16-bit source-synchronous port, holds them in
+on-chip SRAM, runs a programmed series of passes on each tile at 16 pixels a
+core cycle, and returns the result on a matching port. The core runs at
+116 MHz, twice the 58 MHz pixel clock. The chip has 70 pads, twelve
+RM_IHPSG13_1P_512x64_c2_bm_bist macros and about 32,000 standard cells, and
+it is implemented and signed off as one flat level, ``dumai_mpe``.
+
+What is seen at the pins and registers is given in the Dumai-MPE Interface
+Specification, which is binding. This document gives the design behind it.
+
+1. Function and units
+=====================
+
+A pass is an erosion, a dilation or a thick gradient with a 3 x 3 square or
+hexagonal element, or one raster pass of geodesic reconstruction. The
+neighborhood extractor delivers 16 contiguous neighborhoods a cycle from two
+line buffers and a set of stitching registers, with a column counter and
+border substitution in every lane. This follows "Processeurs de voisinage
+flots de données", section 2.4 (parallel neighbourhood extraction, edge
+handling and the common computation tree), from the doctoral thesis found in
+the DART-Europe e-theses portal. The lanes compute the square element as a
+column minimum or maximum followed by a row one, and simulate the hexagonal
+element by choosing the element from the parity of the row. The thick
+gradient takes the maximum and the minimum of the same extracted
+neighborhood and subtracts them. These follow "Processeurs VLIW vectoriels",
+section 4.4.4 (basic morphological operators, element decomposition and
+gradients), from the same thesis.
+
+The core contains the units below. The cell counts are planning estimates,
+and the synthesized column is filled in from the first synthesis.
+
+=================================== ============================================ ===================== ======== ================
+Unit (module)                       Function                                     Clock                 Planned  Synthesized
+=================================== ============================================ ===================== ======== ================
+``mpe_lane_array``                  16 lanes: square and hexagonal min and max   ``clk``               19,000   not yet measured
+                                    trees, gradient, reconstruction with the
+                                    row-carry prefix network, change detection
+``mpe_extractor``                   two flop line buffers of 128 pixels,         ``clk``               4,100    not yet measured
+                                    stitching registers, column counters and
+                                    border substitution per lane
+``mpe_tile_buffer`` (x3)            four macros in two row-parity banks, read    ``clk``               2,000    not yet measured
+                                    capture, bank select, BIST compare
+``mpe_buffer_switch``               buffer states, source and mask select,       ``clk``               1,800    not yet measured
+                                    write-back select, load assembler, drain
+                                    serializer
+``mpe_writeback``                   write-back delay line for in-place passes    ``clk``               1,300    not yet measured
+``mpe_pixel_in``, ``mpe_pixel_out`` capture and launch registers, clock-crossing ``pi_clk``, ``clk``   1,300    not yet measured
+                                    FIFOs of 16 beats with Gray pointers
+``mpe_sequencer``                   program walk, row and word counters, bubble  ``clk``               800      not yet measured
+                                    insertion, pass limit, stop rule
+``mpe_spi_target``, ``mpe_regfile`` SPI mode 0 target, handshake into the core   ``spi_sclk``, ``clk`` 1,100    not yet measured
+                                    domain, registers and the 16-step program
+``mpe_tap``, ``mpe_bist``           IEEE 1149.1 TAP, March C- engine             ``tap_tck``, ``clk``  550      not yet measured
+clock, reset and test cells         clock gates, synchronizers, test clock       all                   150      not yet measured
+                                    multiplexers
+Total                                                                                                  32,100   not yet measured
+=================================== ============================================ ===================== ======== ================
+
+About 6,300 of the cells are flops. The lane count ``LANES`` in ``mpe_pkg``
+is the sizing parameter, used by both the RTL and the testbench. It is 16, and
+it may be set to 8 after the first synthesis, which doubles every pass time.
+
+2. Pipeline and pass timing
+===========================
+
+2.1 Data flow of a pass
+-----------------------
+
+A pass streams the tile in raster order, one 128-bit word of 16 pixels a
+cycle, and writes its result into the marker buffer. The path from read to
+result is the SRAM access, the read capture register beside the macro, the
+bus transfer into the extractor, and two to three lane stages. The read data
+is therefore valid two cycles after the request, and a result is ready five
+to six cycles after the read of the last word that it needs. The macro's
+clock-to-output at the slow corner is 6.4 to 6.6 ns of the 8.62 ns period,
+so the capture flops sit within 100 um of the macro pins with at most the
+bank multiplexer in front.
+
+Output word (r, w) of an erosion, dilation or gradient needs input word
+(r + 1, w + 1), which carries the right-hand neighbor column. A row takes
+n = ceil(W / 16) read cycles, because rows are word-aligned in the buffer
+and the unused words of a narrow row are not read.
+
+2.2 Reconstruction
+------------------
+
+In a forward pass each lane applies the clamp x -> min(m, max(a, x)), where
+m is the mask pixel and a the maximum of the pixel and its causal neighbors
+in the row above. Clamps compose into clamps, so a two-stage prefix network
+gives every lane the composition from lane 0, and the row carry is a
+one-cycle loop. The last updated pixel of the previous word passes through
+two 8-bit compare-selects (max, then min) to become the new carry, and the
+same carry feeds the final compare-select pair of all 16 lanes. The carry
+register sits beside lane 15 and its fanout is buffered as a tree. The
+backward pass runs the same network from lane 15 downward. Lanes beyond the
+tile width feed the identity clamp (0, 255) through an ungated select, so a
+partial last word never passes stale values into the backward carry.
+
+Word (r, w) needs the final value of word (r - 1, w + 1), which was processed
+n - 1 cycles earlier. A row with fewer words than the distance D from the
+row-above read stage to the final value gets bubbles, with a bypass from the
+lane output, and never more bubbles than D needs.
+
+A raster pass is idempotent and propagates values in one direction only. A
+pass that changes no pixel therefore proves the image stable only once a pass
+of the other direction has run, and then the image is a fixed point of both,
+which is the reconstruction. The sequencer applies the stop rule of the
+Interface Specification, section 3.3, with the change flag taken from the
+lanes that lie inside the tile.
+
+2.3 Full-tile figures
+---------------------
+
+A full tile has 128 rows of 8 words, so the reads of one pass take 1,024
+cycles. An in-place pass writes row r in the read window of row r + 3
+(section 3.2), which leaves rows 125, 126 and 127 to the two windows after the
+last read. The pass therefore lasts 130 windows of 8 cycles, which is 1,040
+cycles. A reconstruction pass writes row r in the window after its read, so
+only row 127 follows the last read, and the pass lasts 129 windows, which is
+1,032 cycles.
+
+A full tile is 16,384 pixels. At two pixels a beat it arrives in 8,192 beats
+of ``pi_clk``, which are 16,384 cycles of ``clk`` at twice the pixel clock.
+Fourteen full passes take 14,560 cycles and leave 1,824 cycles (11 %) for
+the program start after the last beat has crossed the FIFO, the pipeline
+fill between passes and the hand-over of the buffers. A fifteenth pass would
+leave 784 cycles, which is not counted on. With 8 lanes a full pass takes
+2,080 cycles and seven passes fit.
+
+2.4 Pass time by width and height
+---------------------------------
+
+A pass lasts from its first buffer read to its last buffer write, both
+cycles counted. Without bubbles an in-place pass of ops 0 to 2 takes
+(H + 2) x n cycles and a reconstruction pass (H + 1) x n cycles. The first
+pass of a program reads the mask buffer and writes the marker buffer, so it
+has no bank conflict, and it takes at most the in-place figure.
+
+The in-place schedule places every write 2n - 1 slots after the read of the
+last word that it needs, and the lane pipeline needs L of five to six slots,
+so rows of four or more words (W of 49 and up) need no padding. A
+reconstruction row needs no bubbles when n - 1 is at least D. Narrower rows
+get bubbles, and their figures depend on the pipeline depth, so they are
+measured from the RTL.
+
+The table below gives the pass time in core cycles for the common heights.
+
+============ ===== ====================== ====================== ====================
+Width        n     Ops, H = 128           Ops, H = 64            Reconstruction,
+                                                                 H = 128
+============ ===== ====================== ====================== ====================
+113 to 128   8     1,040                  528                    1,032
+97 to 112    7     910                    462                    903
+81 to 96     6     780                    396                    774
+65 to 80     5     650                    330                    645
+49 to 64     4     520                    264                    516
+33 to 48     3     measured from the RTL  measured from the RTL  measured from the RTL
+17 to 32     2     measured from the RTL  measured from the RTL  measured from the RTL
+16           1     measured from the RTL  measured from the RTL  measured from the RTL
+============ ===== ====================== ====================== ====================
+
+The reconstruction entries assume D of at most 3. ``PASS_CYCLES`` reports
+the longest pass, and the testbench prints it as ``FIGURE pass_cycles``.
+
+3. Tile buffers
+===============
+
+3.1 Layout
+----------
+
+Each tile buffer holds one full tile in four macros. Two macros side by side
+form the 128-bit word, and the two row parities form two banks, as in the
+table below.
+
+================ =================================================================
+Item             Rule
+================ =================================================================
+Bank             row bit 0 (0 even bank, 1 odd bank)
+Address          (row / 2) x 8 + word, 9 bits
+Low macro        pixels 0 to 7 of the word (bits 63:0)
+High macro       pixels 8 to 15 of the word (bits 127:64)
+Lane i           bits 8i + 7 to 8i, pixel column 16 x word + i
+================ =================================================================
+
+Every macro is accessed through ``mpe_sram_512x64``, which also holds the
+BIST port connection. ``A_MEN``, ``A_REN`` and ``A_WEN`` are asserted only in
+a cycle with an access, and ``A_BM`` and ``A_DLY`` are tied high as the macro
+datasheet requires. The wrapper asserts that no bank gets two accesses in one
+cycle.
+
+3.2 In-place write schedule
+---------------------------
+
+The macros are single-ported, so a bank serves one access a cycle. In an
+in-place pass one bank is read while the other is written. Output row r is
+computed while row r + 1 is read, and row r + 2 lies in the same bank as row
+r, so the write of row r goes into the read window of row r + 3 at the same
+word position, 3n slots after the read of that position. Results wait in
+``mpe_writeback`` for 2n - 1 - L slots, which is 9 to 10 words at a full row.
+After the last read there are two windows without reads. Row H - 3 is written
+in the first, and rows H - 2 and H - 1, which lie in different banks, together
+in the second, so each buffer has a write port per bank.
+
+The end of a full in-place pass is shown below.
+
+========== ================ ================ ================
+Window     Cycles           Read             Write
+========== ================ ================ ================
+126        1,009 to 1,016   row 126 (even)   row 123 (odd)
+127        1,017 to 1,024   row 127 (odd)    row 124 (even)
+128        1,025 to 1,032   --               row 125 (odd)
+129        1,033 to 1,040   --               rows 126 and 127
+========== ================ ================ ================
+
+A reconstruction pass reads row r of the marker and of the mask in the same
+window and writes the updated row r - 1 (forward) or r + 1 (backward) from
+the line buffer. The mask lies in another buffer, and the written row has the
+other parity, so no bank conflict arises. The self-test of the reference
+model in ``model/mpe_model.py`` checks both schedules for every row length
+from one to eight words and every height, and finds no cycle in which a bank
+gets two accesses.
+
+3.3 Buffer states
+-----------------
+
+Each buffer is free, loading, mask, marker or draining. A tile loads into a
+free buffer, or into a draining one when no buffer is free and the load
+cannot overtake the drain. When its load ends the buffer becomes the mask,
+and a free buffer becomes the marker, which the first pass writes from the
+mask and later passes update in place. When the program ends the marker
+starts draining at once, and the mask becomes free. With back-to-back tiles
+the buffers rotate through load-and-drain, mask and marker, and the drained
+buffer takes the next tile while its drain is still running, reading every
+word before the load overwrites it. When a drain read and a load write ask
+for one bank in one cycle the read goes first, since the 16-beat input FIFO
+absorbs a one-cycle delay of the load.
+
+Width, height and program are captured for each tile and travel with its
+buffers. Results queue and drain in the order in which their tiles were
+accepted. The drop rules and the order of processing are given in the
+Interface Specification, sections 2.2 to 2.5.
+
+4. Pads
+=======
+
+The die carries 70 pads, 22 on each of the west and east edges, 19 on the
+north edge and 7 on the south edge. Signal pads are ``sg13g2_IOPadIn`` for
+inputs and ``sg13g2_IOPadOut16mA`` for outputs, because every port is timed
+into 10 pF. Core supply pads are ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``,
+and the I/O supply pads ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The
+pad ring is closed by ``sg13g2_Corner`` cells and filled with the kit's pad
+fillers. In scan shift ``pi_data[i]`` is the input and ``po_data[i]`` the
+output of chain i.
+
+The pad map below numbers the pads counter-clockwise from the southwest
+corner. The south edge runs west to east, the east edge south to north, the
+north edge east to west and the west edge north to south. The pixel pads of
+the west and east edges sit at the same heights, bit for bit.
+
+==== ======= ================= ========================= ====================================
+No.  Edge    Pad               Cell                      Function
+==== ======= ================= ========================= ====================================
+1    south   ``clk``           ``sg13g2_IOPadIn``        core clock, 116 MHz
+2    south   VDD               ``sg13g2_IOPadVdd``       core supply
+3    south   VSS               ``sg13g2_IOPadVss``       core ground
+4    south   VDD               ``sg13g2_IOPadVdd``       core supply
+5    south   VSS               ``sg13g2_IOPadVss``       core ground
+6    south   VDD               ``sg13g2_IOPadVdd``       core supply
+7    south   VSS               ``sg13g2_IOPadVss``       core ground
+8    east    ``po_data[0]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 0
+9    east    ``po_data[1]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 1
+10   east    ``po_data[2]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 2
+11   east    ``po_data[3]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 3
+12   east    ``po_data[4]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 4
+13   east    ``po_data[5]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 5
+14   east    ``po_data[6]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 6
+15   east    ``po_data[7]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 7
+16   east    ``po_valid``      ``sg13g2_IOPadOut16mA``   result beat valid
+17   east    ``po_sot``        ``sg13g2_IOPadOut16mA``   first beat of a result
+18   east    IOVSS             ``sg13g2_IOPadIOVss``     I/O ground
+19   east    ``po_clk``        ``sg13g2_IOPadOut16mA``   forwarded pixel clock
+20   east    IOVDD             ``sg13g2_IOPadIOVdd``     I/O supply
+21   east    ``po_eol``        ``sg13g2_IOPadOut16mA``   last beat of a result row
+22   east    ``po_data[8]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 8
+23   east    ``po_data[9]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 9
+24   east    ``po_data[10]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 10
+25   east    ``po_data[11]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 11
+26   east    ``po_data[12]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 12
+27   east    ``po_data[13]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 13
+28   east    ``po_data[14]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 14
+29   east    ``po_data[15]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 15
+30   north   ``bist_fail``     ``sg13g2_IOPadOut16mA``   memory BIST found a fault
+31   north   ``bist_done``     ``sg13g2_IOPadOut16mA``   memory BIST finished
+32   north   ``tap_tdo``       ``sg13g2_IOPadOut16mA``   test data out
+33   north   ``tap_tdi``       ``sg13g2_IOPadIn``        test data in
+34   north   ``tap_tms``       ``sg13g2_IOPadIn``        test mode select
+35   north   VDD               ``sg13g2_IOPadVdd``       core supply
+36   north   VSS               ``sg13g2_IOPadVss``       core ground
+37   north   ``tap_tck``       ``sg13g2_IOPadIn``        test clock
+38   north   ``tap_trst_n``    ``sg13g2_IOPadIn``        test reset
+39   north   ``test_mode``     ``sg13g2_IOPadIn``        scan test mode
+40   north   ``scan_en``       ``sg13g2_IOPadIn``        scan shift enable
+41   north   ``rst_n``         ``sg13g2_IOPadIn``        chip reset
+42   north   VDD               ``sg13g2_IOPadVdd``       core supply
+43   north   VSS               ``sg13g2_IOPadVss``       core ground
+44   north   ``irq``           ``sg13g2_IOPadOut16mA``   interrupt
+45   north   ``spi_miso``      ``sg13g2_IOPadOut16mA``   SPI data out
+46   north   ``spi_mosi``      ``sg13g2_IOPadIn``        SPI data in
+47   north   ``spi_cs_n``      ``sg13g2_IOPadIn``        SPI chip select
+48   north   ``spi_sclk``      ``sg13g2_IOPadIn``        SPI clock
+49   west    ``pi_data[15]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 15
+50   west    ``pi_data[14]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 14
+51   west    ``pi_data[13]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 13
+52   west    ``pi_data[12]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 12
+53   west    ``pi_data[11]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 11
+54   west    ``pi_data[10]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 10
+55   west    ``pi_data[9]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 9
+56   west    ``pi_data[8]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 8
+57   west    ``pi_eol``        ``sg13g2_IOPadIn``        last beat of a row
+58   west    IOVDD             ``sg13g2_IOPadIOVdd``     I/O supply
+59   west    ``pi_clk``        ``sg13g2_IOPadIn``        pixel clock, 58 MHz
+60   west    IOVSS             ``sg13g2_IOPadIOVss``     I/O ground
+61   west    ``pi_sot``        ``sg13g2_IOPadIn``        first beat of a tile
+62   west    ``pi_valid``      ``sg13g2_IOPadIn``        beat valid
+63   west    ``pi_data[7]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 7
+64   west    ``pi_data[6]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 6
+65   west    ``pi_data[5]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 5
+66   west    ``pi_data[4]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 4
+67   west    ``pi_data[3]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 3
+68   west    ``pi_data[2]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 2
+69   west    ``pi_data[1]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 1
+70   west    ``pi_data[0]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 0
+==== ======= ================= ========================= ====================================
+
+The ``clk`` pad is the west-most pad of the south edge, kept from the
+previous part's pinout. The supply pairs of the north edge sit at about one
+third and two thirds of its length, and those of the south edge are spread
+over it, to feed the core ring evenly.
+
+5. Clocks and modes
+===================
+
+5.1 Clocks
+----------
+
+The clocks below are asynchronous to one another, and their constraint names
+equal their port names. Hold uncertainty is 0.05 ns for every clock.
+
+============ ====================== ============================= ============== =========================================
+Clock        Source                 Period (ns)                   Setup          Domain
+                                                                  uncertainty
+============ ====================== ============================= ============== =========================================
+``clk``      ``clk`` pad            8.62 (func, bist), 50 (shift) 0.259, 1.5     core, and every scanned flop in shift
+``pi_clk``   ``pi_clk`` pad         17.24                         0.518          input capture, input FIFO write, output
+                                                                                 FIFO read, output registers
+``po_clk``   generated on port      17.24                         0.518          forwarded output clock
+             ``po_clk`` from
+             ``pi_clk``
+``spi_sclk`` ``spi_sclk`` pad       100                           3.0            SPI shift register
+``tap_tck``  ``tap_tck`` pad        100                           3.0            TAP controller and its data registers
+============ ====================== ============================= ============== =========================================
+
+Setup uncertainty is 3 % of the period. The pass budget of section 2.3
+assumes that ``clk`` runs at twice ``pi_clk``.
+
+5.2 Modes
+---------
+
+Three modes are signed off, as listed below.
+
+========= ============= =========== ===============================================================
+Mode      ``test_mode`` ``scan_en`` Operation
+========= ============= =========== ===============================================================
+``func``  0             0           normal operation
+``shift`` 1             timed       every scanned flop clocked from the ``clk`` pad at 20 MHz through
+                                    the test clock multiplexer of its domain, 16 chains from
+                                    ``pi_data`` to ``po_data``, shift and capture both timed
+``bist``  0             0           the BIST engine drives the macros' BIST ports at 116 MHz under
+                                    TAP control, with the ``func`` constraints and case analysis on
+                                    the BIST enable
+========= ============= =========== ===============================================================
+
+The port budgets of each mode are given in the table below.
+
+=============================== =========== =====================================================
+Ports                           Modes       Budget
+=============================== =========== =====================================================
+pixel inputs (``pi_*``)         func, bist  input delay 7.8 ns max and 1.0 ns min to ``pi_clk``
+pixel outputs (``po_*``)        func, bist  output delay 6.9 ns to ``po_clk``, hold requirement
+                                            0 ns, into 10 pF
+``spi_*`` and ``tap_*``         func, bist  40 ns input and output delay
+every timed port                shift       10 ns input and output delay to ``clk``, ``scan_en``
+                                            included
+``rst_n``, ``irq``, ``bist_*``  all         asynchronous, ``set_max_delay`` 8.62 ns, no hold
+                                            path
+``test_mode``                   all         case analysis
+``scan_en``                     func, bist  case analysis, 0
+=============================== =========== =====================================================
+
+``spi_miso`` and ``tap_tdo`` change on the falling clock edge, which leaves
+about 7 ns for clock, flop and pad into 10 pF, so their output flops sit
+beside their pads. The TAP takes the SPI budget because it runs at the same
+10 MHz.
+
+The output pads into 10 pF rise and fall about 0.5 ns apart at the fast
+corner, so ``po_data`` falling against ``po_clk`` rising would miss hold by
+about 0.4 ns. The output path is therefore built by hand, with a fixed delay
+on the data or ``po_clk`` forwarded inverted. The inputs would miss hold by
+0.2 to 0.5 ns if the west ``pi_clk`` branch were balanced to the east one,
+so that branch is kept short, or the inputs get hold delay.
+
+6. Resets
+=========
+
+The resets below are built as listed. What each reset does alone, and when a
+port accepts its first transfer after it, is given in the Interface
+Specification, section 5.
+
+=============== ============ ==========================================================
+Reset           Domains      Assertion and release
+=============== ============ ==========================================================
+``rst_n``       all          asserts asynchronously, released through ``mpe_reset_sync``
+                             in the ``clk`` domain and in each ``pi_clk`` branch
+``CORE_RESET``  ``clk``,     register bit, held while 1, reaches the ``pi_clk`` side of
+                ``pi_clk``   both FIFOs through a synchronizer
+``PORT_RESET``  ``pi_clk``,  register bit, held while 1, resets both pixel ports and both
+                ``clk``      pointers of each FIFO together
+BIST hold       ``clk``,     the processing and both pixel ports are held for the whole
+                ``pi_clk``   BIST run
+SPI frame       ``spi_sclk`` asynchronous while ``rst_n`` is low or ``spi_cs_n`` is high,
+                             released by the falling edge of ``spi_cs_n``, timed as
+                             recovery against ``spi_sclk``
+TAP             ``tap_tck``  ``tap_trst_n`` low or ``rst_n`` low
+=============== ============ ==========================================================
+
+The SPI frame logic has no synchronizer, since ``spi_sclk`` toggles only
+inside a frame and a synchronizer would swallow the first bits of the first
+frame. The flag that blocks a frame cut by the release of ``rst_n`` is
+cleared only when ``spi_cs_n`` is seen high. Each clock-crossing FIFO resets
+both of its pointers when either side is reset. ``pi_clk`` is free-running.
+In test mode every reset, the SPI and TAP ones included, is taken straight
+from ``rst_n`` so that the tester controls it.
+
+7. Floorplan
+============
+
+7.1 Die and core
+----------------
+
+The west and east edges carry 22 pads each and set the die height. The
+derivation is given below.
+
+==================================================== ===========
+Item                                                 Size (um)
+==================================================== ===========
+22 pads at an 82 um pitch (80 um pad, 2 um filler)   1,804
+two corner cells of 180 um                           360
+seal ring and bond pad offset, 140 um on each side   280
+**Die height**                                       **2,444**
+pad ring depth, 180 um on each side                  360
+core margin, 47 um on each side                      94
+**Core height**                                      **1,710**
+==================================================== ===========
+
+The core margin holds the VDD and VSS rings, which are 15 um wide and 3 um
+apart, with a clearance of 7 um on each side.
+
+The core width is set at RTL freeze so that standard cells and macros fill
+52 % of the core. The twelve macros take 12 x 784.48 x 191.34 um, which is
+1.801 mm². The planned 32,100 cells take about 0.69 mm² (21.5 um² a cell on
+average, with 6,300 scan flops of 69 um² each). The core width is then
+
+    (1.801 mm² + 0.69 mm²) / (0.52 x 1.710 mm) = 2.80 mm,
+
+and the die width is the core width plus 2 x 367 um, which is 3.53 mm. At
+RTL freeze the synthesized cell area replaces the estimate. The macro
+blocks and the port strips keep their widths, and the central column takes
+the change. The north edge needs 19 x 82 um = 1,558 um of the 2,894 um
+between its corners, so the pad count sets no limit there.
+
+7.2 Regions
+-----------
+
+The floorplan follows the data flow from west to east. The regions are
+listed below, with x measured from the west edge of the core.
+
+=============== ==================================================================
+x range (um)    Contents
+=============== ==================================================================
+0 to 120        input capture and input FIFO, beside the west pads
+140 to 925      low-half macros of buffers A (top), B and C (bottom)
+945 to 1,855    extractor, lanes 0 to 7 (west half) and 8 to 15 (east half),
+                buffer switch and sequencer, with the SPI target, register
+                file, TAP and BIST at the north end
+1,875 to 2,660  high-half macros of buffers A, B and C
+2,680 to 2,800  output FIFO and output registers, beside the east pads
+=============== ==================================================================
+
+Each buffer's macros in a block form a pair of rows that face a 130 um
+channel. The even bank sits in the upper row with its pins facing down (R0),
+and the odd bank in the lower row with its pins facing up (MX). All macro
+pins are on Metal2 along the bottom edge of the macro, so every pin faces
+the channel. The nominal heights of the rows, the same in both blocks, are
+given below.
+
+=========== ============================ ==================
+Buffer      Row                          y (um)
+=========== ============================ ==================
+A           even bank, R0                1,472.7 to 1,664.0
+A           channel                      1,342.7 to 1,472.7
+A           odd bank, MX                 1,151.3 to 1,342.7
+B           even bank, R0                920.0 to 1,111.3
+B           channel                      790.0 to 920.0
+B           odd bank, MX                 598.7 to 790.0
+C           even bank, R0                367.3 to 558.7
+C           channel                      237.3 to 367.3
+C           odd bank, MX                 46.0 to 237.3
+=========== ============================ ==================
+
+The buffer groups are 40 um apart, and 46 um remain at the top and bottom
+of each block.
+
+7.3 Channels and Metal5
+-----------------------
+
+A channel holds the read capture flops, the bank select, the address
+registers and the BIST compare of its buffer half. The channels of the west
+block open east and those of the east block open west, both onto the central
+column, so the three read buses reach the lanes through the channels and
+never across a macro. The channel width is set by its east-west wiring,
+estimated below for one channel.
+
+================================================ =============
+Item                                             Wires
+================================================ =============
+read data after the bank select                  64
+write data, one port per bank                    128
+addresses, two banks                             18
+enables, BIST control and fail bits              about 20
+**Total**                                        **about 230**
+tracks in 130 um at a 0.42 um pitch, each layer  309
+tracks on Metal3 and Metal5 together             618
+================================================ =============
+
+The demand is about 37 % of the two horizontal layers, which leaves room for
+the macro pin escapes and the local wiring of the capture flops.
+
+The macros block Metal1 to Metal4, so only Metal5 crosses the macro rows,
+and it carries only east-west traffic. The budget for one block is given
+below.
+
+================================================ ==============
+Item                                             Metal5 tracks
+================================================ ==============
+six macro rows, 455 tracks each                  2,730
+supply straps over the macro pins, 70 a row      420
+**Free for signals**                             **2,310**
+west block: load stream and BIST broadcast       about 35
+east block: drain stream and BIST broadcast      about 36
+================================================ ==============
+
+The load stream carries 16 data bits and 3 framing bits, the drain stream
+16 data bits and 4 framing bits, and the BIST broadcast about 16 bits.
+Metal5 over the macros is therefore far from full. The limit is the rule
+that nothing but these streams crosses the macros, and the wires run beside
+the 40 um gaps between buffer groups so that repeaters can be placed there.
+Channel width and Metal5 use are judged at global route before any detailed
+routing.
+
+8. Power grid and IR drop
+=========================
+
+8.1 Grid
+--------
+
+The grid is made of the layers below.
+
+=============== ============ ==========================================================
+Layer           Direction    Use
+=============== ============ ==========================================================
+Metal1          horizontal   standard-cell rails
+Metal5          horizontal   straps over each macro row, picking up the macros' Metal4
+                             ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+TopMetal1       vertical     core straps and the vertical sides of the core ring
+TopMetal2       horizontal   core straps and the horizontal sides of the core ring
+=============== ============ ==========================================================
+
+The ring is fed by the five VDD and five VSS core pads of the north and
+south edges. Signals use Metal1 to Metal5 only.
+
+8.2 IR budget
+-------------
+
+The static drop may be 2 % of 1.2 V (24 mV) on each rail at 1.25 times
+full-load power. The drop scales with current, so at full load the limit is
+24 / 1.25 = 19.2 mV, which is 1.6 %, and sign-off runs at full-load activity
+against 1.6 %. The design is one flat level, so the whole budget belongs to
+it.
+
+Full load is estimated at 80 to 110 mW at the typical corner, about half of
+it in the macros. The pad currents that follow are estimates.
+
+============================== =============== ================
+Figure                         80 mW           110 mW
+============================== =============== ================
+Core current at 1.2 V          67 mA           92 mA
+Current at 1.25 x full load    83 mA           115 mA
+Per VDD pad at full load       13 mA           18 mA
+Per VDD pad at 1.25 x          17 mA           23 mA
+============================== =============== ================
+
+The strap width and pitch follow from the worst current density, which is in
+the central column (about 40 mA in 0.91 x 1.71 mm, 2.6 x 10^-8 A/um² at
+110 mW). For vertical straps fed from the ring at both ends of the 1,710 um
+core height, the drop at mid-height is J x R x (p / w) x 1,710² / 8, where R
+is the sheet resistance (0.021 ohm/sq for TopMetal1), p the pitch and w the
+width. The split of the 19.2 mV below is the starting point of the grid.
+
+========================== =================================== ===============
+Part                       Choice                              Drop (est.)
+========================== =================================== ===============
+core ring                  15 um on TopMetal1 and TopMetal2    2 mV
+TopMetal1 straps           10 um wide at a 100 um pitch        2 mV
+TopMetal2 straps           10 um wide at a 100 um pitch        shares the load
+macro straps, vias, rails  Metal5 over the macro pins, Metal1  up to 8 mV
+margin for macro hot spots                                     7 mV
+========================== =================================== ===============
+
+The ring figure takes a pad feeding 450 um of ring on each side with an even
+tap. The drop figures are estimates, and the sign-off IR check with the pads
+as sources decides the grid.
+
+9. Clock tree
+=============
+
+The targets are an insertion delay of at most 3.5 ns from the ``clk`` pad
+and a skew of at most 0.7 ns over every ``clk`` sink, macro clock pins
+included, at every corner. The clock enters at the southwest corner and must
+reach macros and lanes in the middle and east of the die. The tree is a
+buffered trunk from the pad to the centre of the central column, on Metal4
+and Metal5 with double width and spacing, running east in the 46 um margin
+below buffer C and then north in the central column. A balanced distribution
+serves the channels (macro clock pins and capture flops), the lanes and the
+two port strips from there. The macros' BIST clock is taken from the same
+branch as ``A_CLK``.
+
+The read path leaves under 2 ns after the macro's clock-to-output
+(8.62 - 6.6 - 0.26 ns), so a macro clock must not arrive later than the
+clock of its capture flops. ``pi_clk`` has a short branch for the input
+capture flops at the west edge and a second branch across the die for the
+output side, balanced to each other for the port skew rule. The trunk's
+insertion delay is measured from the first clock tree.
+
+10. Clock gating
+================
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``mpe_clock_gate``, with the
+test enable taken from ``scan_en``. They are placed at the levels below.
+
+=========== =================================================================
+Level       Gates
+=========== =================================================================
+Tile        one per buffer group, open while the buffer is not free or BIST
+            runs, and one for the pass engine, open while a program runs
+Unit        line buffers, load assembler, drain serializer, sequencer counters
+Lane        each lane's min-max path and its reconstruction path, and in the
+            last word of a row narrower than a whole word the write-back and
+            change registers of the lanes beyond the width
+=========== =================================================================
+
+SRAM enables are low in every cycle without an access. A gate near the clock
+root sees its clock up to about 2.9 ns before the leaves, which are 3.5 ns
+from the pad while the root buffer is about 0.6 ns from it. The enable path
+from a leaf register to such a gate therefore has 8.62 - 2.9 - 0.26
+(uncertainty) - 0.1 (latch setup) = 5.4 ns at the slow corner. Every enable
+comes straight from a register, computed one cycle ahead, with no logic
+between. The enable registers are ordinary balanced leaves, because a
+register clocked early at the root would itself break the skew target.
+
+11. Power targets
+=================
+
+Both power ratios are measured at the typical corner on the routed netlist
+with testbench activity, and they include the cells and the SRAMs. The load
+cases are listed below.
+
+=============== ================================================= ==================
+Case            Activity                                          Target
+=============== ================================================= ==================
+Full load       back-to-back reconstruction on full tiles with    reference (80 to
+                the camera streaming (``test=workload``)          110 mW, estimate)
+Partial load    64-pixel-wide tiles, one erosion pass each, at    at most 30 % of
+                full camera rate (``test=partial``)               full load
+Idle            all clocks running, no tile (``test=idle``)       at most 15 % of
+                                                                  full load
+=============== ================================================= ==================
+
+A partial-load tile of 64 x 128 pixels arrives in 8,192 core cycles and
+takes one pass of 520 cycles, so the pass engine and the lanes are gated off
+for about 94 % of the time, while loading and draining run continuously. In
+idle every gate of section 10 is closed and every SRAM enable is low, and
+what remains is the clock tree to the gates, the FIFO pointers and the
+register file.
+
+12. Memory BIST
+===============
+
+The BIST engine runs March C- through each macro's own BIST port, on the
+four macros of buffer A, then B, then C, comparing all four read words of a
+group in its channel. Testing one group at a time keeps the macro current at
+about 4 x 74.5 pJ x 116 MHz = 35 mW, where all twelve at once would draw
+about 104 mW. March C- takes ten operations an address, so a group takes
+5,120 cycles and the three groups 15,360 cycles. With the guard cycles, in
+which ``A_MEN`` and ``A_BIST_MEN`` are held low for one cycle on each side of
+every ``A_BIST_EN`` change, a run takes about 15,500 cycles (134 us).
+Starting BIST resets the core pipeline and the pixel ports and forces the
+buffer-group clock gates open. The TAP instructions and the fail bits are
+given in the Interface Specification, section 6.
+
+13. Scan
+========
+
+Every flop is scanned, those of the SPI and TAP domains included. The 16
+chains run from ``pi_data[i]`` to ``po_data[i]`` and are balanced to within
+one flop, which makes about 394 flops a chain. In ``shift`` the test clock
+multiplexer at each domain root selects the ``clk`` pad, every reset comes
+from ``rst_n``, and ``scan_en`` opens every clock gate through its test
+enable. A load of all chains at 20 MHz takes about 20 us. The macros are not
+in the chains, and BIST covers them.
+
+14. Targets
+===========
+
+The targets below are held by ``signoff`` where it measures them and by the
+project's own scripts otherwise.
+
+=================================== ====================================== ===========================================
+Target                              Value                                  Measured by
+=================================== ====================================== ===========================================
+Core clock, all modes closed        116 MHz, slack >= 0 at slow and fast   ``signoff`` timing
+Full-tile pass                      at most 1,040 cycles at 16 lanes       ``signoff`` goal from ``FIGURE pass_cycles``
+                                                                           and ``FIGURE lanes``
+Core clock insertion and skew       at most 3.5 ns and 0.7 ns, every       own script, routed design
+                                    corner, macro clock pins included
+Idle power                          at most 15 % of full load, typical     own script, routed netlist, bench activity
+Partial-load power                  at most 30 % of full load, typical     own script, routed netlist, bench activity
+Static IR drop                      1.6 % at full load on each rail        ``signoff`` ir with the pads as sources
+Memory BIST                         all twelve macros pass on the final    ``signoff`` gate-level run of the BIST
+                                    netlist
+Utilization at RTL freeze           52 %                                   own script
+Scan                                16 chains flushed end to end at        own script, final netlist
+                                    20 MHz
+=================================== ====================================== ===========================================
+
+The level is ``dumai_mpe``, configured in ``signoff/dumai_mpe.toml``, which
+includes ``signoff/dumai_mpe.limits.toml``. The modes are ``func``, ``shift``
+and ``bist``, and the clocks ``clk``, ``pi_clk``, ``po_clk``, ``spi_sclk`` and
+``tap_tck``. The testbench prints ``FIGURE pass_cycles N`` (the longest
+full-tile pass of the run) and ``FIGURE lanes N`` in its sustained run
+``test=workload``. The idle and partial-load runs are ``test=idle`` and
+``test=partial``, and the BIST run is ``test=bist``.
+
+15. Risks
+=========
+
+The core clock enters at the southwest corner, so its trunk is planned by
+hand and its insertion delay is measured from the first clock tree. The row
+carry is a one-cycle loop through two compare-selects with a 16-lane fanout.
+The macro read path leaves under 2 ns after clock-to-output, so the capture
+flops sit in the channels and the macro clock must not arrive later than
+theirs. The three 128-bit buffer buses converge on the central column, so
+channel width and Metal5 use are judged at global route.
