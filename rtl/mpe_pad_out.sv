@@ -1,0 +1,15 @@
+// ============================================================================
+// mpe_pad_out.sv : 16 mA output pad
+// ============================================================================
+
+module mpe_pad_out (
+  input  logic core,
+  output wire  pad
+);
+
+  sg13g2_IOPadOut16mA u_cell (
+    .pad (pad),
+    .c2p (core)
+  );
+
+endmodule

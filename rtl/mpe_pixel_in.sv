@@ -1,0 +1,119 @@
+// ============================================================================
+// mpe_pixel_in.sv : input capture and input FIFO
+// ============================================================================
+
+module mpe_pixel_in (
+  input  logic        scan_en,
+
+  input  logic        pi_clk,
+  input  logic        pi_rst_n,
+  input  logic [15:0] pi_data,
+  input  logic        pi_valid,
+  input  logic        pi_sot,
+  input  logic        pi_eol,
+
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        in_empty,
+  output logic [17:0] in_beat,
+  input  logic        in_pop,
+  output logic        in_overflow
+);
+
+  // --------------------------------------------------------------------------
+  // Accept only once the core side is out of reset
+  // --------------------------------------------------------------------------
+  logic core_ready;
+  logic accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  mpe_sync u_ready_sync (
+    .clk   (pi_clk),
+    .rst_n (pi_rst_n),
+    .d     (core_ready),
+    .q     (accept)
+  );
+
+  // --------------------------------------------------------------------------
+  // Capture registers
+  // --------------------------------------------------------------------------
+  logic [15:0] data_q;
+  logic        valid_q;
+  logic        sot_q;
+  logic        eol_q;
+
+  always_ff @(posedge pi_clk or negedge pi_rst_n) begin
+    if (!pi_rst_n) begin
+      data_q  <= '0;
+      valid_q <= 1'b0;
+      sot_q   <= 1'b0;
+      eol_q   <= 1'b0;
+    end else begin
+      data_q  <= pi_data;
+      valid_q <= pi_valid && accept;
+      sot_q   <= pi_sot;
+      eol_q   <= pi_eol;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // FIFO
+  // --------------------------------------------------------------------------
+  logic full;
+
+  mpe_async_fifo #(
+    .WIDTH (18)
+  ) u_fifo (
+    .scan_en     (scan_en),
+    .write_clk   (pi_clk),
+    .write_rst_n (pi_rst_n),
+    .write_en    (valid_q),
+    .write_data  ({sot_q, eol_q, data_q}),
+    .write_full  (full),
+    .read_clk    (clk),
+    .read_rst_n  (rst_n),
+    .read_en     (in_pop),
+    .read_data   (in_beat),
+    .read_empty  (in_empty)
+  );
+
+  // --------------------------------------------------------------------------
+  // Overflow report
+  // --------------------------------------------------------------------------
+  logic overflow_toggle;
+  logic overflow_synced;
+  logic overflow_seen;
+
+  always_ff @(posedge pi_clk or negedge pi_rst_n) begin
+    if (!pi_rst_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (valid_q && full) begin
+      overflow_toggle <= !overflow_toggle;
+    end
+  end
+
+  mpe_sync u_overflow_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (overflow_toggle),
+    .q     (overflow_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_synced;
+    end
+  end
+
+  assign in_overflow = overflow_synced != overflow_seen;
+
+endmodule
