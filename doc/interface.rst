@@ -120,7 +120,8 @@ second tile after the long one.
 Results leave in the order in which their tiles were accepted, with the
 framing of section 2.1 and the tile's own width and height. A result starts
 draining as soon as its program ends and the previous result has finished
-draining. ``po_valid`` may be low between beats. Every output changes on the
+draining. ``po_valid`` may be low between beats, and ``po_data``,
+``po_sot`` and ``po_eol`` are 0 while it is low. Every output changes on the
 rising edge of ``pi_clk``, and ``po_clk`` is ``pi_clk`` forwarded.
 ``TILE_DONE`` is set and ``TILES_DONE`` incremented when the last beat of a
 result has left the chip.
@@ -221,9 +222,27 @@ does not.
 -------------
 
 A pass lasts from its first buffer read to its last buffer write, both
-cycles counted. A pass over a full 128 x 128 tile takes at most 1,040 core
-cycles. ``PASS_CYCLES`` holds the longest pass since reset or since it was
-last written.
+cycles counted. A pass over a full 128 x 128 tile takes 1,040 core cycles,
+or 1,032 for reconstruction. ``PASS_CYCLES`` holds the longest pass since
+reset or since it was last written.
+
+The table below gives the pass time for a tile of H rows of n words, where
+n = ceil(W / 16).
+
+======= ====================== ======================
+n       Erosion, dilation,     Reconstruction
+        gradient
+======= ====================== ======================
+1       H + 9                  3H + 7
+2       2H + 10                3H + 8
+3       3H + 15                3H + 9
+4       4H + 12                4H + 12
+5       5H + 13                5H + 15
+6 to 8  (H + 1) n + 8          (H + 1) n
+======= ====================== ======================
+
+Passes of one step follow each other after 3 idle cycles, and the first
+read of a program comes 4 cycles after the tile's program starts.
 
 4. Registers
 ============
@@ -244,7 +263,9 @@ Bits    Content
 15:0    Write data on ``spi_mosi``, or read data on ``spi_miso``
 ======= =====================================================================
 
-``spi_miso`` is 0 outside the read data. A write takes effect within five
+``spi_miso`` is 0 outside the read data. A read that the core cannot serve
+by the 16th rising edge, which happens only when ``clk`` is stopped or far
+below its rated frequency, returns 0. A write takes effect within five
 ``clk`` cycles of the 32nd rising edge of ``spi_sclk``. A read returns the
 register's value at a point between the 8th and the 16th rising edge. A frame
 that ends before its 32nd rising edge has no effect, and bits after the 32nd
@@ -270,7 +291,7 @@ Address  Name                Access Reset    Content
 0x06     ``TILES_DONE``      RO     0x0000   Results sent, modulo 65,536
 0x07     ``TILES_DROPPED``   RO     0x0000   Tiles dropped, modulo 65,536
 0x08     ``LAST_PASSES``     RO     0x0000   Passes run by the last finished program
-0x09     ``PASS_CYCLES``     RW     0x0000   Longest pass in core cycles; a write clears it
+0x09     ``PASS_CYCLES``     RW     0x0000   Longest pass in core cycles, cleared by a write
 0x10     ``WIDTH``           RW     0x0080   Staged tile width, bits 7:0
 0x11     ``HEIGHT``          RW     0x0080   Staged tile height, bits 7:0
 0x12     ``LENGTH``          RW     0x0001   Staged program length, bits 4:0
@@ -320,7 +341,8 @@ Bit       Name                  Set when
 ========= ===================== ================================================
 
 Writing 1 to a bit of ``EVENTS`` clears it. An event in the same cycle as
-the write leaves its bit set. ``irq`` is 1 while any bit of ``EVENTS`` that
+the write leaves its bit set. In the same way, a pass that ends in the cycle
+of a write to ``PASS_CYCLES`` leaves its own length there. ``irq`` is 1 while any bit of ``EVENTS`` that
 ``IRQ_MASK`` enables is 1.
 
 5. Resets
@@ -377,6 +399,10 @@ BIST_STATUS  0x9     14           Bit 0 done, 1 fail, 13:2 fail per macro
 BYPASS       0xF     1            Captures 0
 other        --      1            As BYPASS
 ============ ======= ============ ===========================================
+
+``tap_tdo`` is 0 outside the Shift-IR and Shift-DR states. The fail bits of
+BIST_STATUS read as 0 while a run is in progress, and are valid once its done
+bit is 1.
 
 6.2 BIST run
 ------------

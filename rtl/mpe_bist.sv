@@ -120,8 +120,11 @@ module mpe_bist (
         SETTLE, OPEN: begin
           wait_count <= wait_count - 1'b1;
           if (wait_count == 3'd0) begin
-            state      <= (state == SETTLE) ? OPEN : MARCH;
+            state      <= MARCH;
             wait_count <= 3'd2;
+            if (state == SETTLE) begin
+              state <= OPEN;
+            end
             element    <= '0;
             second     <= 1'b0;
             address    <= '0;

@@ -79,6 +79,7 @@ module mpe_regfile
   logic [7:0]            width;
   logic [7:0]            height;
   logic [4:0]            length;
+  logic [15:0]           first_step;
   logic [STEPS-1:0][15:0] step;
   logic [STEPS-1:0][15:0] active_step;
   logic                  staged_valid;
@@ -120,11 +121,13 @@ module mpe_regfile
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step[0] <= STEP_RESET;
+      first_step <= STEP_RESET;
     end else if (write_step && bus_address[3:0] == 4'd0) begin
-      step[0] <= bus_write_data;
+      first_step <= bus_write_data;
     end
   end
+
+  assign step[0] = first_step;
 
   // --------------------------------------------------------------------------
   // Steps 1 to 15, each clocked in the cycle after its own write
@@ -132,18 +135,21 @@ module mpe_regfile
   logic [STEPS-1:1] step_clock_enable;
   logic [STEPS-1:1] step_clk;
 
-  // Open in reset, which loads the reset value 0 of bus_write_data
+  // Open in reset like the write clock. The first cycle after reset loads
+  // bus_write_data, whose reset value 0 is also that of these steps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_clock_enable <= '1;
     end else begin
       for (int i = 1; i < STEPS; i++) begin
-        step_clock_enable[i] <= write_step && bus_address[3:0] == i;
+        step_clock_enable[i] <= write_step && bus_address[3:0] == 4'(i);
       end
     end
   end
 
   for (genvar i = 1; i < STEPS; i++) begin : g_step
+    logic [15:0] value;
+
     mpe_clock_gate u_gate (
       .clk         (clk),
       .enable      (step_clock_enable[i]),
@@ -153,11 +159,13 @@ module mpe_regfile
 
     always_ff @(posedge step_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        step[i] <= '0;
+        value <= '0;
       end else begin
-        step[i] <= bus_write_data;
+        value <= bus_write_data;
       end
     end
+
+    assign step[i] = value;
   end
 
   // --------------------------------------------------------------------------
@@ -202,17 +210,18 @@ module mpe_regfile
   // --------------------------------------------------------------------------
   // Commit check
   // --------------------------------------------------------------------------
-  always_comb begin
-    staged_valid = width >= 8'd16 && width <= 8'd128
-                && height != 8'd0 && height <= 8'd128
-                && length != 5'd0 && length <= 5'd16
-                && step[0][1:0] != OP_RECONSTRUCT && step[0][3];
-    for (int i = 0; i < STEPS; i++) begin
-      if (i < length && step[i][1:0] == OP_RECONSTRUCT && step[i][15:8] == 8'd0) begin
-        staged_valid = 1'b0;
-      end
-    end
+  logic [STEPS-1:0] limit_missing;
+
+  // A reconstruction step with limit 0 counts only inside the length
+  for (genvar i = 0; i < STEPS; i++) begin : g_check
+    assign limit_missing[i] = i < length && step[i][1:0] == OP_RECONSTRUCT && step[i][15:8] == 8'd0;
   end
+
+  assign staged_valid = width >= 8'd16 && width <= 8'd128
+                     && height != 8'd0 && height <= 8'd128
+                     && length != 5'd0 && length <= 5'd16
+                     && step[0][1:0] != OP_RECONSTRUCT && step[0][3]
+                     && limit_missing == '0;
 
   // --------------------------------------------------------------------------
   // Events and interrupt

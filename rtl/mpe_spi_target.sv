@@ -141,8 +141,10 @@ module mpe_spi_target (
 
   assign request_new = request_synced != request_seen;
 
-  // The register file clock opens with each write and stays open in reset,
-  // so that its registers also reset when rst_n has no falling edge.
+  // The register file clock opens with each write and stays open in reset.
+  // Its reset comes through a synchronizer, so a simulation that starts
+  // with rst_n low sees no falling edge, and a closed clock would then keep
+  // the start values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen     <= 1'b0;
