@@ -23,7 +23,7 @@ Pin             Dir    Clock     Function
 =============== ====== ========= =============================================
 ``clk``         in     --        Core clock, 116 MHz
 ``rst_n``       in     async     Chip reset, active low
-``pi_clk``      in     --        Pixel input clock, 58 MHz, free-running
+``pi_clk``      in     --        Pixel input clock, at most 58 MHz, free-running
 ``pi_data[15]`` in     pi_clk    Two pixels a beat, even column in bits 7:0
 ``pi_valid``    in     pi_clk    Beat valid
 ``pi_sot``      in     pi_clk    First beat of a tile
@@ -102,7 +102,10 @@ A tile is complete, and accepted, when the last beat of row H - 1 arrives
 with ``pi_eol``. Beats that follow without ``pi_sot`` are discarded and set
 ``EXCESS``. They never affect the accepted tile.
 
-When a buffer is free and another is draining, the free buffer is used.
+When a buffer is free and another is draining, the free buffer is used. A
+draining buffer that a load has already taken no longer counts as draining.
+When a buffer becomes free while a loaded tile waits for its marker, the
+waiting tile takes it, even if a ``pi_sot`` arrives in the same cycle.
 
 2.3 Processing order and the drop of a later tile
 -------------------------------------------------
@@ -120,7 +123,10 @@ second tile after the long one.
 Results leave in the order in which their tiles were accepted, with the
 framing of section 2.1 and the tile's own width and height. A result starts
 draining as soon as its program ends and the previous result has finished
-draining. ``po_valid`` may be low between beats, and ``po_data``,
+draining. Once a result has started, its beats leave on consecutive cycles
+of ``pi_clk`` as long as ``clk`` runs at twice the pixel rate, so results
+leave at the rate at which tiles arrive. ``po_valid`` may still be low
+between beats, and ``po_data``,
 ``po_sot`` and ``po_eol`` are 0 while it is low. Every output changes on the
 rising edge of ``pi_clk``, and ``po_clk`` is ``pi_clk`` forwarded.
 ``TILE_DONE`` is set and ``TILES_DONE`` incremented when the last beat of a

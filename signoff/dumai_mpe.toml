@@ -30,3 +30,25 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Timing cases
+# ----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_*/u_cell/pad"]
+reason = "every output drives the board's 10 pF, above the pad's Liberty capacitance limit but inside its delay tables"
