@@ -124,7 +124,7 @@ Results leave in the order in which their tiles were accepted, with the
 framing of section 2.1 and the tile's own width and height. A result starts
 draining as soon as its program ends and the previous result has finished
 draining. Once a result has started, its beats leave on consecutive cycles
-of ``pi_clk`` as long as ``clk`` runs at twice the pixel rate, so results
+of ``pi_clk`` as long as ``clk`` runs at least twice as fast as ``pi_clk``, so results
 leave at the rate at which tiles arrive. ``po_valid`` may still be low
 between beats, and ``po_data``,
 ``po_sot`` and ``po_eol`` are 0 while it is low. Every output changes on the

@@ -224,6 +224,26 @@ class mpe_bench;
   prng     gap_source;
   image    sent_tiles[int];
 
+  function real pi_period();
+    return pins.pi_period;
+  endfunction
+
+  function real pi_half();
+    return pins.pi_period / 2.0;
+  endfunction
+
+  // The queue is planned at one period, so the camera must be quiet. The
+  // clock takes the new period up at the rising edge after the falling edge
+  // on which it is set, and the second rising edge leaves a whole new cycle
+  // behind for planned_time.
+  task set_pixel_period(real period);
+    if (camera.size() != 0) fail("bench schedule: pi_clk period changed with beats queued");
+    @(negedge pins.pi_clk);
+    pins.pi_period = period;
+    repeat (2) @(posedge pins.pi_clk);
+    note($sformatf("pi_clk period %0.3f ns", period));
+  endtask
+
   task camera_loop();
     beat_t beat;
     forever begin
@@ -235,8 +255,8 @@ class mpe_bench;
         pins.pi_sot   = beat.sot;
         pins.pi_eol   = beat.eol;
         pins.pi_data  = beat.data;
-        if (beat.valid && beat.first) tile_sot_time[beat.tile] = $realtime + PI_HALF;
-        if (beat.valid && beat.last) tile_end_time[beat.tile] = $realtime + PI_HALF;
+        if (beat.valid && beat.first) tile_sot_time[beat.tile] = $realtime + pi_half();
+        if (beat.valid && beat.last) tile_end_time[beat.tile] = $realtime + pi_half();
       end else begin
         pins.pi_valid = 1'b0;
         pins.pi_sot   = 1'b0;
@@ -249,13 +269,21 @@ class mpe_bench;
   // Rising edge of pi_clk that takes the entry now at queue position index.
   // Valid when called between a rising and the next falling edge.
   function realtime planned_time(int index);
-    return last_negedge_time + PI_PERIOD * (index + 1) + PI_HALF;
+    return last_negedge_time + pi_period() * (index + 1) + pi_half();
   endfunction
 
   function void push_idle(int beats);
     beat_t beat;
     beat = '{valid: 1'b0, sot: 1'b0, eol: 1'b0, data: 16'h0000, tile: -1, first: 1'b0, last: 1'b0};
     repeat (beats) camera.push_back(beat);
+  endfunction
+
+  // Idle beats so that the next pushed beat is taken at or after moment.
+  // Valid where planned_time is.
+  function void push_idle_until(realtime moment);
+    realtime next;
+    next = planned_time(camera.size());
+    if (moment > next) push_idle(int'($ceil((moment - next) / pi_period())));
   endfunction
 
   // Beats of one tile. rows may exceed the height (excess rows) or fall
@@ -299,6 +327,8 @@ class mpe_bench;
         beat.eol   = b == per_row - 1;
         if (fault == FAULT_EARLY_EOL && r == fault_row && b == fault_beat) beat.eol = 1'b1;
         if (fault == FAULT_MISSING_EOL && r == fault_row && b == per_row - 1) beat.eol = 1'b0;
+        if (fault == FAULT_LATE_EOL && r == fault_row && b == per_row - 1) beat.eol = 1'b0;
+        if (fault == FAULT_LATE_EOL && r == fault_row + 1 && b == fault_beat) beat.eol = 1'b1;
         beat.data  = {high[7:0], low[7:0]};
         beat.tile  = id;
         beat.first = r == 0 && b == 0;
@@ -347,6 +377,7 @@ class mpe_bench;
   realtime        result_first_time[int];
   realtime        result_last_time[int];
   int             result_order[$];
+  realtime        last_beat_time   = 0.0;
 
   int             exp_done         = 0;
   int             exp_dropped      = 0;
@@ -371,6 +402,7 @@ class mpe_bench;
     int    row;
     int    column;
     string difference;
+    last_beat_time = $realtime;
     if (output_forbidden) fail("result beat on po_* while the output must be quiet");
     if (pins.po_sot === 1'b1) begin
       if (current != null && current_beat < current_beats && !current_may_stop)
@@ -477,17 +509,20 @@ class mpe_bench;
   int po_clk_errors = 0;
 
   // po_clk is compared with pi_clk in both phases of every 64th cycle; sparse
-  // samples keep the number of simulated time steps down.
+  // samples keep the number of simulated time steps down. The half period is
+  // read at the rising edge, where pi_clk takes up a new period.
   task po_clk_loop();
+    real half;
     forever begin
       repeat (64) @(posedge pins.pi_clk);
+      half = pi_half();
       if (reset_seen && pins.rst_n) begin
-        #(PI_HALF / 2.0);
+        #(half / 2.0);
         if (pins.rst_n && pins.po_clk !== 1'b1 && po_clk_errors < 3) begin
           po_clk_errors++;
           fail($sformatf("po_clk is %b in the high phase of pi_clk", pins.po_clk));
         end
-        #(PI_HALF);
+        #(half);
         if (pins.rst_n && pins.po_clk !== 1'b0 && po_clk_errors < 3) begin
           po_clk_errors++;
           fail($sformatf("po_clk is %b in the low phase of pi_clk", pins.po_clk));
@@ -618,8 +653,14 @@ class mpe_bench;
     return count;
   endfunction
 
+  // Limits of waits that cover tile transfers stretch with a slower pi_clk
+  function real transfer_scale();
+    return (pi_period() > PI_DEFAULT_PERIOD) ? pi_period() / PI_DEFAULT_PERIOD : 1.0;
+  endfunction
+
   task wait_results(input real limit_us = 1000.0);
     realtime deadline;
+    limit_us = limit_us * transfer_scale();
     deadline = $realtime + limit_us * 1000.0;
     while (camera.size() != 0 || pending_results() != 0) begin
       if ($realtime > deadline) begin
@@ -640,6 +681,7 @@ class mpe_bench;
 
   task wait_pending(input int count, input real limit_us = 1000.0);
     realtime deadline;
+    limit_us = limit_us * transfer_scale();
     deadline = $realtime + limit_us * 1000.0;
     while (pending_results() > count) begin
       if ($realtime > deadline) begin
@@ -648,6 +690,29 @@ class mpe_bench;
       end
       #(250.0);
     end
+  endtask
+
+  // A deadline that the expected results miss points to a deadlock, and
+  // the expectations are dropped so that the run can end
+  task wait_results_until(input realtime deadline, input string where);
+    logic [15:0] status;
+    string       names;
+    while (camera.size() != 0 || pending_results() != 0) begin
+      if ($realtime > deadline) begin
+        names = "";
+        if (current != null && current_beat < current_beats)
+          names = $sformatf(" %s (%0d of %0d beats)", current.name, current_beat, current_beats);
+        foreach (expected[i]) names = {names, " ", expected[i].name};
+        spi_read(REG_STATUS, status);
+        fail($sformatf("%s: deadlock, no result beat since %t, STATUS %02h, still missing:%s",
+                       where, last_beat_time, status, names));
+        expected.delete();
+        current = null;
+        break;
+      end
+      #(250.0);
+    end
+    #(2000.0);
   endtask
 
   task check_events(input string where);
@@ -692,6 +757,48 @@ class mpe_bench;
       spi_write(REG_PASS_CYCLES, 16'h0000);
       expect_register(REG_PASS_CYCLES, 16'h0000, {where, ", PASS_CYCLES after a write"});
       max_pass_words = 0;
+    end
+  endtask
+
+  // In a stream of back-to-back tiles of one size, a tile of B beats
+  // arrives in B pi_clk cycles, so its result must leave in B cycles too.
+  // A result drains only after the one before it, so any excess delays
+  // every later result, and a long enough stream would find no buffer.
+  // Idle cycles within a result and growth of the latency past the first
+  // result are therefore held to the jitter of the clock crossings.
+  localparam int STREAM_JITTER = 2;
+
+  task check_stream(input int ids[$], input string where);
+    real first_latency;
+    for (int k = 0; k < ids.size(); k++) begin
+      int  id;
+      int  beats;
+      int  idle;
+      real latency;
+      real spacing;
+      id = ids[k];
+      if (!result_first_time.exists(id) || !result_last_time.exists(id)) begin
+        fail($sformatf("%s: no result for tile %0d", where, id));
+        continue;
+      end
+      beats   = sent_tiles[id].height * ((sent_tiles[id].width + 1) / 2);
+      idle    = int'((result_last_time[id] - result_first_time[id]) / pi_period()) + 1 - beats;
+      latency = (result_first_time[id] - tile_sot_time[id]) / pi_period();
+      if (k == 0) first_latency = latency;
+      note($sformatf("%s: tile %0d, %0d beats out in %0d cycles, latency %0.1f cycles", where, id,
+                     beats, beats + idle, latency));
+      if (k > 0) begin
+        spacing = (tile_sot_time[id] - tile_sot_time[ids[k - 1]]) / pi_period();
+        if (spacing > real'(beats) + 0.01 || spacing < real'(beats) - 0.01)
+          fail($sformatf("bench schedule: %s tile %0d is %0.1f cycles after the one before", where,
+                         id, spacing));
+      end
+      if (idle > STREAM_JITTER)
+        fail($sformatf("%s: result of tile %0d has %0d idle cycles among its %0d beats", where, id,
+                       idle, beats));
+      if (latency - first_latency > real'(STREAM_JITTER))
+        fail($sformatf("%s: result of tile %0d lags %0.1f cycles more than the first", where, id,
+                       latency - first_latency));
     end
   endtask
 
@@ -862,6 +969,13 @@ class mpe_bench;
         fail($sformatf("workload tile %0d: result after %0.0f cycles, bound %0.0f for %0d passes",
                        k, latency, latest, outcome[k].passes));
     end
+
+    // Tiles 2 to 4 run one program back to back, so their results must
+    // keep pace with the camera
+    if (outcome[3].passes == outcome[2].passes && outcome[4].passes == outcome[2].passes)
+      check_stream('{ids[2], ids[3], ids[4]}, "workload");
+    else
+      note("workload tiles 2 to 4 differ in passes, output rate not checked");
   endtask
 
   // --------------------------------------------------------------------------
@@ -958,13 +1072,15 @@ class mpe_bench;
     background = 1'b0;
 
     wait_results();
+    check_stream('{ids[1], ids[2], ids[3], ids[4]}, "partial");
     check_passes(outcome, "partial");
     check_pass_cycles("partial");
     check_counters("partial");
   endtask
 
   // --------------------------------------------------------------------------
-  // ops: every op and element at widths 16 to 128 and heights 1 to 128
+  // ops: every op and element at widths 16 to 128 and heights 1 to 128,
+  // then a slower camera
   // --------------------------------------------------------------------------
   task run_ops();
     prng         source;
@@ -1028,6 +1144,49 @@ class mpe_bench;
     check_passes(outcome, "ops");
     check_pass_cycles("ops");
     check_counters("ops");
+
+    slow_camera(source);
+  endtask
+
+  // A slower camera is a legal source, so full-width tiles stream back to
+  // back at PI_SLOW_PERIOD through a program of three passes. The drain
+  // reads words far faster than the port sends them, so the output FIFO
+  // runs full through every result, and the results must still leave on
+  // consecutive pi_clk cycles. The third and fourth tiles load into the
+  // buffer whose result drains. The run's own period is then restored.
+  task slow_camera(prng source);
+    tile_set     setup;
+    model_result outcome;
+    int          stream[$];
+    real         period;
+
+    setup = new(128, 8);
+    setup.add(step(ERODE, SQUARE, MASK));
+    setup.add(step(DILATE, HEX, MARKER));
+    setup.add(step(GRADIENT, SQUARE, MARKER));
+    commit_set(setup);
+    period = pi_period();
+    set_pixel_period(PI_SLOW_PERIOD);
+
+    // Four tiles without a gap
+    align_camera();
+    for (int k = 1; k <= 4; k++) begin
+      stream.push_back(next_tile);
+      outcome = send(natural_image(source, 128, 8), $sformatf("slow camera tile %0d", k));
+    end
+    wait_results();
+    foreach (stream[k]) check_plan(stream[k]);
+    check_stream(stream, "slow camera");
+    check_passes(outcome, "slow camera");
+
+    // Back at the run's own rate
+    set_pixel_period(period);
+    align_camera();
+    outcome = send(natural_image(source, 128, 8), "tile after the slow camera");
+    wait_results();
+    check_passes(outcome, "tile after the slow camera");
+    check_pass_cycles("slow camera");
+    check_counters("slow camera");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1288,7 +1447,7 @@ class mpe_bench;
     expect_drop(EV_DROP_NO_BUFFER);
     spi_write_at((planned_sot_time[a] + planned_sot_time[b]) / 2.0, REG_COMMIT, 16'h0001);
     committed();
-    wait_until(planned_sot_time[b] + 6000.0);
+    wait_until(planned_sot_time[b] + (256.0 + 92.0) * pi_period());
     check_status(16'h0012, 16'h0012, "long program running, B loaded and waiting");
     wait_results();
     check_plan(a);
@@ -1334,6 +1493,99 @@ class mpe_bench;
     for (int k = 0; k < 7; k++) check_plan(ids[k]);
     check_pass_cycles("order");
     check_counters("size changes");
+
+    two_waiting_tiles(source);
+  endtask
+
+  // Three full tiles of one pass each arrive back to back, so each result
+  // must leave at the camera rate. R2 (128 x 64) follows at once and loads
+  // into the buffer that S2 drains from. Its result then waits while S3's
+  // drains, T loads into the free buffer and U into the draining one, and
+  // both wait for a marker buffer. V arrives while R2's result drains. That
+  // buffer is draining, but with T and U waiting V would hold the last
+  // buffer, so it is dropped for lack of a buffer. Times come from the pass
+  // table, a result leaving at one beat a pi_clk cycle, and at most 300 ns
+  // for a beat to reach the core.
+  task two_waiting_tiles(prng source);
+    tile_set     full_set;
+    tile_set     second;
+    tile_set     short_set;
+    model_result outcome;
+    int          stream[$];
+    int          r2;
+    int          t;
+    int          u;
+    int          v;
+    realtime     s3_end;
+    realtime     r2_end;
+    realtime     u_loaded;
+
+    full_set = new(128, 128);
+    full_set.add(step(ERODE, HEX, MASK));
+    second = new(128, 64);
+    second.add(step(DILATE, SQUARE, MASK));
+    short_set = new(128, 8);
+    short_set.add(step(GRADIENT, HEX, MASK));
+    commit_set(full_set);
+    stage_set(second);
+
+    // Camera schedule
+    align_camera();
+    for (int k = 1; k <= 3; k++) begin
+      stream.push_back(next_tile);
+      void'(send(natural_image(source, 128, 128), $sformatf("one-pass full tile S%0d", k)));
+    end
+    r2     = push_tile(natural_image(source, 128, 64));
+    s3_end = planned_sot_time[stream[2]] + 8191.0 * pi_period() + 300.0 +
+             real'(program_time(128, 128, 1)) * clk_period;
+    r2_end = planned_sot_time[r2] + 4095.0 * pi_period() + 300.0;
+    if (s3_end > r2_end) r2_end = s3_end;
+    r2_end = r2_end + real'(program_time(128, 64, 1)) * clk_period;
+    push_idle_until(r2_end + 20000.0);
+    t        = push_tile(natural_image(source, 128, 8));
+    u        = push_tile(natural_image(source, 128, 8));
+    u_loaded = planned_sot_time[u] + 512.0 * pi_period() + 300.0;
+    push_idle_until(s3_end + (8192.0 + 2048.0) * pi_period());
+    v        = push_tile(natural_image(source, 128, 8));
+    void'(expect_tile(r2, sent_tiles[r2], second, "R2, waits to drain"));
+    void'(expect_tile(t, sent_tiles[t], short_set, "T, waits in the free buffer"));
+    void'(expect_tile(u, sent_tiles[u], short_set, "U, waits in the draining buffer"));
+    expect_drop(EV_DROP_NO_BUFFER);
+    note($sformatf("two waiting tiles: S3 ends near %t, R2 near %t, T at %t, V at %t", s3_end,
+                   r2_end, planned_sot_time[t], planned_sot_time[v]));
+
+    // Commits and STATUS along the way
+    spi_write_at((planned_sot_time[stream[2]] + planned_sot_time[r2]) / 2.0, REG_COMMIT,
+                 16'h0001);
+    committed();
+    stage_set(short_set);
+    spi_write_at(planned_sot_time[t] - 12000.0, REG_COMMIT, 16'h0001);
+    committed();
+    wait_until(planned_sot_time[t] - 7000.0);
+    check_status(16'h003F, 16'h0024, "S3 drains, R2's result waits");
+    wait_until(u_loaded + 5000.0);
+    check_status(16'h003F, 16'h0034, "S3 drains, R2's result, T and U wait");
+    wait_until(planned_sot_time[v] + 512.0 * pi_period() + 2000.0);
+    check_status(16'h0036, 16'h0014, "R2 drains, T and U wait, V dropped");
+
+    // All of it must leave within the drain of R2 and the runs of T and U
+    wait_results_until(planned_sot_time[v] + 5120.0 * pi_period() + 20000.0,
+                       "two waiting tiles");
+    foreach (planned_sot_time[i]) if (i >= stream[0]) check_plan(i);
+    check_stream(stream, "one-pass full tiles");
+    if (result_last_time.exists(stream[2]) && result_last_time.exists(r2)) begin
+      if (result_last_time[stream[2]] > tile_sot_time[v] ||
+          result_last_time[r2] < tile_sot_time[v] + 256.0 * pi_period())
+        fail($sformatf("bench schedule: V at %t is not within the drain of R2 (%t to %t)",
+                       tile_sot_time[v], result_last_time[stream[2]], result_last_time[r2]));
+    end
+
+    // The chip goes on with the next tile
+    outcome = send(natural_image(source, 128, 8), "tile after the two waiting tiles");
+    wait_results();
+    check_passes(outcome, "tile after the two waiting tiles");
+    check_pass_cycles("two waiting tiles");
+    check_counters("two waiting tiles");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1461,6 +1713,40 @@ class mpe_bench;
     outcome = send(natural_image(source, 48, 6), "tile after the invalid sets");
     wait_results();
     check_passes(outcome, "tile after the invalid sets");
+
+    // Limit 0 on the last step of an odd length is an error, and limit 1
+    // there is accepted
+    check_events("before the last-step limits");
+    for (int length = 3; length <= 5; length += 2) begin
+      string where;
+      where = $sformatf("limit 0 on step %0d of %0d", length - 1, length);
+      setup = new(16 + 8 * length, length);
+      setup.add(step(ERODE, SQUARE, MASK));
+      for (int i = 1; i < length - 1; i++)
+        setup.add((i % 2 == 1) ? recon(HEX, 2 + i) : step(DILATE, SQUARE, MARKER));
+      setup.add(recon(SQUARE, 0));
+      if (set_is_valid(setup)) fail($sformatf("bench: %s is valid", where));
+      stage_set(setup);
+      commit_staged();
+      #(100.0);
+      if (pins.irq !== 1'b1) fail($sformatf("%s: irq is %b after COMMIT", where, pins.irq));
+      check_active(active, where, 6);
+      check_events(where);
+
+      setup.steps[length - 1] = recon(SQUARE, 1);
+      where = $sformatf("limit 1 on step %0d of %0d", length - 1, length);
+      stage_set(setup);
+      commit_staged();
+      #(100.0);
+      if (pins.irq !== 1'b0) fail($sformatf("%s: irq is %b after COMMIT", where, pins.irq));
+      check_active(setup, where, length);
+      check_events(where);
+      outcome = send(natural_image(source, setup.width, setup.height),
+                     {where, " ", setup.describe()});
+      wait_results();
+      check_passes(outcome, where);
+      check_events({where, ", after its tile"});
+    end
 
     // Limit 0 beyond the length is valid
     setup = new(16, 1);
@@ -1600,6 +1886,48 @@ class mpe_bench;
     wait_results();
     check_counters("missing eol on row 0");
 
+    // Beats of a dropped tile that follow the fault carry no pi_sot. They
+    // are discarded without EXCESS, also when they hold more rows than a
+    // tile, and the next tile is taken.
+    setup = new(32, 6);
+    setup.add(step(DILATE, SQUARE, MASK));
+    setup.add(step(GRADIENT, HEX, MARKER));
+    commit_set(setup);
+    for (int k = 0; k < 4; k++) begin
+      string where;
+      case (k)
+        0: begin
+          where = "early eol on row 2, beat 5";
+          id    = push_tile(natural_image(source, 32, 6), -1, 0, FAULT_EARLY_EOL, 2, 5);
+        end
+        1: begin
+          where = "eol of row 3 one beat late";
+          id    = push_tile(natural_image(source, 32, 6), -1, 0, FAULT_LATE_EOL, 3, 0);
+        end
+        2: begin
+          where = "early eol on beat 0, nine rows behind it";
+          id    = push_tile(natural_image(source, 32, 6), 10, 0, FAULT_EARLY_EOL, 0, 0);
+        end
+        default: begin
+          where = "eol of row 1 seven beats late";
+          id    = push_tile(natural_image(source, 32, 6), -1, 0, FAULT_LATE_EOL, 1, 6);
+        end
+      endcase
+      expect_drop(EV_FRAMING);
+      push_idle(12);
+      wait_tile_sent(id);
+      #(30.0 * pi_period());
+      check_counters({"tail of a dropped tile, ", where});
+      outcome = send(natural_image(source, 32, 6), {"tile after the tail, ", where});
+      wait_results();
+      check_passes(outcome, {"tile after the tail, ", where});
+      check_counters({"tile after the tail, ", where});
+    end
+    setup = new(16, 8);
+    setup.add(step(ERODE, SQUARE, MASK));
+    setup.add(step(DILATE, HEX, MARKER));
+    commit_set(setup);
+
     // clk held low for 40 pixel cycles in the middle of a tile: the input
     // FIFO overflows and the tile is dropped
     id = push_tile(natural_image(source, 16, 8));
@@ -1731,8 +2059,8 @@ class mpe_bench;
         a       = next_tile;
         outcome = send(natural_image(source, 128, 128),
                                      "full tile on the 8th pi_clk edge after rst_n");
-        #(PI_PERIOD);
-        if (tile_sot_time[a] - reset_rise_time > 8.0 * PI_PERIOD)
+        #(pi_period());
+        if (tile_sot_time[a] - reset_rise_time > 8.0 * pi_period())
           fail("bench schedule: first tile after rst_n later than the 8th edge");
       end
     join
@@ -1762,7 +2090,7 @@ class mpe_bench;
         wait_until(effect + 5.0 * clk_period);
         lose_current_result();
         expected.delete();
-        #(8.0 * PI_PERIOD);
+        #(8.0 * pi_period());
         output_forbidden = 1'b1;
       end
     join
@@ -1801,7 +2129,7 @@ class mpe_bench;
       begin
         wait_until(effect + 5.0 * clk_period);
         lose_current_result();
-        #(8.0 * PI_PERIOD);
+        #(8.0 * pi_period());
         output_forbidden = 1'b1;
       end
     join
@@ -2021,6 +2349,8 @@ class mpe_bench;
     gap_source = new(32'h0BAD_CAFE);
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
     if ($value$plusargs("watchdog_us=%s", text)) watchdog_us = text.atoreal();
+    pins.pi_period = PI_DEFAULT_PERIOD;
+    if ($value$plusargs("pi_period_ns=%s", text)) pins.pi_period = text.atoreal();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("golden_dir=%s", golden_directory)) golden_directory = "tests/cases";
     model_only = $test$plusargs("model_only");
@@ -2030,7 +2360,10 @@ class mpe_bench;
   task run();
     $timeformat(-9, 1, " ns", 14);
     note($sformatf("run %s, clk period %0.3f ns, pi_clk period %0.3f ns, %0d lanes", test_name,
-                   clk_period, PI_PERIOD, LANES));
+                   clk_period, pi_period(), LANES));
+    if (pi_period() < PI_FASTEST_PERIOD)
+      fail($sformatf("pi_clk period %0.3f ns is shorter than %0.2f ns (58 MHz)", pi_period(),
+                     PI_FASTEST_PERIOD));
     fork
       camera_loop();
       monitor_loop();

@@ -36,4 +36,7 @@ interface mpe_pins;
   // Stops clk at its next low phase
   logic        clk_hold   = 1'b0;
 
+  // Period of pi_clk in ns, taken up at its next rising edge
+  real         pi_period;
+
 endinterface

@@ -79,9 +79,18 @@ module mpe_tb;
     end
   end
 
+  // The bench sets the period at time 0 and may change it between tiles.
+  // A new period starts at a rising edge, so every cycle has equal phases.
   initial begin
+    real half;
     #(PI_PHASE);
-    forever #(PI_HALF) pins.pi_clk = ~pins.pi_clk;
+    forever begin
+      half        = pins.pi_period / 2.0;
+      pins.pi_clk = 1'b1;
+      #(half);
+      pins.pi_clk = 1'b0;
+      #(half);
+    end
   end
 
   // --------------------------------------------------------------------------

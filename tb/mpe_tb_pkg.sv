@@ -12,10 +12,16 @@ package mpe_tb_pkg;
   // Timing
   // --------------------------------------------------------------------------
   // pi_clk runs 6 ps slow of twice the core period, so its phase against clk
-  // sweeps a whole core cycle every 1,400 pixel cycles.
-  localparam real PI_HALF     = 8.623;
-  localparam real PI_PERIOD   = 2.0 * PI_HALF;
-  localparam real PI_PHASE    = 3.217;
+  // sweeps a whole core cycle every 1,400 pixel cycles. A run may set a
+  // longer period with +pi_period_ns.
+  localparam real PI_DEFAULT_PERIOD = 17.246;
+  localparam real PI_FASTEST_PERIOD = 17.24;
+  localparam real PI_PHASE          = 3.217;
+
+  // Slow camera of about 24.2 MHz. Its period is 4.79 core periods, no whole
+  // multiple, so the clock crossings see every phase.
+  localparam real PI_SLOW_PERIOD    = 41.3;
+
   localparam real SPI_HALF    = 50.0;
   localparam real SPI_GAP     = 100.0;
   localparam real TCK_HALF    = 50.0;
@@ -286,6 +292,36 @@ package mpe_tb_pkg;
     return outcome;
   endfunction
 
+  // Core cycles of one pass over a tile of H rows of n = ceil(W / 16) words
+  function automatic int pass_time(int width, int height, bit reconstruction);
+    int n;
+    n = (width + 15) / 16;
+    if (reconstruction) begin
+      case (n)
+        1:       return 3 * height + 7;
+        2:       return 3 * height + 8;
+        3:       return 3 * height + 9;
+        4:       return 4 * height + 12;
+        5:       return 5 * height + 15;
+        default: return (height + 1) * n;
+      endcase
+    end
+    case (n)
+      1:       return height + 9;
+      2:       return 2 * height + 10;
+      3:       return 3 * height + 15;
+      4:       return 4 * height + 12;
+      5:       return 5 * height + 13;
+      default: return (height + 1) * n + 8;
+    endcase
+  endfunction
+
+  // Lower bound of a program of single-pass steps: first read 4 cycles
+  // after the start, 3 idle cycles between passes
+  function automatic int program_time(int width, int height, int passes);
+    return 4 + passes * pass_time(width, height, 1'b0) + 3 * (passes - 1);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Camera beats and expected results
   // --------------------------------------------------------------------------
@@ -302,6 +338,7 @@ package mpe_tb_pkg;
   localparam int FAULT_NONE        = 0;
   localparam int FAULT_EARLY_EOL   = 1;
   localparam int FAULT_MISSING_EOL = 2;
+  localparam int FAULT_LATE_EOL    = 3;
 
   class expected_result;
     int    tile;
