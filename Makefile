@@ -1,0 +1,69 @@
+# ============================================================================
+# Makefile : model, bench, flow and sign-off entry points
+# ============================================================================
+
+DESIGN  := dumai_mpe
+CONFIG  := signoff/$(DESIGN).toml
+BUILD   := build/$(DESIGN)
+SIGNOFF ?= signoff
+JOBS    ?= 8
+FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
+
+.PHONY: all model bench mutants coverage synth place timing checks check_floorplan early ci signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+model:
+	python3 model/mpe_model.py --self-test
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+synth place timing checks check_floorplan:
+	$(FLOW) $@
+
+early: place
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(BUILD)/place.odb --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs even after a failure, and the tally is the last line
+CI_STEPS := model bench mutants ci-flow early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-flow:
+	$(FLOW) ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*

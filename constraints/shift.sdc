@@ -1,0 +1,31 @@
+# ============================================================================
+# shift.sdc : scan shift and capture constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 50.0 [get_ports clk]
+
+set_clock_uncertainty -setup 1.5  [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Test mode puts every flop on clk through the clock muxes and hands every reset to rst_n
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Tester ports (clk)
+# ----------------------------------------------------------------------------
+# The functional clock inputs are deselected at their muxes and carry nothing timed
+set tester_inputs [get_ports {rst_n scan_en pi_data[*] pi_valid pi_sot pi_eol spi_cs_n spi_mosi tap_tms tap_tdi tap_trst_n}]
+set tester_clock  [at_mean_arrival clk]
+set_input_delay  {*}$tester_clock -max 10.0 $tester_inputs
+set_input_delay  {*}$tester_clock -min 0.0  $tester_inputs
+set_output_delay {*}$tester_clock -max 10.0 [all_outputs]
+set_output_delay {*}$tester_clock -min 0.0  [all_outputs]

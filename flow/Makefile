@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile : dumai_mpe flow from RTL through placement
+# ============================================================================
+
+FLOW   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT   := $(patsubst %/,%,$(dir $(FLOW)))
+DESIGN := dumai_mpe
+BUILD  ?= $(ROOT)/build/$(DESIGN)
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_RTL    = $(RTL)
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -no_init -exit
+
+RTL     ?= $(ROOT)/rtl/mpe_pkg.sv $(sort $(filter-out %/mpe_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
+SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
+SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
+MODES   := func shift bist
+
+.PHONY: all synth floorplan scan grid place timing congestion checks check_floorplan ci clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns only when the checksum of its inputs changes; the stamp file keeps its date otherwise
+define stamp
+	@mkdir -p $(BUILD)
+	@{ md5sum $(filter-out FORCE,$^); echo "kit $(PDK_ROOT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_openroad
+	@echo "$(1): $(BUILD)/$(1).log"
+	@$(OPENROAD) $(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BUILD)/synth.md5: $(RTL) $(FLOW)/synth.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/synth.v: $(BUILD)/synth.md5
+	@echo "synth: $(BUILD)/synth.log"
+	@$(YOSYS) -c $(FLOW)/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
+
+$(BUILD)/floorplan.md5: $(BUILD)/synth.v $(FLOW)/floorplan.tcl $(FLOW)/floorplan_settings.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.md5
+	$(call run_openroad,floorplan,$(FLOW)/floorplan.tcl)
+
+$(BUILD)/scan.md5: $(BUILD)/floorplan.odb $(FLOW)/scan.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/scan.odb: $(BUILD)/scan.md5
+	$(call run_openroad,scan,$(FLOW)/scan.tcl)
+
+$(BUILD)/grid.md5: $(BUILD)/scan.odb $(FLOW)/grid.tcl $(FLOW)/floorplan_settings.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/grid.odb: $(BUILD)/grid.md5
+	$(call run_openroad,grid,$(FLOW)/grid.tcl)
+
+$(BUILD)/place.md5: $(BUILD)/grid.odb $(FLOW)/place.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/place.odb: $(BUILD)/place.md5
+	$(call run_openroad,place,$(FLOW)/place.tcl)
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan:      $(BUILD)/scan.odb
+grid:      $(BUILD)/grid.odb
+place:     $(BUILD)/place.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+$(BUILD)/timing.md5: $(BUILD)/place.odb $(FLOW)/timing.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/timing.txt: $(BUILD)/timing.md5
+	@rm -f $@
+	@for mode in $(MODES); do \
+	  echo "timing $$mode: $(BUILD)/timing_$$mode.log"; \
+	  FLOW_MODE=$$mode $(OPENROAD) $(FLOW)/timing.tcl > $(BUILD)/timing_$$mode.log 2>&1 || exit 1; \
+	  cat $(BUILD)/timing_$$mode.txt >> $@; \
+	done
+	@grep -h -A4 "^mode" $@
+
+timing: $(BUILD)/timing.txt
+
+$(BUILD)/congestion.txt: $(BUILD)/place.odb $(FLOW)/congestion.tcl
+	$(call run_openroad,congestion,$(FLOW)/congestion.tcl)
+
+congestion: $(BUILD)/congestion.txt
+	@cat $<
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Constraints are read once for each mode in a fresh session, then the layout is judged once
+checks: $(BUILD)/place.odb
+	@status=0; \
+	for mode in $(MODES); do \
+	  FLOW_MODE=$$mode $(OPENROAD) $(FLOW)/check_constraints.tcl > $(BUILD)/check_$$mode.log 2>&1 || status=1; \
+	  grep -h "^check" $(BUILD)/check_$$mode.log; \
+	done; \
+	$(OPENROAD) $(FLOW)/check_layout.tcl > $(BUILD)/check_layout.log 2>&1 || status=1; \
+	grep -h "^check" $(BUILD)/check_layout.log; \
+	exit $$status
+
+check_floorplan: $(BUILD)/place.odb
+	@$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	status=$$?; grep -h "^floorplan" $(BUILD)/check_floorplan.log; exit $$status
+
+ci: place
+	@$(MAKE) -f $(FLOW)/Makefile --no-print-directory -k checks check_floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
