@@ -34,7 +34,7 @@ coverage:
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-synth place timing checks check_floorplan:
+synth place timing checks check_floorplan picture:
 	$(FLOW) $@
 
 early: place

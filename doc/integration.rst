@@ -2,10 +2,10 @@
 Dumai-MPE Integration Notes
 ===============================
 
-Dumai-MPE is delivered as a complete die with its pad ring, seal ring and
-fill. It connects to the camera on its west edge, to the line's FPGA on its
-east edge, and to the host's SPI bus, the reset and the test equipment on
-its north edge. These notes cover what a board or package designer and a
+Dumai-MPE is delivered as a complete die of 3,950.40 x 2,450 um with its
+pad ring, seal ring and fill. It connects to the camera on its west edge,
+to the line's FPGA on its east edge, and to the host's SPI bus, the reset
+and the test equipment on its north edge. These notes cover what a board or package designer and a
 test engineer need beyond the Interface Specification, which remains the
 reference for behaviour at the pins.
 
@@ -13,19 +13,24 @@ reference for behaviour at the pins.
 =======
 
 The 70 pads are mapped pad by pad in the Specification, section 4, which
-gives the edge, the cell and the function of each. The edges are summarized
-below.
+gives the edge, the position along it, the cell and the function of each.
+The pads are spread evenly between the corner cells of each edge, 82 um
+apart on the west and east edges, 174 um on the north edge and 472 um on the
+south edge. The edges are summarized below, the west and east edges from
+south to north and the north and south edges from west to east.
 
 ======= ===== ==================================================================
-Edge    Pads  Contents
+Edge    Pads  Contents in order
 ======= ===== ==================================================================
-West    22    ``pi_clk``, ``pi_data[15:0]``, ``pi_valid``, ``pi_sot``,
-              ``pi_eol``, one IOVDD and one IOVSS
-East    22    ``po_clk``, ``po_data[15:0]``, ``po_valid``, ``po_sot``,
-              ``po_eol``, one IOVDD and one IOVSS
-North   19    SPI, ``rst_n``, ``irq``, TAP, ``test_mode``, ``scan_en``,
-              ``bist_done``, ``bist_fail``, two VDD and two VSS
-South   7     ``clk`` at the west end, three VDD and three VSS
+West    22    ``pi_clk``, ``pi_data[0]`` to ``pi_data[7]``, IOVDD, IOVSS,
+              ``pi_data[8]`` to ``pi_data[15]``, ``pi_valid``, ``pi_sot``,
+              ``pi_eol``
+East    22    ``po_clk``, ``po_data[0]`` to ``po_data[7]``, IOVDD, IOVSS,
+              ``po_data[8]`` to ``po_data[15]``, ``po_valid``, ``po_sot``,
+              ``po_eol``
+North   19    SPI, VDD, VSS, ``rst_n``, ``irq``, TAP, VDD, VSS, ``test_mode``,
+              ``scan_en``, ``bist_done``, ``bist_fail``
+South   7     ``clk``, then three pairs of VDD and VSS
 ======= ===== ==================================================================
 
 The core supply is 1.2 V on five VDD and five VSS pads, and every one of

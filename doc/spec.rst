@@ -8,7 +8,7 @@ between an inspection camera and the line's FPGA, takes tiles of up to
 on-chip SRAM, runs a programmed series of passes on each tile at 16 pixels a
 core cycle, and returns the result on a matching port. The core runs at
 116 MHz, twice the 58 MHz pixel clock. The chip has 70 pads, twelve
-RM_IHPSG13_1P_512x64_c2_bm_bist macros and about 32,000 standard cells, and
+RM_IHPSG13_1P_512x64_c2_bm_bist macros and about 51,000 standard cells, and
 it is implemented and signed off as one flat level, ``dumai_mpe``.
 
 What is seen at the pins and registers is given in the Dumai-MPE Interface
@@ -32,39 +32,60 @@ neighborhood and subtracts them. These follow "Processeurs VLIW vectoriels",
 section 4.4.4 (basic morphological operators, element decomposition and
 gradients), from the same thesis.
 
-The core contains the units below. The cell counts are planning estimates,
-and the synthesized column is filled in from the first synthesis.
+The core contains the units below. The estimates were made before any
+synthesis. The synthesized cells and flops come from the first full
+synthesis (``flow/synth.tcl``, Yosys with the typical IHP Liberty,
+``LANES`` = 16), and they count logic cells without buffers, tie cells
+included.
 
-=================================== ============================================ ===================== ======== ================
-Unit (module)                       Function                                     Clock                 Planned  Synthesized
-=================================== ============================================ ===================== ======== ================
-``mpe_lane_array``                  16 lanes: square and hexagonal min and max   ``clk``               19,000   not yet measured
-                                    trees, gradient, reconstruction with the
-                                    row-carry prefix network, change detection
-``mpe_extractor``                   two flop line buffers of 128 pixels,         ``clk``               4,100    not yet measured
+=================================== ========================================= ===================== ======== =========== ======
+Unit (module)                       Function                                  Clock                 Estimate Synthesized Flops
+=================================== ========================================= ===================== ======== =========== ======
+``mpe_lane_array``                  16 lanes: square and hexagonal min and    ``clk``               19,000   21,456      1,464
+                                    max trees, gradient, reconstruction with
+                                    the row-carry prefix network, change
+                                    detection
+``mpe_extractor``                   two flop line buffers of 128 pixels,      ``clk``               4,100    8,883       2,609
                                     stitching registers, column counters and
                                     border substitution per lane
-``mpe_tile_buffer`` (x3)            four macros in two row-parity banks, read    ``clk``               2,000    not yet measured
+``mpe_writeback``                   write-back delay line for in-place        ``clk``               1,300    4,141       1,607
+                                    passes, one write port per bank
+``mpe_sequencer``                   program walk, row and word counters,      ``clk``               800      1,555       496
+                                    bubble insertion, pass limit, stop rule
+``mpe_pass_engine``                 engine clock gate with its enable         ``clk``               --       41          1
+                                    register, item select into the write-back
+``mpe_tile_buffer`` (x3)            four macros in two row-parity banks, read ``clk``               2,000    4,536       801
                                     capture, bank select, BIST compare
-``mpe_buffer_switch``               buffer states, source and mask select,       ``clk``               1,800    not yet measured
+``mpe_buffer_switch``               buffer states, source and mask select,    ``clk``               1,800    5,241       917
                                     write-back select, load assembler, drain
                                     serializer
-``mpe_writeback``                   write-back delay line for in-place passes    ``clk``               1,300    not yet measured
-``mpe_pixel_in``, ``mpe_pixel_out`` capture and launch registers, clock-crossing ``pi_clk``, ``clk``   1,300    not yet measured
-                                    FIFOs of 16 beats with Gray pointers
-``mpe_sequencer``                   program walk, row and word counters, bubble  ``clk``               800      not yet measured
-                                    insertion, pass limit, stop rule
-``mpe_spi_target``, ``mpe_regfile`` SPI mode 0 target, handshake into the core   ``spi_sclk``, ``clk`` 1,100    not yet measured
-                                    domain, registers and the 16-step program
-``mpe_tap``, ``mpe_bist``           IEEE 1149.1 TAP, March C- engine             ``tap_tck``, ``clk``  550      not yet measured
-clock, reset and test cells         clock gates, synchronizers, test clock       all                   150      not yet measured
+``mpe_pixel_in``, ``mpe_pixel_out`` capture and launch registers, clock-      ``pi_clk``, ``clk``   1,300    2,204       809
+                                    crossing FIFOs of 16 beats with Gray
+                                    pointers
+``mpe_spi_target``, ``mpe_regfile`` SPI mode 0 target, handshake into the     ``spi_sclk``, ``clk`` 1,100    2,251       765
+                                    core domain, registers and the 16-step
+                                    program
+``mpe_tap``, ``mpe_bist``           IEEE 1149.1 TAP, March C- engine          ``tap_tck``, ``clk``  550      550         123
+clock, reset and test cells         clock gates, synchronizers, test clock    all                   150      92          8
                                     multiplexers
-Total                                                                                                  32,100   not yet measured
-=================================== ============================================ ===================== ======== ================
+**Total**                                                                                           32,100   50,950      9,600
+=================================== ========================================= ===================== ======== =========== ======
 
-About 6,300 of the cells are flops. The lane count ``LANES`` in ``mpe_pkg``
-is the sizing parameter, used by both the RTL and the testbench. It is 16, and
-it may be set to 8 after the first synthesis, which doubles every pass time.
+The 50,950 cells include 158 clock gates, and the chip adds the 12 macros
+and 70 pads. The estimate was 32,100 cells, of which 6,300 flops. Most of
+the difference lies in the extractor's line buffers and stitching
+registers, in the write-back delay line with its two 128-bit write ports,
+and in the pipelining of the lanes for 116 MHz. The planned size of the
+design is corrected to the synthesized 51,000 cells, and the floorplan of
+section 7 is sized from it.
+
+The lane count ``LANES`` in ``mpe_pkg`` is used by both the RTL and the
+testbench, and it stays at 16. The tile buffers are two macros wide, so
+their word is 128 bits whatever the lane count, and an 8-lane datapath
+would need a word serializer between the buffers and the lanes. The line
+buffers (2 x 128 pixels), the tile buffers, the FIFOs and the register file
+do not shrink with the lane count either. The estimate at 8 lanes is about
+37,000 cells, and every pass would take twice as long (section 2.3).
 
 2. Pipeline and pass timing
 ===========================
@@ -130,43 +151,60 @@ of ``pi_clk``, which are 16,384 cycles of ``clk`` at twice the pixel clock.
 Fourteen full passes take 14,560 cycles and leave 1,824 cycles (11 %) for
 the program start after the last beat has crossed the FIFO, the pipeline
 fill between passes and the hand-over of the buffers. A fifteenth pass would
-leave 784 cycles, which is not counted on. With 8 lanes a full pass takes
-2,080 cycles and seven passes fit.
+leave 784 cycles, which is not counted on. With 8 lanes a full pass would
+take 2,080 cycles and only seven passes would fit.
+
+The sustained run of the testbench (``test=workload``, run by ``signoff run
+signoff/dumai_mpe.toml --only bench``) measured ``FIGURE pass_cycles 1040``
+on one full tile with seven in-place passes and three full tiles with an
+erosion followed by reconstruction.
 
 2.4 Pass time by width and height
 ---------------------------------
 
 A pass lasts from its first buffer read to its last buffer write, both
-cycles counted. Without bubbles an in-place pass of ops 0 to 2 takes
-(H + 2) x n cycles and a reconstruction pass (H + 1) x n cycles. The first
-pass of a program reads the mask buffer and writes the marker buffer, so it
-has no bank conflict, and it takes at most the in-place figure.
+cycles counted. The pass time was measured on the RTL for every row length
+and is given in the Interface Specification, section 3.4, which is binding.
+For a tile of H rows of n = ceil(W / 16) words it is as follows.
 
-The in-place schedule places every write 2n - 1 slots after the read of the
-last word that it needs, and the lane pipeline needs L of five to six slots,
-so rows of four or more words (W of 49 and up) need no padding. A
-reconstruction row needs no bubbles when n - 1 is at least D. Narrower rows
-get bubbles, and their figures depend on the pipeline depth, so they are
-measured from the RTL.
+======= ====================== ======================
+n       Erosion, dilation,     Reconstruction
+        gradient
+======= ====================== ======================
+1       H + 9                  3H + 7
+2       2H + 10                3H + 8
+3       3H + 15                3H + 9
+4       4H + 12                4H + 12
+5       5H + 13                5H + 15
+6 to 8  (H + 1) n + 8          (H + 1) n
+======= ====================== ======================
 
-The table below gives the pass time in core cycles for the common heights.
+Every row of an erosion, dilation or gradient pass takes n cycles, and only
+the tail after the last read depends on the row length. From six words up
+the last write comes n + 8 cycles after the last read, which gives the
+1,040 cycles of section 2.3 at n = 8. A reconstruction row takes n cycles
+but never fewer than three, so rows of one and two words get bubbles, and
+from six words up the last write comes n cycles after the last read.
 
-============ ===== ====================== ====================== ====================
-Width        n     Ops, H = 128           Ops, H = 64            Reconstruction,
-                                                                 H = 128
-============ ===== ====================== ====================== ====================
-113 to 128   8     1,040                  528                    1,032
-97 to 112    7     910                    462                    903
-81 to 96     6     780                    396                    774
-65 to 80     5     650                    330                    645
-49 to 64     4     520                    264                    516
-33 to 48     3     measured from the RTL  measured from the RTL  measured from the RTL
-17 to 32     2     measured from the RTL  measured from the RTL  measured from the RTL
-16           1     measured from the RTL  measured from the RTL  measured from the RTL
-============ ===== ====================== ====================== ====================
+The table below evaluates these formulas for the common heights, in core
+cycles.
 
-The reconstruction entries assume D of at most 3. ``PASS_CYCLES`` reports
-the longest pass, and the testbench prints it as ``FIGURE pass_cycles``.
+============ ===== ============ ============ ================ ================
+Width        n     Ops,         Ops,         Reconstruction,  Reconstruction,
+                   H = 128      H = 64       H = 128          H = 64
+============ ===== ============ ============ ================ ================
+113 to 128   8     1,040        528          1,032            520
+97 to 112    7     911          463          903              455
+81 to 96     6     782          398          774              390
+65 to 80     5     653          333          655              335
+49 to 64     4     524          268          524              268
+33 to 48     3     399          207          393              201
+17 to 32     2     266          138          392              200
+16           1     137          73           391              199
+============ ===== ============ ============ ================ ================
+
+``PASS_CYCLES`` reports the longest pass, and the testbench prints it as
+``FIGURE pass_cycles``.
 
 3. Tile buffers
 ===============
@@ -258,89 +296,95 @@ pad ring is closed by ``sg13g2_Corner`` cells and filled with the kit's pad
 fillers. In scan shift ``pi_data[i]`` is the input and ``po_data[i]`` the
 output of chain i.
 
-The pad map below numbers the pads counter-clockwise from the southwest
-corner. The south edge runs west to east, the east edge south to north, the
-north edge east to west and the west edge north to south. The pixel pads of
-the west and east edges sit at the same heights, bit for bit.
+The pad map below lists the west and east edges from south to north and the
+north and south edges from west to east, in the order of the pad map in
+``flow/floorplan_settings.tcl``. The offset is the position of the pad
+cell's south or west side along its edge, measured from the southwest
+corner of the die as the floorplan stage places it. The flow spreads the pads of an
+edge evenly between its corner cells, at an 82 um pitch on the west and
+east edges, 174 um on the north edge and 472 um on the south edge.
 
-==== ======= ================= ========================= ====================================
-No.  Edge    Pad               Cell                      Function
-==== ======= ================= ========================= ====================================
-1    south   ``clk``           ``sg13g2_IOPadIn``        core clock, 116 MHz
-2    south   VDD               ``sg13g2_IOPadVdd``       core supply
-3    south   VSS               ``sg13g2_IOPadVss``       core ground
-4    south   VDD               ``sg13g2_IOPadVdd``       core supply
-5    south   VSS               ``sg13g2_IOPadVss``       core ground
-6    south   VDD               ``sg13g2_IOPadVdd``       core supply
-7    south   VSS               ``sg13g2_IOPadVss``       core ground
-8    east    ``po_data[0]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 0
-9    east    ``po_data[1]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 1
-10   east    ``po_data[2]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 2
-11   east    ``po_data[3]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 3
-12   east    ``po_data[4]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 4
-13   east    ``po_data[5]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 5
-14   east    ``po_data[6]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 6
-15   east    ``po_data[7]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 7
-16   east    ``po_valid``      ``sg13g2_IOPadOut16mA``   result beat valid
-17   east    ``po_sot``        ``sg13g2_IOPadOut16mA``   first beat of a result
-18   east    IOVSS             ``sg13g2_IOPadIOVss``     I/O ground
-19   east    ``po_clk``        ``sg13g2_IOPadOut16mA``   forwarded pixel clock
-20   east    IOVDD             ``sg13g2_IOPadIOVdd``     I/O supply
-21   east    ``po_eol``        ``sg13g2_IOPadOut16mA``   last beat of a result row
-22   east    ``po_data[8]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 8
-23   east    ``po_data[9]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 9
-24   east    ``po_data[10]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 10
-25   east    ``po_data[11]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 11
-26   east    ``po_data[12]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 12
-27   east    ``po_data[13]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 13
-28   east    ``po_data[14]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 14
-29   east    ``po_data[15]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 15
-30   north   ``bist_fail``     ``sg13g2_IOPadOut16mA``   memory BIST found a fault
-31   north   ``bist_done``     ``sg13g2_IOPadOut16mA``   memory BIST finished
-32   north   ``tap_tdo``       ``sg13g2_IOPadOut16mA``   test data out
-33   north   ``tap_tdi``       ``sg13g2_IOPadIn``        test data in
-34   north   ``tap_tms``       ``sg13g2_IOPadIn``        test mode select
-35   north   VDD               ``sg13g2_IOPadVdd``       core supply
-36   north   VSS               ``sg13g2_IOPadVss``       core ground
-37   north   ``tap_tck``       ``sg13g2_IOPadIn``        test clock
-38   north   ``tap_trst_n``    ``sg13g2_IOPadIn``        test reset
-39   north   ``test_mode``     ``sg13g2_IOPadIn``        scan test mode
-40   north   ``scan_en``       ``sg13g2_IOPadIn``        scan shift enable
-41   north   ``rst_n``         ``sg13g2_IOPadIn``        chip reset
-42   north   VDD               ``sg13g2_IOPadVdd``       core supply
-43   north   VSS               ``sg13g2_IOPadVss``       core ground
-44   north   ``irq``           ``sg13g2_IOPadOut16mA``   interrupt
-45   north   ``spi_miso``      ``sg13g2_IOPadOut16mA``   SPI data out
-46   north   ``spi_mosi``      ``sg13g2_IOPadIn``        SPI data in
-47   north   ``spi_cs_n``      ``sg13g2_IOPadIn``        SPI chip select
-48   north   ``spi_sclk``      ``sg13g2_IOPadIn``        SPI clock
-49   west    ``pi_data[15]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 15
-50   west    ``pi_data[14]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 14
-51   west    ``pi_data[13]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 13
-52   west    ``pi_data[12]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 12
-53   west    ``pi_data[11]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 11
-54   west    ``pi_data[10]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 10
-55   west    ``pi_data[9]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 9
-56   west    ``pi_data[8]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 8
-57   west    ``pi_eol``        ``sg13g2_IOPadIn``        last beat of a row
-58   west    IOVDD             ``sg13g2_IOPadIOVdd``     I/O supply
-59   west    ``pi_clk``        ``sg13g2_IOPadIn``        pixel clock, 58 MHz
-60   west    IOVSS             ``sg13g2_IOPadIOVss``     I/O ground
-61   west    ``pi_sot``        ``sg13g2_IOPadIn``        first beat of a tile
-62   west    ``pi_valid``      ``sg13g2_IOPadIn``        beat valid
-63   west    ``pi_data[7]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 7
-64   west    ``pi_data[6]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 6
-65   west    ``pi_data[5]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 5
-66   west    ``pi_data[4]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 4
-67   west    ``pi_data[3]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 3
-68   west    ``pi_data[2]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 2
-69   west    ``pi_data[1]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 1
-70   west    ``pi_data[0]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 0
-==== ======= ================= ========================= ====================================
+==== ======= ======== ================= ========================= ================================
+No.  Edge    Offset   Pad               Cell                      Function
+             (um)
+==== ======= ======== ================= ========================= ================================
+1    west    324      ``pi_clk``        ``sg13g2_IOPadIn``        pixel clock, 58 MHz
+2    west    406      ``pi_data[0]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 0
+3    west    488      ``pi_data[1]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 1
+4    west    570      ``pi_data[2]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 2
+5    west    652      ``pi_data[3]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 3
+6    west    734      ``pi_data[4]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 4
+7    west    816      ``pi_data[5]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 5
+8    west    898      ``pi_data[6]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 6
+9    west    980      ``pi_data[7]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 7
+10   west    1,062    IOVDD             ``sg13g2_IOPadIOVdd``     I/O supply
+11   west    1,144    IOVSS             ``sg13g2_IOPadIOVss``     I/O ground
+12   west    1,226    ``pi_data[8]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 8
+13   west    1,308    ``pi_data[9]``    ``sg13g2_IOPadIn``        tile pixel bit, scan in 9
+14   west    1,390    ``pi_data[10]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 10
+15   west    1,472    ``pi_data[11]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 11
+16   west    1,554    ``pi_data[12]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 12
+17   west    1,636    ``pi_data[13]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 13
+18   west    1,718    ``pi_data[14]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 14
+19   west    1,800    ``pi_data[15]``   ``sg13g2_IOPadIn``        tile pixel bit, scan in 15
+20   west    1,882    ``pi_valid``      ``sg13g2_IOPadIn``        beat valid
+21   west    1,964    ``pi_sot``        ``sg13g2_IOPadIn``        first beat of a tile
+22   west    2,046    ``pi_eol``        ``sg13g2_IOPadIn``        last beat of a row
+23   east    324      ``po_clk``        ``sg13g2_IOPadOut16mA``   forwarded pixel clock
+24   east    406      ``po_data[0]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 0
+25   east    488      ``po_data[1]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 1
+26   east    570      ``po_data[2]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 2
+27   east    652      ``po_data[3]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 3
+28   east    734      ``po_data[4]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 4
+29   east    816      ``po_data[5]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 5
+30   east    898      ``po_data[6]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 6
+31   east    980      ``po_data[7]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 7
+32   east    1,062    IOVDD             ``sg13g2_IOPadIOVdd``     I/O supply
+33   east    1,144    IOVSS             ``sg13g2_IOPadIOVss``     I/O ground
+34   east    1,226    ``po_data[8]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 8
+35   east    1,308    ``po_data[9]``    ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 9
+36   east    1,390    ``po_data[10]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 10
+37   east    1,472    ``po_data[11]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 11
+38   east    1,554    ``po_data[12]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 12
+39   east    1,636    ``po_data[13]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 13
+40   east    1,718    ``po_data[14]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 14
+41   east    1,800    ``po_data[15]``   ``sg13g2_IOPadOut16mA``   result pixel bit, scan out 15
+42   east    1,882    ``po_valid``      ``sg13g2_IOPadOut16mA``   result beat valid
+43   east    1,964    ``po_sot``        ``sg13g2_IOPadOut16mA``   first beat of a result
+44   east    2,046    ``po_eol``        ``sg13g2_IOPadOut16mA``   last beat of a result row
+45   north   369      ``spi_sclk``      ``sg13g2_IOPadIn``        SPI clock
+46   north   543      ``spi_cs_n``      ``sg13g2_IOPadIn``        SPI chip select
+47   north   717      ``spi_mosi``      ``sg13g2_IOPadIn``        SPI data in
+48   north   891      ``spi_miso``      ``sg13g2_IOPadOut16mA``   SPI data out
+49   north   1,065    VDD               ``sg13g2_IOPadVdd``       core supply
+50   north   1,239    VSS               ``sg13g2_IOPadVss``       core ground
+51   north   1,413    ``rst_n``         ``sg13g2_IOPadIn``        chip reset
+52   north   1,587    ``irq``           ``sg13g2_IOPadOut16mA``   interrupt
+53   north   1,761    ``tap_tck``       ``sg13g2_IOPadIn``        test clock
+54   north   1,935    ``tap_tms``       ``sg13g2_IOPadIn``        test mode select
+55   north   2,109    ``tap_tdi``       ``sg13g2_IOPadIn``        test data in
+56   north   2,283    ``tap_tdo``       ``sg13g2_IOPadOut16mA``   test data out
+57   north   2,457    ``tap_trst_n``    ``sg13g2_IOPadIn``        test reset
+58   north   2,631    VDD               ``sg13g2_IOPadVdd``       core supply
+59   north   2,805    VSS               ``sg13g2_IOPadVss``       core ground
+60   north   2,979    ``test_mode``     ``sg13g2_IOPadIn``        scan test mode
+61   north   3,153    ``scan_en``       ``sg13g2_IOPadIn``        scan shift enable
+62   north   3,327    ``bist_done``     ``sg13g2_IOPadOut16mA``   memory BIST finished
+63   north   3,501    ``bist_fail``     ``sg13g2_IOPadOut16mA``   memory BIST found a fault
+64   south   519      ``clk``           ``sg13g2_IOPadIn``        core clock, 116 MHz
+65   south   991      VDD               ``sg13g2_IOPadVdd``       core supply
+66   south   1,463    VSS               ``sg13g2_IOPadVss``       core ground
+67   south   1,935    VDD               ``sg13g2_IOPadVdd``       core supply
+68   south   2,407    VSS               ``sg13g2_IOPadVss``       core ground
+69   south   2,879    VDD               ``sg13g2_IOPadVdd``       core supply
+70   south   3,351    VSS               ``sg13g2_IOPadVss``       core ground
+==== ======= ======== ================= ========================= ================================
 
-The ``clk`` pad is the west-most pad of the south edge, kept from the
-previous part's pinout. The supply pairs of the north edge sit at about one
-third and two thirds of its length, and those of the south edge are spread
+The pixel pads of the west and east edges sit at the same heights, bit for
+bit, with the I/O supply pair in the middle of each edge. The ``clk`` pad is
+the west-most pad of the south edge, kept from the previous part's pinout.
+The two supply pairs of the north edge sit at about one quarter and three
+quarters of its length, and the three pairs of the south edge are spread
 over it, to feed the core ring evenly.
 
 5. Clocks and modes
@@ -462,69 +506,76 @@ Item                                                 Size (um)
 22 pads at an 82 um pitch (80 um pad, 2 um filler)   1,804
 two corner cells of 180 um                           360
 seal ring and bond pad offset, 140 um on each side   280
-**Die height**                                       **2,444**
-pad ring depth, 180 um on each side                  360
-core margin, 47 um on each side                      94
-**Core height**                                      **1,710**
+sum                                                  2,444
+**Die height**, the sum rounded up                   **2,450**
+offset and pad ring depth, 320 um on each side       640
+core margin, 50.44 um below and 51.00 um above       101.44
+**Core height** (452 rows of 3.78 um)                **1,708.56**
 ==================================================== ===========
 
-The core margin holds the VDD and VSS rings, which are 15 um wide and 3 um
-apart, with a clearance of 7 um on each side.
+The core margin holds the VDD and VSS core rings of section 8 between the
+pad ring and the first row of cells.
 
-The core width is set at RTL freeze so that standard cells and macros fill
-52 % of the core. The twelve macros take 12 x 784.48 x 191.34 um, which is
-1.801 mm². The planned 32,100 cells take about 0.69 mm² (21.5 um² a cell on
-average, with 6,300 scan flops of 69 um² each). The core width is then
+The core width is set so that standard cells and macros fill 52 % of the
+core after placement. The twelve macros take 12 x 784.48 x 191.34 um, which
+is 1.801 mm², and macros and placed cells together take 2.84 mm². The
+core width is then
 
-    (1.801 mm² + 0.69 mm²) / (0.52 x 1.710 mm) = 2.80 mm,
+    2.84 mm² / (0.52 x 1.70856 mm) = 3.197 mm,
 
-and the die width is the core width plus 2 x 367 um, which is 3.53 mm. At
-RTL freeze the synthesized cell area replaces the estimate. The macro
-blocks and the port strips keep their widths, and the central column takes
-the change. The north edge needs 19 x 82 um = 1,558 um of the 2,894 um
-between its corners, so the pad count sets no limit there.
+which is set to 3,199.68 um, a whole number of 0.48 um sites. The core runs
+from (375.36, 370.44) to (3,575.04, 2,079.00) um, and the die is
+3,950.40 x 2,450 um, the core width plus 375.36 um on each side. The
+macro blocks and the port strips keep the widths of the plan, and the
+central column takes the extra width. The north edge needs
+19 x 82 um = 1,558 um of the 3,310 um between its corners, so the pad count
+sets no limit there.
 
 7.2 Regions
 -----------
 
 The floorplan follows the data flow from west to east. The regions are
-listed below, with x measured from the west edge of the core.
+listed below, with x measured from the west edge of the core. The macro
+blocks start at 140 um (low halves) and 2,275.2 um (high halves), as set in
+``flow/floorplan_settings.tcl``, which leaves a central column about
+1,310 um wide.
 
 =============== ==================================================================
 x range (um)    Contents
 =============== ==================================================================
 0 to 120        input capture and input FIFO, beside the west pads
 140 to 925      low-half macros of buffers A (top), B and C (bottom)
-945 to 1,855    extractor, lanes 0 to 7 (west half) and 8 to 15 (east half),
+945 to 2,255    extractor, lanes 0 to 7 (west half) and 8 to 15 (east half),
                 buffer switch and sequencer, with the SPI target, register
                 file, TAP and BIST at the north end
-1,875 to 2,660  high-half macros of buffers A, B and C
-2,680 to 2,800  output FIFO and output registers, beside the east pads
+2,275 to 3,060  high-half macros of buffers A, B and C
+3,080 to 3,200  output FIFO and output registers, beside the east pads
 =============== ==================================================================
 
 Each buffer's macros in a block form a pair of rows that face a 130 um
 channel. The even bank sits in the upper row with its pins facing down (R0),
 and the odd bank in the lower row with its pins facing up (MX). All macro
 pins are on Metal2 along the bottom edge of the macro, so every pin faces
-the channel. The nominal heights of the rows, the same in both blocks, are
-given below.
+the channel. The rows, the same in both blocks, are placed as below, with y
+measured from the south edge of the core and snapped to the 3.78 um cell
+rows.
 
 =========== ============================ ==================
 Buffer      Row                          y (um)
 =========== ============================ ==================
-A           even bank, R0                1,472.7 to 1,664.0
-A           channel                      1,342.7 to 1,472.7
-A           odd bank, MX                 1,151.3 to 1,342.7
-B           even bank, R0                920.0 to 1,111.3
-B           channel                      790.0 to 920.0
-B           odd bank, MX                 598.7 to 790.0
-C           even bank, R0                367.3 to 558.7
-C           channel                      237.3 to 367.3
-C           odd bank, MX                 46.0 to 237.3
+A           even bank, R0                1,470.4 to 1,661.8
+A           channel                      1,340.5 to 1,470.4
+A           odd bank, MX                 1,149.1 to 1,340.5
+B           even bank, R0                918.5 to 1,109.9
+B           channel                      788.6 to 918.5
+B           odd bank, MX                 597.2 to 788.6
+C           even bank, R0                366.7 to 558.0
+C           channel                      236.7 to 366.7
+C           odd bank, MX                 45.4 to 236.7
 =========== ============================ ==================
 
-The buffer groups are 40 um apart, and 46 um remain at the top and bottom
-of each block.
+The buffer groups are about 39 um apart, and 45 um remain below buffer C
+and 47 um above buffer A.
 
 7.3 Channels and Metal5
 -----------------------
@@ -569,7 +620,7 @@ The load stream carries 16 data bits and 3 framing bits, the drain stream
 16 data bits and 4 framing bits, and the BIST broadcast about 16 bits.
 Metal5 over the macros is therefore far from full. The limit is the rule
 that nothing but these streams crosses the macros, and the wires run beside
-the 40 um gaps between buffer groups so that repeaters can be placed there.
+the 39 um gaps between buffer groups so that repeaters can be placed there.
 Channel width and Metal5 use are judged at global route before any detailed
 routing.
 
@@ -616,9 +667,9 @@ Per VDD pad at 1.25 x          17 mA           23 mA
 ============================== =============== ================
 
 The strap width and pitch follow from the worst current density, which is in
-the central column (about 40 mA in 0.91 x 1.71 mm, 2.6 x 10^-8 A/um² at
-110 mW). For vertical straps fed from the ring at both ends of the 1,710 um
-core height, the drop at mid-height is J x R x (p / w) x 1,710² / 8, where R
+the central column (about 40 mA in 1.31 x 1.71 mm, 1.8 x 10^-8 A/um² at
+110 mW). For vertical straps fed from the ring at both ends of the 1,709 um
+core height, the drop at mid-height is J x R x (p / w) x 1,709² / 8, where R
 is the sheet resistance (0.021 ohm/sq for TopMetal1), p the pitch and w the
 width. The split of the 19.2 mV below is the starting point of the grid.
 
@@ -644,7 +695,7 @@ and a skew of at most 0.7 ns over every ``clk`` sink, macro clock pins
 included, at every corner. The clock enters at the southwest corner and must
 reach macros and lanes in the middle and east of the die. The tree is a
 buffered trunk from the pad to the centre of the central column, on Metal4
-and Metal5 with double width and spacing, running east in the 46 um margin
+and Metal5 with double width and spacing, running east in the 45 um margin
 below buffer C and then north in the central column. A balanced distribution
 serves the channels (macro clock pins and capture flops), the lanes and the
 two port strips from there. The macros' BIST clock is taken from the same
@@ -702,7 +753,7 @@ Idle            all clocks running, no tile (``test=idle``)       at most 15 % o
 =============== ================================================= ==================
 
 A partial-load tile of 64 x 128 pixels arrives in 8,192 core cycles and
-takes one pass of 520 cycles, so the pass engine and the lanes are gated off
+takes one pass of 524 cycles, so the pass engine and the lanes are gated off
 for about 94 % of the time, while loading and draining run continuously. In
 idle every gate of section 10 is closed and every SRAM enable is low, and
 what remains is the clock tree to the gates, the FIFO pointers and the

@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid place timing congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -60,7 +60,12 @@ $(BUILD)/grid.md5: $(BUILD)/scan.odb $(FLOW)/grid.tcl $(FLOW)/floorplan_settings
 $(BUILD)/grid.odb: $(BUILD)/grid.md5
 	$(call run_openroad,grid,$(FLOW)/grid.tcl)
 
-$(BUILD)/place.md5: $(BUILD)/grid.odb $(FLOW)/place.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/global.md5: $(BUILD)/grid.odb $(FLOW)/global.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/global.odb: $(BUILD)/global.md5
+	$(call run_openroad,global,$(FLOW)/global.tcl)
+
+$(BUILD)/place.md5: $(BUILD)/global.odb $(FLOW)/place.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call run_openroad,place,$(FLOW)/place.tcl)
@@ -69,6 +74,7 @@ synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
 grid:      $(BUILD)/grid.odb
+global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
 
 # ----------------------------------------------------------------------------
@@ -86,6 +92,12 @@ $(BUILD)/timing.txt: $(BUILD)/timing.md5
 	@grep -h -A4 "^mode" $@
 
 timing: $(BUILD)/timing.txt
+
+# Layout picture of the placed design, committed beside the README
+picture: $(BUILD)/place.odb $(FLOW)/picture.tcl $(FLOW)/picture.py
+	@FLOW_STAGE=place $(OPENROAD) $(FLOW)/picture.tcl > $(BUILD)/picture.log 2>&1
+	@python3 $(FLOW)/picture.py $(BUILD)/place.def $(BUILD)/place.boxes $(ROOT)/doc/layout_place.png >> $(BUILD)/picture.log 2>&1
+	@echo "picture: $(ROOT)/doc/layout_place.png"
 
 $(BUILD)/congestion.txt: $(BUILD)/place.odb $(FLOW)/congestion.tcl
 	$(call run_openroad,congestion,$(FLOW)/congestion.tcl)
