@@ -43,16 +43,22 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Every step runs even after a failure, and the tally is the last line
-CI_STEPS := model bench mutants ci-flow early
+# Every step runs even after a failure, and the tally is the last line. Mutants
+# take about seven minutes on six cores, so they run beside the flow.
+CI_STEPS := model bench ci-flow early
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build
+	@$(MAKE) --no-print-directory mutants JOBS=6 > build/ci_mutants.log 2>&1 & mutants=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	echo "==== mutants"; \
+	if wait $$mutants; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: mutants FAILED"; fi; \
+	cat build/ci_mutants.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -289,7 +289,8 @@ class mpe_bench;
   // Beats of one tile. rows may exceed the height (excess rows) or fall
   // short of it (truncated tile). Gap beats carry junk on every other input.
   function int push_tile(image tile, int rows = -1, int gap_percent = 0,
-                         int fault = FAULT_NONE, int fault_row = 0, int fault_beat = 0);
+                         int fault = FAULT_NONE, int fault_row = 0, int fault_beat = 0,
+                         int pause_row = -1, int pause_beats = 0);
     beat_t beat;
     int    id;
     int    per_row;
@@ -300,6 +301,7 @@ class mpe_bench;
     planned_sot_time[id] = planned_time(camera.size());
     sent_tiles[id]       = tile;
     for (int r = 0; r < rows; r++) begin
+      if (r == pause_row) push_idle(pause_beats);
       for (int b = 0; b < per_row; b++) begin
         int low;
         int high;
@@ -1953,6 +1955,19 @@ class mpe_bench;
     wait_results();
     check_passes(outcome, "excess");
     check_counters("excess");
+
+    // 65 rows for a height of 64, the extra row 600 beats late, so that the
+    // accepted tile's result is already leaving when the extra row arrives
+    setup = new(128, 64);
+    setup.add(step(ERODE, SQUARE, MASK));
+    commit_set(setup);
+    id = push_tile(natural_image(source, 128, 64), 65, 0, FAULT_NONE, 0, 0, 64, 600);
+    void'(expect_tile(id, sent_tiles[id], setup, "65 rows for 64, late extra row"));
+    exp_events[EV_EXCESS] = 1'b1;
+    outcome               = send(natural_image(source, 128, 64), "tile after the late excess row");
+    wait_results();
+    check_passes(outcome, "late excess");
+    check_counters("late excess");
 
     // Odd widths with junk in the unused high byte
     setup = new(17, 9);

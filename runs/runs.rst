@@ -1,0 +1,89 @@
+=====================
+Dumai-MPE Run Table
+=====================
+
+Every flow run that decided something is listed below, with the stage it
+reached and its figures at the slow corner. Slack is read with placement
+parasitics and ideal clocks until the clock tree exists. Hold is not judged
+before the clock tree, and overflow comes from a trial global route where
+one was run. Area is the standard-cell area after the stage, macros left out.
+
+============ ============== ========== ========== ========== ========== ========== ========== ================
+Run          Stage reached  WNS func   WNS shift  WNS bist   TNS (all)  Hold       Overflow   Cell area (um2)
+============ ============== ========== ========== ========== ========== ========== ========== ================
+place-01     placement      +0.040     -6.223     +0.040     -6.223     --         --         --
+place-02     placement      +0.114     -2.116     +0.114     -2.116     --         1,259      1,034,000
+place-03     global         --         --         --         --         --         --         --
+place-04     placement      +0.075     +0.539     +0.075     0          --         --         1,031,700
+============ ============== ========== ========== ========== ========== ========== ========== ================
+
+The records below give the cause and the fix of each run. The DRC count is
+not given because no run has been routed yet.
+
+place-01 and place-02
+=====================
+
+The first placements ran on copies of the RTL taken while it was still being
+written, on a core 2,800 um wide. Both met setup in ``func`` and ``bist``.
+place-01 missed in ``shift`` by -6.223 ns on the recovery of ``rst_n`` at
+the falling-edge output flops, on an earlier copy of the RTL and shift
+constraints; the path did not recur in place-02. place-02 missed in
+``shift`` at one endpoint:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_core/u_spi_target/spi_miso_reg (falling edge-triggered flip-flop clocked by clk)
+   setup worst slack                -2.116 ns
+
+Placement repair had buffered the 9,600 loads of the scan enable as a chain
+of about 50 buffers (19 ns), and the falling-edge SPI output flop captures it
+half a shift period after launch. The floorplan check also failed:
+
+.. code-block:: text
+
+   floorplan utilization  FAIL 59.3 % of the core (cells and macros), target 52.0 %
+
+Synthesis had given 50,950 cells against the 32,100 planned, so the core was
+widened from 2,800 to 3,199.68 um, which holds 2.84 mm2 of cells and macros at
+52 %. A trial global route of place-02 gave a total overflow of 1,259, at
+most 9 a cell, at the mouths of buffer B's channels.
+
+place-03
+========
+
+Gain-based buffering (``repair_design -buffer_gain``) was tried on the scan
+enable. The tool reports the option as deprecated and stopped:
+
+.. code-block:: text
+
+   [WARNING RSZ-0149] -buffer_gain is deprecated
+   [ERROR EST-0104] inconsistent parasitics state
+
+The option was removed again.
+
+place-04
+========
+
+Placement now has two stages. ``global`` places and repairs with the
+functional constraints, and ``place`` repairs timing again with the shift
+constraints, where the scan enable is a timed input. The repair resized 44
+buffers of the scan-enable tree:
+
+.. code-block:: text
+
+   0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -4.566 | -4.6 | -4.6 | 1 | u_core/u_spi_target/spi_miso_reg/SCE
+   final | 0 | 44 | 0 | 0 | 0 | +0.0% | 0.502 | 0.0 | 0.0 | 0 | u_core/u_spi_target/spi_miso_reg/SCE
+
+========================== ============ ============
+Figure                     place-02     place-04
+========================== ============ ============
+Core width (um)            2,800.00     3,199.68
+Utilization                59.3 %       51.8 %
+WNS func / bist (ns)       +0.114       +0.075
+WNS shift (ns)             -2.116       +0.539
+========================== ============ ============
+
+The worst ``func`` path runs from the extractor's select register through
+the clamp prefix network to the write-back port register. Not yet checked:
+hold, clock insertion and skew, routing, and the fast corner.
