@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
 
-.PHONY: all model bench mutants coverage synth place timing checks check_floorplan early ci signoff clean
+.PHONY: all model bench mutants coverage synth place timing checks check_floorplan early xcheck ci signoff clean
 
 all: place
 
@@ -40,12 +40,15 @@ synth place timing checks check_floorplan picture:
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(BUILD)/place.odb --out build/signoff/early
 
+xcheck: synth
+	scripts/reset_xcheck.sh $(BUILD)/xcheck $(BUILD)/synth.v
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the tally is the last line. Mutants
 # take about seven minutes on six cores, so they run beside the flow.
-CI_STEPS := model bench ci-flow early
+CI_STEPS := model bench ci-flow xcheck early
 
 ci:
 	@mkdir -p build

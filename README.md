@@ -35,6 +35,7 @@ in the runs named in the last column.
 | Static IR drop | <= 1.6 % at full load | not measured | |
 | Memory BIST | all 12 macros pass on the final netlist | passes on RTL (`test=bist`); no final netlist yet | `signoff --only bench` |
 | Scan | 16 chains, flushed at 20 MHz | 9,600 scan flops; chains not stitched yet | `make check_floorplan` |
+| Four-state reset | no control output unknown after reset | none unknown over 800 samples after reset, synthesized netlist | `make xcheck` (Icarus) |
 | Bench on RTL | every run passes | 11 of 11 runs pass (17 of 17 items) | `signoff --only lock,design,bench` |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `signoff --only mutants`, commit 5f53f0b |
 
@@ -58,7 +59,8 @@ modes, and the flow through placement with setup met in every mode at the
 slow corner. Open: the clock trees, scan stitching, routing, fill, seal ring
 and GDS, the hand-off views, every layout and deck check, gate-level
 simulation, coverage, the power ratios, IR drop, and the own scripts for
-clock insertion and skew, power, scan flush and the four-state reset check.
+clock insertion and skew, power and scan flush. The four-state reset check
+runs on the synthesized netlist and passes.
 
 Mutants that survive the bench are weaknesses of the tests, listed here
 because the bars were met without them. In the draw of `signoff --only
@@ -81,7 +83,8 @@ It runs the reference model's self-test, `signoff run --only lock,design,bench`
 and `--only mutants`, the flow through placement with its checks (unconstrained
 endpoints, SDC names that match nothing, illegal macros, unconnected supplies,
 and the floorplan and scan targets of `scripts/check_floorplan.tcl`), and
-`signoff run --early` on the placed database. The last line gives the count of
+the four-state reset check of `scripts/reset_xcheck.sh` on the synthesized
+netlist, and `signoff run --early` on the placed database. The last line gives the count of
 steps passed and failed.
 
 ## Tools
