@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : dumai_mpe flow from RTL through placement
+# Makefile : dumai_mpe flow from RTL through the clock tree
 # ============================================================================
 
 FLOW   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place clock clock_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -70,12 +70,21 @@ $(BUILD)/place.md5: $(BUILD)/global.odb $(FLOW)/place.tcl $(SDC) $(SETUP) FORCE
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call run_openroad,place,$(FLOW)/place.tcl)
 
+# The shift-mode hold repair needs a session of its own, and a failed one leaves no clock.odb behind
+$(BUILD)/clock.md5: $(BUILD)/place.odb $(FLOW)/clock.tcl $(FLOW)/clock_shift.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/clock.odb: $(BUILD)/clock.md5
+	$(call run_openroad,clock,$(FLOW)/clock.tcl)
+	@echo "clock_shift: $(BUILD)/clock_shift.log"
+	@$(OPENROAD) $(FLOW)/clock_shift.tcl > $(BUILD)/clock_shift.log 2>&1 || { tail -n 30 $(BUILD)/clock_shift.log; rm -f $@; exit 1; }
+
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
 grid:      $(BUILD)/grid.odb
 global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
+clock:     $(BUILD)/clock.odb
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -92,6 +101,21 @@ $(BUILD)/timing.txt: $(BUILD)/timing.md5
 	@grep -h -A4 "^mode" $@
 
 timing: $(BUILD)/timing.txt
+
+# Insertion delay and skew at every corner in func, slack in every mode at slow and fast, one corner a session
+CLOCK_RUNS := func:slow func:typ func:fast shift:slow shift:fast bist:slow bist:fast
+
+$(BUILD)/clock_report.txt: $(BUILD)/clock.odb $(FLOW)/clock_report.tcl $(SDC) $(SETUP)
+	@rm -f $@
+	@for run in $(CLOCK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  echo "clock report $$mode $$corner: $(BUILD)/clock_report_$${mode}_$$corner.log"; \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) $(FLOW)/clock_report.tcl > $(BUILD)/clock_report_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/clock_report_$${mode}_$$corner.txt >> $@; \
+	done
+	@grep -h -A10 "^mode" $@ | grep -v "^\[\|^--"
+
+clock_report: $(BUILD)/clock_report.txt
 
 # Layout picture of the placed design, committed beside the README
 picture: $(BUILD)/place.odb $(FLOW)/picture.tcl $(FLOW)/picture.py

@@ -53,7 +53,8 @@ set track_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x   0.48
 set track_pitch_y   0.42
 
-set threads 8
+# Shared machines give a run fewer threads through FLOW_THREADS
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Session helpers

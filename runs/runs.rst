@@ -4,7 +4,8 @@ Dumai-MPE Run Table
 
 Every flow run that decided something is listed below, with the stage it
 reached and its figures at the slow corner. Slack is read with placement
-parasitics and ideal clocks until the clock tree exists. Hold is not judged
+parasitics, with ideal clocks until the clock tree exists and propagated
+clocks after it. Hold is not judged
 before the clock tree, and overflow comes from a trial global route where
 one was run. Area is the standard-cell area after the stage, macros left out.
 
@@ -15,6 +16,7 @@ place-01     placement      +0.040     -6.223     +0.040     -6.223     --      
 place-02     placement      +0.114     -2.116     +0.114     -2.116     --         1,259      1,034,000
 place-03     global         --         --         --         --         --         --         --
 place-04     placement      +0.075     +0.539     +0.075     0          --         --         1,031,700
+clock-01     clock tree     +0.009     +0.665     +0.009     0          +0.050     --         --
 ============ ============== ========== ========== ========== ========== ========== ========== ================
 
 The records below give the cause and the fix of each run. The DRC count is
@@ -87,3 +89,46 @@ WNS shift (ns)             -2.116       +0.539
 The worst ``func`` path runs from the extractor's select register through
 the clamp prefix network to the write-back port register. Not yet checked:
 hold, clock insertion and skew, routing, and the fast corner.
+
+clock-01
+========
+
+The clock stage (``make clock``, ``flow/clock.tcl`` and
+``flow/clock_shift.tcl``) builds a buffered trunk from the ``clk`` pad at the
+southwest corner to a tap at the centre of the central column, a second trunk
+for the pixel clock, and trees below them with clusters of 8 sinks at most,
+IHP's fanout limit. Sinks behind two clock gates set the insertion delay, so
+shallower loads of the tap and of every gate get delay chains sized from the
+measured tree. The output data pads get a fixed delay, because into 10 pF
+the data pad falls sooner than the ``po_clk`` pad rises at the fast corner.
+Timing is then repaired for setup and hold in ``func`` at the slow and fast
+corners, and for hold in ``shift`` in a session of its own. The figures below
+come from ``make clock_report`` on that database, with placement parasitics
+and propagated clocks; they are not yet the routed design's.
+
+========== ========== ============= ============= =========== ============
+Corner     Clock      Insertion min Insertion max Skew        Clock slew
+========== ========== ============= ============= =========== ============
+slow       clk        2.882         3.265         0.383       0.138
+typical    clk        1.832         2.091         0.259       0.092
+fast       clk        1.245         1.423         0.178       0.063
+slow       pi_clk     2.760         3.176         0.416       0.082
+========== ========== ============= ============= =========== ============
+
+The slack after the stage is positive in every mode at both corners.
+
+========== ========== ============== ==============
+Mode       Corner     Setup WNS (ns) Hold WNS (ns)
+========== ========== ============== ==============
+func       slow       +0.009         +0.100
+func       fast       +4.279         +0.050
+shift      slow       +0.665         +0.100
+shift      fast       +7.788         +0.050
+bist       slow       +0.009         +0.100
+bist       fast       +4.279         +0.050
+========== ========== ============== ==============
+
+The stage added 3,922 clock-tree buffers and 942 hold buffers. The SPI and
+TAP clocks show 0.74 ns of skew at the slow corner, against a 100 ns period.
+Not yet checked: the routed tree, the port-skew rule of sign-off with
+extracted parasitics, and the scan chains, which are still unstitched.

@@ -1,0 +1,538 @@
+# ============================================================================
+# clock.tcl : clock trees, level balancing and post-tree repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage place {slow fast}
+read_mode func
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set trunk_cell          sg13g2_buf_16
+set trunk_spacing       700.0
+set delay_cell          sg13g2_buf_4
+set root_cell           sg13g2_buf_8
+set tree_cells          {sg13g2_buf_8}
+set cluster_size        8
+set cluster_diameter    60
+set buffer_distance     200
+set sink_reach          200.0
+set hold_margin         0.05
+set output_delay_cell   sg13g2_dlygate4sd3_1
+set output_delay_count  3
+
+# ----------------------------------------------------------------------------
+# Clock network queries
+# ----------------------------------------------------------------------------
+proc to_um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc pad_of {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  error "no pad on port $port"
+}
+
+# Sinks end a tree, clock gates and muxes start a new level, buffers and inverters pass the clock on
+proc clock_role {inst} {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [string match sg13g2_IOPad* $name]} { return sink }
+  if {[$master findMTerm GCLK] ne "NULL"} { return gate }
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} { return buffer }
+  if {[$master isSequential]} { return sink }
+  return mux
+}
+
+# Number of gates and muxes between a load and the deepest sink below it
+proc levels_below {iterm} {
+  global level_memo
+  set inst [$iterm getInst]
+  set role [clock_role $inst]
+  if {$role eq "sink"} { return 0 }
+  set key [$inst getName]
+  if {[info exists level_memo($key)]} { return $level_memo($key) }
+  set deepest 0
+  set out [output_of $inst]
+  if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+    foreach load [loads [$out getNet]] { set deepest [expr {max($deepest, [levels_below $load])}] }
+  }
+  set level_memo($key) [expr {$role eq "buffer" ? $deepest : $deepest + 1}]
+  return $level_memo($key)
+}
+
+# Register and macro clock pins fed by a net; a mux leads to another clock and is not followed
+proc sinks_under {net} {
+  set found {}
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    set role [clock_role $inst]
+    if {$role eq "sink"} {
+      if {[[$inst getMaster] getName] ni {sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA sg13g2_IOPadOut4mA}} { lappend found $load }
+      continue
+    }
+    if {$role eq "mux"} continue
+    set out [output_of $inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend found {*}[sinks_under [$out getNet]] }
+  }
+  return $found
+}
+
+# Every net of a clock network below a root, the root included
+proc clock_nets {net} {
+  set found [list $net]
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    if {[clock_role $inst] eq "sink"} continue
+    set out [output_of $inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend found {*}[clock_nets [$out getNet]] }
+  }
+  return $found
+}
+
+proc sink_pin {iterm} { return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+
+# Earliest, latest and mean late arrival over a list of sinks
+proc latency_range {iterms} {
+  set values [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Clock gates below a net, each with the number of gates above it
+proc gates_below {net {depth 0}} {
+  set found {}
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    set role [clock_role $inst]
+    if {$role in {sink mux}} continue
+    set out [output_of $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {$role eq "gate"} {
+      lappend found [list $depth $inst]
+      lappend found {*}[gates_below [$out getNet] [expr {$depth + 1}]]
+    } else {
+      lappend found {*}[gates_below [$out getNet] $depth]
+    }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Construction helpers
+# ----------------------------------------------------------------------------
+proc place_cell {cell name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A pin location pulled just inside the core, where rows are
+proc core_point {iterm} {
+  global core
+  set box [$iterm getBBox]
+  set margin 4.0
+  set x [expr {min(max([to_um [expr {([$box xMin] + [$box xMax]) / 2}]], [to_um [$core xMin]] + $margin), [to_um [$core xMax]] - $margin)}]
+  set y [expr {min(max([to_um [expr {([$box yMin] + [$box yMax]) / 2}]], [to_um [$core yMin]] + $margin), [to_um [$core yMax]] - $margin)}]
+  return [list $x $y]
+}
+
+# Points every spacing along an L-shaped path, which turns once: after its horizontal leg, or after its
+# vertical leg when first is vertical
+proc path_points {from to spacing {first horizontal}} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set points [list $from]
+  for {set i 1} {$i <= $count} {incr i} {
+    set walked [expr {$length * $i / $count}]
+    if {$first eq "horizontal"} {
+      set along_x [expr {min($walked, abs($dx))}]
+      set along_y [expr {$walked - $along_x}]
+    } else {
+      set along_y [expr {min($walked, abs($dy))}]
+      set along_x [expr {$walked - $along_y}]
+    }
+    lappend points [list [expr {$x0 + ($dx < 0 ? -$along_x : $along_x)}] [expr {$y0 + ($dy < 0 ? -$along_y : $along_y)}]]
+  }
+  return $points
+}
+
+# A cell at each point, the first driven by the net; the last drives a new net that takes the given loads
+proc build_chain {net name points cell moved {type CLOCK}} {
+  set driver $net
+  set segments {}
+  set index 0
+  foreach point $points {
+    set stage [place_cell $cell ${name}_$index {*}$point]
+    [$stage findITerm A] connect $driver
+    set driver [odb::dbNet_create [ord::get_db_block] ${name}_net_$index]
+    $driver setSigType $type
+    [$stage findITerm X] connect $driver
+    lappend segments $driver
+    incr index
+  }
+  foreach load $moved {
+    $load disconnect
+    $load connect $driver
+  }
+  return $segments
+}
+
+# Loads that end fewer levels below the net than the deepest ones move to a delay chain of their own.
+# Each entry of ::chains holds the reference sinks, the chain's own sinks and its buffers.
+proc split_levels {net name} {
+  global chains delay_cell
+  set groups [dict create]
+  foreach load [loads $net] { dict lappend groups [levels_below $load] $load }
+  if {[dict size $groups] < 2} return
+  set deepest [tcl::mathfunc::max {*}[dict keys $groups]]
+  set reference {}
+  foreach load [dict get $groups $deepest] {
+    set out [output_of [$load getInst]]
+    if {$out ne "NULL" && [clock_role [$load getInst]] ne "mux"} { lappend reference {*}[sinks_under [$out getNet]] }
+  }
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  dict for {level members} $groups {
+    if {$level == $deepest} continue
+    set head [place_cell $delay_cell ${name}_level_${level}_delay_0 [to_um $x] [to_um $y]]
+    [$head findITerm A] connect $net
+    set out [clock_net ${name}_level_$level]
+    [$head findITerm X] connect $out
+    foreach load $members {
+      $load disconnect
+      $load connect $out
+    }
+    set own [sinks_under $out]
+    if {[llength $reference] && [llength $own]} {
+      lappend chains [list [expr {$deepest - $level}] $reference $own [list $head] ${name}_level_${level}_delay]
+    }
+  }
+}
+
+# One more buffer at the end of a chain, between its last buffer and the chain's net
+proc extend_chain {buffers name} {
+  global delay_cell
+  set last [lindex $buffers end]
+  set out  [[$last findITerm X] getNet]
+  lassign [$last getLocation] x y
+  set index [llength $buffers]
+  set stage [place_cell $delay_cell ${name}_$index [to_um $x] [to_um $y]]
+  set link [clock_net ${name}_link_$index]
+  [$last findITerm X] disconnect
+  [$last findITerm X] connect $link
+  [$stage findITerm A] connect $link
+  [$stage findITerm X] connect $out
+  return [linsert $buffers end $stage]
+}
+
+# A net of more loads than the limit is split by location under buffers of its own
+proc limit_fanout {net limit cell} {
+  set members [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} [loads $net]]
+  if {[llength $members] <= $limit} { return 0 }
+  set size [expr {int(ceil([llength $members] / double(int(ceil([llength $members] / double($limit))))))}]
+  set index 0
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    set group [lrange $members $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set x [expr {$x + [to_um $load_x] / [llength $group]}]
+      set y [expr {$y + [to_um $load_y] / [llength $group]}]
+    }
+    build_chain $net [$net getName]_split_$index [list [list $x $y]] $cell $group
+    incr index
+  }
+  return 1
+}
+
+# Sinks farther than the reach from their driver are grouped by distance, each group under a buffer of its own
+proc shorten_leaves {net reach cell} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set far {}
+  foreach load [loads $net] {
+    if {[clock_role [$load getInst]] eq "buffer"} continue
+    lassign [[$load getInst] getLocation] x y
+    if {[to_um [expr {abs($x - $x0) + abs($y - $y0)}]] > $reach} { lappend far $load }
+  }
+  set index 0
+  while {[llength $far]} {
+    lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign [[$load getInst] getLocation] x y
+      if {[to_um [expr {abs($x - $seed_x) + abs($y - $seed_y)}]] <= $reach} { lappend group $load } else { lappend rest $load }
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set x [expr {$x + [to_um $load_x] / [llength $group]}]
+      set y [expr {$y + [to_um $load_y] / [llength $group]}]
+    }
+    build_chain $net [$net getName]_local_$index [list [list $x $y]] $cell $group
+    set far $rest
+    incr index
+  }
+  return $index
+}
+
+# Chains are sized from the measured tree, the innermost first, since an outer chain compares sinks that
+# already include the inner ones. Returns the shortest stage delay seen.
+proc size_chains {} {
+  global chains
+  set shortest 1.0
+  foreach depth [lsort -integer -unique [lmap chain $chains {lindex $chain 0}]] {
+    set sized {}
+    foreach chain $chains {
+      lassign $chain levels reference own buffers name
+      if {$levels == $depth} {
+        set gap [expr {[lindex [latency_range $reference] 2] - [lindex [latency_range $own] 2]}]
+        set head [lindex $buffers 0]
+        set stage [expr {[get_property [get_pins [$head getName]/X] arrival_max_rise] - [get_property [get_pins [$head getName]/A] arrival_max_rise]}]
+        set shortest [expr {min($shortest, $stage)}]
+        set count [expr {max(0, int(round($gap / $stage)))}]
+        for {set i 0} {$i < $count} {incr i} { set buffers [extend_chain $buffers $name] }
+        puts [format "chain %-64s %2d buffers, %+.3f ns added" $name [llength $buffers] [expr {$count * $stage}]]
+        set chain [list $levels $reference $own $buffers $name]
+      }
+      lappend sized $chain
+    }
+    set chains $sized
+    estimate_parasitics -placement
+  }
+  return $shortest
+}
+
+# Working down from the root, a gate whose whole subtree arrives early gets buffers in front of its clock
+# pin, as many as fit below the latest sink of the clock
+proc trim_gates {root stage} {
+  global delay_cell
+  set latest [lindex [latency_range [sinks_under $root]] 1]
+  set gates [gates_below $root]
+  foreach depth [lsort -integer -unique [lmap entry $gates {lindex $entry 0}]] {
+    foreach entry $gates {
+      lassign $entry level gate
+      if {$level != $depth} continue
+      set leaves [sinks_under [[output_of $gate] getNet]]
+      if {![llength $leaves]} continue
+      set count [expr {int(($latest - [lindex [latency_range $leaves] 1]) / $stage)}]
+      if {$count < 1} continue
+      set pin [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      build_chain [$pin getNet] [$gate getName]_delay [lrepeat $count [list [to_um $x] [to_um $y]]] $delay_cell [list $pin]
+      puts [format "trim %-70s %2d buffers" [$gate getName] $count]
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan references
+# ----------------------------------------------------------------------------
+# The tap sits at the centre of the central column, between the two macro blocks
+set core_centre_x [to_um [expr {([$core xMin] + [$core xMax]) / 2}]]
+set west_edge [to_um [$core xMin]]
+set east_edge [to_um [$core xMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[to_um [expr {([$box xMin] + [$box xMax]) / 2}]] < $core_centre_x} {
+    set west_edge [expr {max($west_edge, [to_um [$box xMax]])}]
+  } else {
+    set east_edge [expr {min($east_edge, [to_um [$box xMin]])}]
+  }
+}
+set tap_point [list [expr {($west_edge + $east_edge) / 2}] [to_um [expr {([$core yMin] + [$core yMax]) / 2}]]]
+puts [format "central column %.1f to %.1f um, tap at %.1f %.1f" $west_edge $east_edge {*}$tap_point]
+
+# ----------------------------------------------------------------------------
+# Core clock trunk
+# ----------------------------------------------------------------------------
+# The pad's own output drives only the first trunk buffer; the trunk carries the clock to the tap on wide wires
+set clk_pad  [pad_of clk]
+set clk_root [[$clk_pad findITerm p2c] getNet]
+set clk_sinks [loads $clk_root]
+set points [path_points [core_point [$clk_pad findITerm p2c]] $tap_point $trunk_spacing]
+set clk_trunk [build_chain $clk_root clk_trunk $points $trunk_cell $clk_sinks]
+set clk_tap [lindex $clk_trunk end]
+
+# ----------------------------------------------------------------------------
+# Pixel clock trunk and forwarded clock
+# ----------------------------------------------------------------------------
+# The pixel clock mux moves to the centre of its sinks, so that in shift mode the core clock reaches it from
+# the tap. The forwarded clock leaves the mux on its own buffered path to the po_clk pad.
+set pixel_pad  [pad_of pi_clk]
+set pixel_root [[$pixel_pad findITerm p2c] getNet]
+set pixel_mux  [[lindex [loads $pixel_root] 0] getInst]
+set pixel_net  [[output_of $pixel_mux] getNet]
+set forward_pad [pad_of po_clk]
+set forward_pin [$forward_pad findITerm c2p]
+
+set xs {}
+set ys {}
+foreach sink [sinks_under $pixel_net] {
+  lassign [[$sink getInst] getLocation] x y
+  lappend xs [to_um $x]
+  lappend ys [to_um $y]
+}
+set pixel_centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+$pixel_mux setLocation {*}[lmap value $pixel_centre {expr {round($value * $dbu)}}]
+
+set points [path_points [core_point [$pixel_pad findITerm p2c]] $pixel_centre $trunk_spacing]
+set pixel_trunk [build_chain $pixel_root pi_clk_trunk [lrange $points 0 end-1] $trunk_cell [list [$pixel_mux findITerm A0]]]
+
+set points [path_points $pixel_centre [core_point $forward_pin] $trunk_spacing vertical]
+set forward_trunk [build_chain $pixel_net po_clk_forward [lrange $points 1 end] $trunk_cell [list $forward_pin]]
+
+# ----------------------------------------------------------------------------
+# Pixel output delay
+# ----------------------------------------------------------------------------
+# Into 10 pF the output pad falls about 0.9 ns sooner than po_clk's pad rises at the fast corner, so a falling
+# output would miss hold by up to 0.7 ns. Each pixel output therefore passes a fixed chain of delay cells
+# beside its pad: three cells give about 0.9 ns at the fast corner and 2 ns at the slow one, against 8 ns of
+# setup slack.
+foreach port [get_ports {po_data[*] po_valid po_sot po_eol}] {
+  set pin [[pad_of [get_full_name $port]] findITerm c2p]
+  set net [$pin getNet]
+  set name [$net getName]_delay
+  build_chain $net $name [lrepeat $output_delay_count [core_point $pin]] $output_delay_cell [list $pin] SIGNAL
+}
+
+# ----------------------------------------------------------------------------
+# Level balancing
+# ----------------------------------------------------------------------------
+# Sinks behind two clock gates set the insertion delay. Shallower loads of the tap and of every gate take
+# a delay chain, so that each group arrives with the deepest one instead of a gate level early.
+set chains {}
+foreach inst [$block getInsts] {
+  if {[clock_role $inst] ne "gate"} continue
+  set out [output_of $inst]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+  split_levels [$out getNet] [[$out getNet] getName]
+}
+split_levels $clk_tap clk
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# Every net below the tap and the three pads gets its own tree, the trunks excepted. Listing the nets keeps
+# the builder from buffering the trunks again.
+set clock_roots [list $clk_tap]
+foreach port {pi_clk spi_sclk tap_tck} { lappend clock_roots [[[pad_of $port] findITerm p2c] getNet] }
+set trunk_names [lmap net [concat $clk_trunk $pixel_trunk $forward_trunk] {$net getName}]
+set tree_list {}
+foreach clock_root $clock_roots {
+  foreach net [clock_nets $clock_root] {
+    if {[llength [loads $net]] > 1 && [$net getName] ni $trunk_names} { lappend tree_list [$net getName] }
+  }
+}
+set tree_list [lsort -unique $tree_list]
+puts "tree nets: [llength $tree_list]"
+
+# Dummy loads would only trim skew that the balancing below already removes, and they load the clock
+clock_tree_synthesis -clk_nets [join $tree_list] \
+  -root_buf $root_cell -buf_list $tree_cells \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance -apply_ndr none -dont_use_dummy_load
+
+# In a compact tree the builder puts up to 16 leaf buffers on the root, twice the Liberty fanout limit.
+# Where sinks are sparse it also hangs a few registers on upper nets, up to 2 mm from their driver,
+# which gives them a slow clock edge.
+set split 0
+set local 0
+foreach clock_root $clock_roots {
+  foreach net [clock_nets $clock_root] {
+    if {[$net getName] in $trunk_names} continue
+    incr split [limit_fanout $net $cluster_size $root_cell]
+    incr local [shorten_leaves $net $sink_reach $root_cell]
+  }
+}
+puts "nets split for fanout: $split, local buffers for distant sinks: $local"
+
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net [concat $clk_trunk $pixel_trunk $forward_trunk] { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# ----------------------------------------------------------------------------
+# Balancing on the measured tree
+# ----------------------------------------------------------------------------
+# Chains first bring each level to its reference. Subtrees of different size below the gates of one level
+# still differ by up to 0.6 ns, so early gates are trimmed next, and the chains are sized once more for
+# the references that the trimming moved.
+estimate_parasitics -placement
+set stage [size_chains]
+trim_gates $clk_tap $stage
+trim_gates $pixel_net $stage
+size_chains
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival once the tree exists, so the constraints are read again
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -repair_tns 100
+
+# With both corners in one session the forwarded clock's latency mixes them, which shows the pixel outputs
+# 5 ns short of hold. Their hold is set by the delay chains above and is judged one corner at a time instead.
+set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage clock
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators

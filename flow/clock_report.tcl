@@ -1,0 +1,84 @@
+# ============================================================================
+# clock_report.tcl : insertion delay, skew and slack after the tree
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set mode   $::env(FLOW_MODE)
+set corner $::env(FLOW_CORNER)
+open_stage clock [list $corner]
+set ::clock_tree_built 1
+read_mode $mode
+estimate_parasitics -placement
+
+set report $build/clock_report_${mode}_$corner.txt
+set out [open $report w]
+puts $out "mode $mode, corner $corner, placement parasitics, propagated clocks"
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# Latency is taken midway between the early and late arrival of the rising edge, so the derates cancel.
+# Macro clock pins count as sinks; clock gates do not.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros [get_cells [$inst getName]] }
+}
+
+if {$mode eq "func"} {
+  puts $out [format "  %-10s %6s %9s %9s %9s %9s %9s" clock sinks min max mean skew slew]
+  foreach clock {clk pi_clk spi_sclk tap_tck} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    foreach macro $macros {
+      foreach pin [get_pins -of_objects $macro] {
+        if {[get_property $pin is_register_clock] || ![get_property $pin is_clock]} continue
+        if {$clock in [lmap found [get_property $pin clocks] {get_full_name $found}]} { lappend pins $pin }
+      }
+    }
+    # A register behind an inverter is clocked by the falling edge, half a period after the rising one
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set latencies {}
+    set slew 0.0
+    foreach pin $pins {
+      set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      if {$latency > $half} { set latency [expr {$latency - $half}] }
+      lappend latencies $latency
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set latencies [lsort -real $latencies]
+    set count [llength $latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
+    puts $out [format "  %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $clock $count [lindex $latencies 0] [lindex $latencies end] \
+                 $mean [expr {[lindex $latencies end] - [lindex $latencies 0]}] $slew]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+foreach {side label} {max setup min hold} {
+  puts $out [format "  %-5s worst %9.3f ns  total %10.3f ns  violations %6d" $label \
+               [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] \
+               [sta::endpoint_violation_count $side]]
+}
+
+# ----------------------------------------------------------------------------
+# Inserted cells
+# ----------------------------------------------------------------------------
+# Hold repair names its buffers hold*, and a clock buffer is one whose output carries a clock
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match {hold[0-9]*} [lindex [split [$inst getName] /] end]]} { incr hold_buffers }
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  if {[llength [get_property [get_pins "[$inst getName]/X"] clocks]]} { incr clock_buffers }
+}
+puts $out [format "  %-28s %6d" "hold buffers" $hold_buffers]
+puts $out [format "  %-28s %6d" "clock tree buffers" $clock_buffers]
+close $out
+
+tee -quiet -append -file $report {report_checks -path_delay max -group_path_count 1 -format end}
+tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 1 -format end}
+tee -quiet -append -file $report {report_checks -path_delay max -fields {fanout cap slew} -digits 3}
+tee -quiet -append -file $report {report_checks -path_delay min -fields {fanout cap slew} -digits 3}

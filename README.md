@@ -17,9 +17,11 @@ the macro rows.
 
 ## Status
 
-The design is **not signed off**. It has been taken through global placement
-on the designed floorplan. Clock trees, routing, the GDS and the full sign-off
-run are not done yet. The figures below come from commit `2801dbd`,
+The design is **not signed off**. It has been taken through placement on the
+designed floorplan, and a first clock-tree stage (run clock-01 in `runs/`)
+meets the insertion and skew targets with setup and hold positive in every
+mode at the slow and fast corners, with placement parasitics. Scan stitching,
+routing, the GDS and the full sign-off run are not done yet. The figures below come from commit `2801dbd`,
 in the runs named in the last column.
 
 | Target | Specification | Measured | Run |
@@ -29,7 +31,7 @@ in the runs named in the last column.
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
 | Cells | about 30,000 planned | 50,950 logic cells, 9,600 flops, 158 clock gates (synthesis, no buffers) | `make synth` |
 | Utilization | 52 % | 51.8 % after placement, core 3,199.68 x 1,708.56 um, die 3,950.40 x 2,450 um | `make check_floorplan` |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns | not measured: no clock tree yet | |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | 3.265 ns and 0.383 ns at the slow corner after the clock-tree stage, placement parasitics (estimate; not yet routed) | `make clock_report`, run clock-01 |
 | Idle power | <= 15 % of full load | not measured: no routed netlist yet | |
 | Partial-load power | <= 30 % of full load | not measured: no routed netlist yet | |
 | Static IR drop | <= 1.6 % at full load | not measured | |
@@ -56,7 +58,7 @@ Closed so far: the specification and interface, the reference model and its
 golden cases, the whole RTL at full size, the self-checking bench (11 runs,
 all passing on RTL), mutants above both bars, constraints for the three
 modes, and the flow through placement with setup met in every mode at the
-slow corner. Open: the clock trees, scan stitching, routing, fill, seal ring
+slow corner. A first clock-tree stage has run (clock-01). Open: scan stitching, routing, fill, seal ring
 and GDS, the hand-off views, every layout and deck check, gate-level
 simulation, coverage, the power ratios, IR drop, and the own scripts for
 clock insertion and skew, power and scan flush. The four-state reset check
