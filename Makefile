@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
 
-.PHONY: all model bench mutants coverage synth place timing checks check_floorplan early xcheck ci signoff clean
+.PHONY: all model bench mutants coverage synth place clock clock_report timing checks check_floorplan early xcheck ci signoff clean
 
 all: place
 
@@ -34,7 +34,7 @@ coverage:
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-synth place timing checks check_floorplan picture:
+synth place clock clock_report timing checks check_floorplan picture:
 	$(FLOW) $@
 
 early: place
