@@ -21,8 +21,10 @@ The design is **not signed off**. It has been taken through placement on the
 designed floorplan, and a first clock-tree stage (run clock-01 in `runs/`)
 meets the insertion and skew targets with setup and hold positive in every
 mode at the slow and fast corners, with placement parasitics. Scan stitching,
-routing, the GDS and the full sign-off run are not done yet. The figures below come from commit `2801dbd`,
-in the runs named in the last column.
+routing, the GDS and the full sign-off run are not done yet. The figures below come from commit `2801dbd`, and
+those of the clock-tree stage from `96b8768`, in the runs named in the last
+column. `make ci` on a clean clone of `269ccd9` ended with `6 passed, 0
+failed` in about 21 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
