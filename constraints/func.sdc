@@ -25,6 +25,9 @@ set_clock_uncertainty -hold  0.05  [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Operation holds scan_en low, so scan flops take functional data and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
+# With scan_en low no scan flop captures its SCD input, but the flops' Liberty times SCD against the
+# clock without a condition on SCE, so the chains would show up as paths between every pair of domains.
+set_disable_timing -from CLK -to SCD [get_lib_cells sg13g2_sdfrbpq_1]
 
 # test_mode holds every domain's clock mux on its functional clock. The timer's clock network does not
 # follow that constant, so the test clock input of each mux is cut as well, or the domains show two clocks.

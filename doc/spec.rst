@@ -676,15 +676,19 @@ width. The split of the 19.2 mV below is the starting point of the grid.
 ========================== =================================== ===============
 Part                       Choice                              Drop (est.)
 ========================== =================================== ===============
-core ring                  15 um on TopMetal1 and TopMetal2    2 mV
-TopMetal1 straps           10 um wide at a 100 um pitch        2 mV
-TopMetal2 straps           10 um wide at a 100 um pitch        shares the load
-macro straps, vias, rails  Metal5 over the macro pins, Metal1  up to 8 mV
-margin for macro hot spots                                     7 mV
+core ring                  20 um on TopMetal1 and TopMetal2    2 mV
+TopMetal1 straps           10 um wide at a 200 um pitch        3 mV
+TopMetal2 straps           10 um wide at a 200 um pitch        shares the load
+macro straps               Metal5, 4 um wide at a 40 um pitch  up to 4 mV
+vias and Metal1 rails                                          up to 4 mV
+margin for macro hot spots                                     6 mV
 ========================== =================================== ===============
 
-The ring figure takes a pad feeding 450 um of ring on each side with an even
-tap. The drop figures are estimates, and the sign-off IR check with the pads
+With p/w = 20 the straps give 1.8 x 10^-8 x 0.021 x 20 x 1,709² / 8 = 2.8 mV
+at 110 mW. A 100 um pitch would halve that, but each strap's via stacks to the
+Metal1 rails take routing tracks on Metal2 to Metal5, so the wider pitch is
+kept while the estimate stays inside the split. The ring figure takes a pad
+feeding 450 um of ring on each side with an even tap. The drop figures are estimates, and the sign-off IR check with the pads
 as sources decides the grid.
 
 9. Clock tree

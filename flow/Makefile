@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : dumai_mpe flow from RTL through the clock tree
+# Makefile : dumai_mpe flow from RTL to the routed database
 # ============================================================================
 
 FLOW   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place clock clock_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route clock_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -70,13 +70,28 @@ $(BUILD)/place.md5: $(BUILD)/global.odb $(FLOW)/place.tcl $(SDC) $(SETUP) FORCE
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call run_openroad,place,$(FLOW)/place.tcl)
 
+$(BUILD)/stitch.md5: $(BUILD)/place.odb $(FLOW)/stitch.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/stitch.odb: $(BUILD)/stitch.md5
+	$(call run_openroad,stitch,$(FLOW)/stitch.tcl)
+
 # The shift-mode hold repair needs a session of its own, and a failed one leaves no clock.odb behind
-$(BUILD)/clock.md5: $(BUILD)/place.odb $(FLOW)/clock.tcl $(FLOW)/clock_shift.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/clock.md5: $(BUILD)/stitch.odb $(FLOW)/clock.tcl $(FLOW)/clock_shift.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/clock.odb: $(BUILD)/clock.md5
 	$(call run_openroad,clock,$(FLOW)/clock.tcl)
 	@echo "clock_shift: $(BUILD)/clock_shift.log"
 	@$(OPENROAD) $(FLOW)/clock_shift.tcl > $(BUILD)/clock_shift.log 2>&1 || { tail -n 30 $(BUILD)/clock_shift.log; rm -f $@; exit 1; }
+
+$(BUILD)/route_global.md5: $(BUILD)/clock.odb $(FLOW)/route_global.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/route_global.odb: $(BUILD)/route_global.md5
+	$(call run_openroad,route_global,$(FLOW)/route_global.tcl)
+
+$(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/route.odb: $(BUILD)/route.md5
+	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -84,7 +99,10 @@ scan:      $(BUILD)/scan.odb
 grid:      $(BUILD)/grid.odb
 global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
+stitch:    $(BUILD)/stitch.odb
 clock:     $(BUILD)/clock.odb
+route_global: $(BUILD)/route_global.odb
+route:     $(BUILD)/route.odb
 
 # ----------------------------------------------------------------------------
 # Reports

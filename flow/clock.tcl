@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage place {slow fast}
+open_stage stitch {slow fast}
 read_mode func
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -52,3 +52,138 @@ sdc  = ["constraints/bist.sdc"]
 [[timing.macro_pin]]
 name   = ["u_pad_*/u_cell/pad"]
 reason = "every output drives the board's 10 pF, above the pad's Liberty capacitance limit but inside its delay tables"
+
+# ----------------------------------------------------------------------------
+# Crossings: asynchronous pins and resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "tap_trst_n"]
+to     = ["u_core.u_spi_target.*", "u_core.u_tap.*"]
+modes  = ["func", "bist"]
+reason = "The SPI and TAP flops take the pin resets without a synchronizer, because their clocks run only during a frame or a scan. At the release of rst_n the SPI frame logic is still held by the block flag, and the request and acknowledge flops have their reset value at D, so none of them changes on a clock edge near the release. The TAP leaves reset in Test-Logic-Reset and stays there while tap_tms is high, so its release is made with tap_tms high or tap_tck still."
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n", "u_core.u_spi_target.block_reg"]
+to     = ["u_core.u_spi_target.bit_count[*]_reg", "u_core.u_spi_target.shift_in[*]_reg", "u_core.u_spi_target.read_shift[*]_reg", "u_core.u_spi_target.spi_miso_reg"]
+modes  = ["func", "bist"]
+reason = "The SPI frame logic is reset while spi_cs_n is high or the block flag is set. The flag falls at most three core cycles after spi_cs_n rises, well inside the 100 ns that spi_cs_n must stay high between frames, so the frame logic always leaves reset at the falling edge of spi_cs_n with spi_sclk low. That release is bounded by a maximum delay in the SDC."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi_target.u_select_sync.stage_reg"]
+modes  = ["func", "bist"]
+reason = "The core samples the chip select to clear the block flag that a frame cut by the release of rst_n leaves set."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in the clk domain and in the pi_clk domain. In shift it is a timed tester input that resets every flop directly through the test muxes."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_regfile.core_reset_reg", "u_core.u_regfile.port_reset_reg", "u_core.u_bist.bist_active_reg"]
+reason = "CORE_RESET, PORT_RESET and a running BIST hold the pi_clk side of the pixel ports through its own reset synchronizer, which releases on pi_clk."
+
+# ----------------------------------------------------------------------------
+# Crossings: flags, toggles and Gray pointers
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_target.request_toggle_reg"]
+reason = "The SPI request toggles once for each read or write, and the core detects the change after two flops."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_target.ack_toggle_reg"]
+reason = "The core acknowledges each request with a toggle. For a read it reaches the SPI side before the 16th rising edge of spi_sclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tap.bist_start_toggle_reg"]
+reason = "An update of BIST_CTRL toggles the start bit, and the BIST engine starts on the change after two core flops."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_bist.done_reg"]
+reason = "The BIST done level is synchronized into the TAP, where it also qualifies the fail bits."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_in.u_fifo.write_gray[*]_reg"]
+reason = "Gray-coded write pointer of the input FIFO, one bit changes at a time."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_in.u_fifo.read_gray[*]_reg", "u_core.u_pixel_in.u_fifo.read_count[4]_reg"]
+reason = "Gray-coded read pointer of the input FIFO. Its top bit equals the top bit of the binary count, and synthesis keeps one flop for both."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_out.u_fifo.write_gray[*]_reg"]
+reason = "Gray-coded write pointer of the output FIFO, one bit changes at a time."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_out.u_fifo.read_gray[*]_reg", "u_core.u_pixel_out.u_fifo.read_count[4]_reg"]
+reason = "Gray-coded read pointer of the output FIFO. Its top bit equals the top bit of the binary count, and synthesis keeps one flop for both."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_in.overflow_toggle_reg"]
+reason = "Each beat lost to a full input FIFO toggles this flag, and the core turns the change into the OVERFLOW event."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_out.sent_toggle_reg"]
+reason = "The last beat of each result toggles this flag, and the core turns the change into the TILE_DONE event."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_in.core_ready_reg"]
+reason = "A level that rises once the core side of the input port leaves reset. Beats are accepted only after it has crossed."
+
+# ----------------------------------------------------------------------------
+# Crossings: held data
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pixel_in.u_fifo.entry[*]_reg"]
+reason = "Input FIFO words are written a cycle before the write pointer that covers them is published, and are read only behind the synchronized pointer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pixel_out.u_fifo.entry[*]_reg"]
+reason = "Output FIFO words are written a cycle before the write pointer that covers them is published, and are read only behind the synchronized pointer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_target.request_write_reg", "u_core.u_spi_target.request_address[*]_reg", "u_core.u_spi_target.request_data[*]_reg"]
+reason = "Request kind, address and data are set at or before the SPI edge that toggles the request, and hold until the next frame. The core takes them on the synchronized toggle."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_target.read_data[*]_reg"]
+reason = "Read data is loaded before the acknowledge toggles and holds until the next request. The shift register takes it at the 16th edge only once the synchronized acknowledge matches the request."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_bist.fail_reg", "u_core.u_bist.fail_bits[*]_reg"]
+reason = "The fail bits are set in the same cycle as done and hold until the next start. The TAP captures them only while the synchronized done flag is 1."
+
+# ----------------------------------------------------------------------------
+# Scan added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["pi_data"]
+stage  = "layout"
+reason = "Scan flops, their SCD and SCE pins, the lockup latches and one output mux for each of the 16 chains are added after synthesis. The chains enter at pi_data, whose pads now also feed the first scan flops. They leave at po_data through the output muxes, which pass the pixel data while test_mode is 0, so po_data stays compared."
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) hold the data where a chain passes from a pi_clk, spi_sclk or tap_tck flop to a clk flop. They are transparent while their clock is low and matter only in shift."

@@ -1,0 +1,36 @@
+# ============================================================================
+# route_detail.tcl : filler cells and detailed routing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage route_global {slow fast}
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+# Decap cells stay out: their Metal1 breaks the density and spacing rules beside the rails
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -output_drc $build/route_drc.rpt -verbose 1
+
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+check_antennas -report_file $build/route_antenna.rpt
