@@ -781,13 +781,40 @@ given in the Interface Specification, section 6.
 13. Scan
 ========
 
-Every flop is scanned, those of the SPI and TAP domains included. The 16
-chains run from ``pi_data[i]`` to ``po_data[i]`` and are balanced to within
-one flop, which makes about 394 flops a chain. In ``shift`` the test clock
-multiplexer at each domain root selects the ``clk`` pad, every reset comes
-from ``rst_n``, and ``scan_en`` opens every clock gate through its test
-enable. A load of all chains at 20 MHz takes about 20 us. The macros are not
-in the chains, and BIST covers them.
+Every flop is scanned, those of the SPI and TAP domains included. The 9,600
+scan flops form 16 chains of exactly 600, each running from ``pi_data[i]``
+to ``po_data[i]``. In ``shift`` the test clock multiplexer at each domain
+root selects the ``clk`` pad, every reset comes from ``rst_n``, and
+``scan_en`` opens every clock gate through its test enable. A load of all
+chains at 20 MHz takes 30 us. The macros are not in the chains, and BIST
+covers them.
+
+The chains are stitched after placement by location (``flow/stitch.tcl``).
+The flops of the ``pi_clk``, ``spi_sclk`` and ``tap_tck`` roots start the
+chain whose stripe of the core they lie in, falling-edge flops first, so a
+chain changes clock root at most once. The change passes a lockup latch
+(``sg13g2_dllrq_1``) that is transparent while the leaving root's clock is
+low. The remaining ``clk`` flops fill each chain to 600 in horizontal
+stripes from south to north, ordered in 48 um columns from west to east. The
+last flop of a chain is never a synchronizer's first stage. Each
+``po_data`` pad is fed through a multiplexer that selects the chain's end
+while ``test_mode`` is high.
+
+Chains 13 and 14 start with a falling-edge flop. A tester that changes
+``pi_data`` before the falling edge of ``clk`` (the 10 ns input delay of the
+``shift`` constraints) sees these two chains one cycle shorter, at 599
+cycles, and one that changes it after the falling edge sees 600. The scan
+flush check (``scripts/scan_flush.sh``) drives the pads 40 ns into each
+cycle and expects 600 on every chain.
+
+================ ======= ============ ============================================
+Chains           Flops   Lockups      Head of the chain
+================ ======= ============ ============================================
+0-8, 10, 11, 15  600     0            ``clk`` flops only
+9, 12            600     1            203 ``pi_clk`` flops each
+13               600     1            65 ``spi_sclk`` flops, one falling-edge
+14               600     1            60 ``tap_tck`` flops, one falling-edge
+================ ======= ============ ============================================
 
 14. Targets
 ===========
