@@ -47,18 +47,23 @@ xcheck: synth
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, and the tally is the last line. Mutants
-# take about seven minutes on six cores, so they run beside the flow.
+# take about seven minutes on six cores and coverage about a minute on three,
+# so both run beside the flow.
 CI_STEPS := model bench ci-flow xcheck early
 
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory mutants JOBS=6 > build/ci_mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory coverage JOBS=3 > build/ci_coverage.log 2>&1 & coverage=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	echo "==== coverage"; \
+	if wait $$coverage; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: coverage FAILED"; fi; \
+	cat build/ci_coverage.log; \
 	echo "==== mutants"; \
 	if wait $$mutants; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: mutants FAILED"; fi; \
 	cat build/ci_mutants.log; \

@@ -92,7 +92,8 @@
       "+test=commit",
       "+test=framing",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=widths"
     ]
   },
   "spec": "doc/spec.rst",

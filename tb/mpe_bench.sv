@@ -187,6 +187,24 @@ class mpe_bench;
       fail($sformatf("instruction register captured %b, expected 0001", captured));
   endtask
 
+  // Shift cycles, keeping the tap_tdo sample of each
+  task tap_shift(input int bits, input logic [31:0] value, input bit exit_last,
+                 output logic [31:0] captured);
+    bit sample;
+    captured = 32'h0;
+    for (int i = 0; i < bits; i++) begin
+      tap_cycle(exit_last && i == bits - 1, value[i], sample);
+      captured[i] = sample;
+    end
+  endtask
+
+  // A cycle outside Shift-IR and Shift-DR, where tap_tdo must be 0
+  task tap_quiet_cycle(input bit tms, input string where);
+    bit sample;
+    tap_cycle(tms, 1'b1, sample);
+    if (sample !== 1'b0) fail($sformatf("tap_tdo is %b in %s", sample, where));
+  endtask
+
   task pulse_tap_reset();
     pins.tap_trst_n = 1'b0;
     #(200.0);
@@ -1986,6 +2004,72 @@ class mpe_bench;
     check_passes(outcome, "odd widths");
     check_pass_cycles("framing");
     check_counters("odd widths");
+
+    drop_in_draining_buffer(source);
+  endtask
+
+  // P (eight passes) drains from its marker while Q (sixteen passes) holds
+  // the other two buffers, so L loads into the buffer that P drains from.
+  // L breaks its framing on beat 10, and the buffer must return to P's
+  // drain: N, narrower than P, then finds only that draining buffer and is
+  // dropped for overtaking, and P's result leaves whole.
+  task drop_in_draining_buffer(prng source);
+    tile_set     short_set;
+    tile_set     long_set;
+    tile_set     narrow_set;
+    model_result outcome;
+    int          p;
+    int          q;
+    int          l;
+    int          n;
+
+    short_set = new(128, 16);
+    short_set.add(step(ERODE, SQUARE, MASK));
+    for (int i = 1; i < 8; i++) short_set.add(step(i % 3, (i % 2 == 1) ? HEX : SQUARE, MARKER));
+    long_set = new(128, 16);
+    long_set.add(step(DILATE, HEX, MASK));
+    for (int i = 1; i < 16; i++) long_set.add(step(i % 3, (i % 2 == 0) ? HEX : SQUARE, MARKER));
+    narrow_set = new(64, 16);
+    narrow_set.add(step(ERODE, SQUARE, MASK));
+    commit_set(short_set);
+    stage_set(long_set);
+
+    // P and Q back to back, L once Q has started, N behind L's tail
+    align_camera();
+    p = push_tile(natural_image(source, 128, 16));
+    q = push_tile(natural_image(source, 128, 16));
+    push_idle(40);
+    l = push_tile(natural_image(source, 128, 16), 1, 0, FAULT_EARLY_EOL, 0, 10);
+    push_idle(8);
+    n = push_tile(natural_image(source, 64, 16));
+    void'(expect_tile(p, sent_tiles[p], short_set, "P, drains while L loads"));
+    void'(expect_tile(q, sent_tiles[q], long_set, "Q, runs while L and N arrive"));
+    expect_drop(EV_FRAMING);
+    expect_drop(EV_DROP_OVERTAKE);
+
+    spi_write_at((planned_sot_time[p] + planned_sot_time[q]) / 2.0, REG_COMMIT, 16'h0001);
+    committed();
+    stage_set(narrow_set);
+    spi_write_at(planned_sot_time[l] + 40.0 * pi_period(), REG_COMMIT, 16'h0001);
+    committed();
+
+    wait_results();
+    foreach (planned_sot_time[i]) if (i >= p) check_plan(i);
+    if (!result_first_time.exists(p) || !result_last_time.exists(p) ||
+        !result_first_time.exists(q)) begin
+      fail("drop in a draining buffer: results of P or Q missing");
+    end else if (result_first_time[p] > tile_sot_time[l] ||
+                 result_last_time[p] < tile_sot_time[n] + 64.0 * pi_period() ||
+                 result_first_time[q] < tile_sot_time[n] + 64.0 * pi_period()) begin
+      fail($sformatf("bench schedule: P drains %t to %t, Q from %t, L at %t, N at %t",
+                     result_first_time[p], result_last_time[p], result_first_time[q],
+                     tile_sot_time[l], tile_sot_time[n]));
+    end
+
+    outcome = send(natural_image(source, 64, 16), "tile after the drop in a draining buffer");
+    wait_results();
+    check_passes(outcome, "drop in a draining buffer");
+    check_counters("drop in a draining buffer");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2183,6 +2267,153 @@ class mpe_bench;
   endtask
 
   // --------------------------------------------------------------------------
+  // widths: rows of five to seven words, with exact pass times
+  // --------------------------------------------------------------------------
+  task run_widths();
+    prng         source;
+    int          widths[10]  = '{72, 65, 80, 90, 96, 81, 100, 112, 97, 112};
+    int          heights[10] = '{24, 9, 17, 20, 13, 1, 2, 30, 40, 3};
+    tile_set     setup;
+    image        tile;
+    model_result outcome;
+    logic [15:0] value;
+
+    source = new(32'h000C_C00C);
+    set_irq_mask(16'h0001 << EV_PASS_LIMIT);
+
+    for (int k = 0; k < 10; k++) begin
+      int    width;
+      int    height;
+      bit    reconstruction;
+      int    longest;
+      string name;
+      width  = widths[k];
+      height = heights[k];
+      setup  = new(width, height);
+      case (k)
+        0: begin
+          setup.add(step(ERODE, SQUARE, MASK));
+          setup.add(step(DILATE, HEX, MARKER));
+          setup.add(step(GRADIENT, SQUARE, MARKER));
+          tile = natural_image(source, width, height);
+        end
+        1: begin
+          setup.add(step(ERODE, HEX, MASK));
+          setup.add(recon(SQUARE, 255));
+          tile = serpentine_image(source, width, height);
+        end
+        2: begin
+          setup.add(step(GRADIENT, HEX, MASK));
+          setup.add(step(ERODE, SQUARE, MARKER));
+          setup.add(step(DILATE, SQUARE, MASK));
+          tile = noise_image(source, width, height);
+        end
+        3: begin
+          setup.add(step(DILATE, SQUARE, MASK));
+          setup.add(step(ERODE, HEX, MARKER));
+          setup.add(recon(HEX, 255));
+          tile = binary_image(source, width, height, 12);
+        end
+        4: begin
+          setup.add(step(DILATE, HEX, MASK));
+          setup.add(step(ERODE, HEX, MARKER));
+          setup.add(step(GRADIENT, HEX, MARKER));
+          tile = natural_image(source, width, height);
+        end
+        5: begin
+          setup.add(step(ERODE, SQUARE, MASK));
+          setup.add(recon(HEX, 255));
+          tile = noise_image(source, width, height);
+        end
+        6: begin
+          setup.add(step(GRADIENT, SQUARE, MASK));
+          setup.add(step(DILATE, HEX, MARKER));
+          setup.add(step(ERODE, SQUARE, MASK));
+          tile = noise_image(source, width, height);
+        end
+        7: begin
+          setup.add(step(ERODE, SQUARE, MASK));
+          setup.add(recon(SQUARE, 255));
+          tile = serpentine_image(source, width, height);
+        end
+        8: begin
+          setup.add(step(ERODE, SQUARE, MASK));
+          setup.add(step(ERODE, SQUARE, MARKER));
+          setup.add(recon(HEX, 255));
+          tile = binary_image(source, width, height, 30);
+        end
+        default: begin
+          setup.add(step(ERODE, HEX, MASK));
+          setup.add(recon(SQUARE, 2));
+          tile = serpentine_image(source, width, height);
+        end
+      endcase
+
+      reconstruction = 1'b0;
+      for (int i = 0; i < setup.length; i++)
+        if (setup.steps[i][1:0] == 2'(RECONSTRUCT)) reconstruction = 1'b1;
+      longest = pass_time(width, height, 1'b0);
+      if (reconstruction && pass_time(width, height, 1'b1) > longest)
+        longest = pass_time(width, height, 1'b1);
+
+      commit_set(setup);
+      spi_write(REG_PASS_CYCLES, 16'h0000);
+      name    = {"widths ", setup.describe()};
+      outcome = send(tile, name);
+      note($sformatf("%s: %0d passes of at most %0d cycles expected", name, outcome.passes,
+                     longest));
+      wait_results();
+      check_passes(outcome, name);
+      spi_read(REG_PASS_CYCLES, value);
+      if (int'(value) != longest)
+        fail($sformatf("%s: PASS_CYCLES is %0d, the pass table gives %0d", name, value, longest));
+    end
+    check_counters("widths");
+
+    clear_among_pass_ends(source);
+  endtask
+
+  // Twenty 16 x 4 tiles, each with two reconstruction passes of 19 cycles
+  // followed by fourteen neighborhood passes of 13. The clearing write to
+  // PASS_CYCLES lands among the short passes, 7 ns later on each tile, so
+  // the writes sweep more than one pass period and one meets a pass end.
+  // Every read must give 13, since a write in the cycle of a pass end must
+  // not keep the longer passes before it.
+  task clear_among_pass_ends(prng source);
+    tile_set     setup;
+    model_result outcome;
+    logic [15:0] value;
+    int          id;
+    int          short_pass;
+    realtime     tile_end;
+
+    setup = new(16, 4);
+    setup.add(step(ERODE, SQUARE, MASK));
+    setup.add(recon(SQUARE, 2));
+    for (int i = 2; i < 16; i++) setup.add(step(i % 3, (i % 2 == 1) ? HEX : SQUARE, MARKER));
+    commit_set(setup);
+    short_pass = pass_time(16, 4, 1'b0);
+    if (pass_time(16, 4, 1'b1) <= short_pass)
+      fail("bench: reconstruction passes are not the longer ones");
+
+    for (int k = 0; k < 20; k++) begin
+      align_camera();
+      push_idle(120);
+      id       = next_tile;
+      outcome  = send(natural_image(source, 16, 4), $sformatf("clear among pass ends %0d", k));
+      tile_end = planned_sot_time[id] + 31.0 * pi_period();
+      spi_write_at(tile_end + 800.0 + real'(k) * 7.0, REG_PASS_CYCLES, 16'h0000);
+      wait_results();
+      spi_read(REG_PASS_CYCLES, value);
+      if (int'(value) != short_pass)
+        fail($sformatf("clear among pass ends %0d: PASS_CYCLES is %0d, expected %0d", k, value,
+                       short_pass));
+    end
+    check_passes(outcome, "clear among pass ends");
+    check_counters("clear among pass ends");
+  endtask
+
+  // --------------------------------------------------------------------------
   // bist: TAP instructions, March C- on an idle chip and mid-tile
   // --------------------------------------------------------------------------
   task run_bist();
@@ -2220,6 +2451,9 @@ class mpe_bench;
     tap_dr(14, 32'h0, value);
     if (value[13:0] !== 14'h0000)
       fail($sformatf("BIST_STATUS is %04h before any run", value[13:0]));
+
+    tap_pause_states();
+    tap_reset_mid_scan();
 
     setup = new(32, 8);
     setup.add(step(ERODE, HEX, MASK));
@@ -2297,14 +2531,21 @@ class mpe_bench;
     exp_events[EV_BIST_ABORT] = 1'b1;
     check_events("after BIST mid-tile");
 
-    // rst_n during BIST: the run is lost and the chip works on
+    // rst_n during BIST, with the TAP in Shift-DR: the run is lost, the TAP
+    // returns to Test-Logic-Reset and the chip works on
     tap_instruction(IR_BIST_CTRL);
     bist_finished = 1'b0;
     tap_dr(1, 32'h1, value);
     #(20000.0);
+    tap_hold_bypass_one();
     assert_reset();
-    #(200.0);
+    #(20.0);
+    if (pins.tap_tdo !== 1'b0) fail($sformatf("tap_tdo is %b with rst_n low", pins.tap_tdo));
+    #(180.0);
     release_reset();
+    tap_reset_state = 1'b1;
+    tap_stay_in_reset();
+    expect_idcode("IDCODE after rst_n in Shift-DR");
     setup = new(32, 8);
     setup.add(step(DILATE, HEX, MASK));
     commit_set(setup);
@@ -2315,6 +2556,113 @@ class mpe_bench;
     wait_results();
     check_passes(outcome, "after rst_n during BIST");
     check_counters("after rst_n during BIST");
+  endtask
+
+  // Scans through Pause-IR and Pause-DR, and scans that update unshifted
+  task tap_pause_states();
+    logic [31:0] first;
+    logic [31:0] second;
+    bit          unused;
+
+    // BIST_STATUS in two halves around Pause-IR, then Exit2-IR to Update-IR.
+    // Its 14 bits capture 0 before any run, where a 1-bit register would
+    // return the shifted ones.
+    tap_enter_idle();
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift(2, 32'(IR_BIST_STATUS), 1'b1, first);
+    tap_quiet_cycle(1'b0, "Exit1-IR");
+    tap_quiet_cycle(1'b0, "Pause-IR");
+    tap_quiet_cycle(1'b1, "Pause-IR");
+    tap_quiet_cycle(1'b0, "Exit2-IR");
+    tap_shift(2, 32'(IR_BIST_STATUS >> 2), 1'b1, second);
+    tap_quiet_cycle(1'b0, "Exit1-IR");
+    tap_quiet_cycle(1'b1, "Pause-IR");
+    tap_quiet_cycle(1'b1, "Exit2-IR");
+    tap_quiet_cycle(1'b0, "Update-IR");
+    if ({second[1:0], first[1:0]} !== 4'b0001)
+      fail($sformatf("instruction register captured %b%b across Pause-IR", second[1:0],
+                     first[1:0]));
+    tap_dr(14, 32'h0000_3FFF, first);
+    if (first[13:0] !== 14'h0000)
+      fail($sformatf("BIST_STATUS loaded across Pause-IR returned %04h for 3FFF", first[13:0]));
+
+    // Capture-IR straight to Update-IR loads the captured 0001, IDCODE
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_quiet_cycle(1'b1, "Capture-IR");
+    tap_quiet_cycle(1'b1, "Exit1-IR");
+    tap_quiet_cycle(1'b0, "Update-IR");
+    expect_idcode("IDCODE from an unshifted instruction scan");
+
+    // IDCODE in 10 and 22 bits around Pause-DR
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift(10, 32'h0, 1'b1, first);
+    tap_quiet_cycle(1'b0, "Exit1-DR");
+    repeat (3) tap_quiet_cycle(1'b0, "Pause-DR");
+    tap_quiet_cycle(1'b1, "Pause-DR");
+    tap_quiet_cycle(1'b0, "Exit2-DR");
+    tap_shift(22, 32'h0, 1'b1, second);
+    tap_quiet_cycle(1'b1, "Exit1-DR");
+    tap_quiet_cycle(1'b0, "Update-DR");
+    if ({second[21:0], first[9:0]} !== TAP_IDCODE)
+      fail($sformatf("IDCODE reads %08h across Pause-DR", {second[21:0], first[9:0]}));
+
+    // Capture-DR to Exit1-DR, then Pause-DR and Exit2-DR back to Shift-DR:
+    // the captured IDCODE is shifted out whole
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_quiet_cycle(1'b1, "Capture-DR");
+    tap_quiet_cycle(1'b0, "Exit1-DR");
+    tap_quiet_cycle(1'b1, "Pause-DR");
+    tap_quiet_cycle(1'b0, "Exit2-DR");
+    tap_shift(32, 32'h0, 1'b1, first);
+    tap_quiet_cycle(1'b0, "Exit1-DR");
+    tap_quiet_cycle(1'b1, "Pause-DR");
+    tap_quiet_cycle(1'b1, "Exit2-DR");
+    tap_quiet_cycle(1'b0, "Update-DR");
+    if (first !== TAP_IDCODE)
+      fail($sformatf("IDCODE reads %08h after Capture-DR to Exit1-DR", first));
+  endtask
+
+  // Stops in Shift-DR with BYPASS selected and a 1 on tap_tdo
+  task tap_hold_bypass_one();
+    bit unused;
+    tap_instruction(IR_BYPASS);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b1, unused);
+    tap_cycle(1'b0, 1'b1, unused);
+    #(TCK_HALF);
+    if (pins.tap_tdo !== 1'b1)
+      fail($sformatf("tap_tdo is %b after BYPASS took a 1", pins.tap_tdo));
+  endtask
+
+  // tap_trst_n in Shift-DR: tap_tdo falls at once, and the controller
+  // returns to Test-Logic-Reset with IDCODE selected
+  task tap_reset_mid_scan();
+    tap_hold_bypass_one();
+    pins.tap_trst_n = 1'b0;
+    #(20.0);
+    if (pins.tap_tdo !== 1'b0) fail($sformatf("tap_tdo is %b with tap_trst_n low", pins.tap_tdo));
+    #(180.0);
+    pins.tap_trst_n = 1'b1;
+    tap_reset_state = 1'b1;
+    tap_stay_in_reset();
+    expect_idcode("IDCODE after tap_trst_n in Shift-DR");
+  endtask
+
+  // A TMS one holds Test-Logic-Reset, so a reset to any other state puts
+  // the following scan out of step
+  task tap_stay_in_reset();
+    bit unused;
+    tap_cycle(1'b1, 1'b0, unused);
   endtask
 
   bit bist_finished = 1'b0;
@@ -2400,6 +2748,7 @@ class mpe_bench;
       "framing":  run_framing();
       "resets":   run_resets();
       "bist":     run_bist();
+      "widths":   run_widths();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     if (pending_results() != 0) fail("results still expected at the end of the run");

@@ -36,9 +36,26 @@ module mpe_tb;
   assign pins.bist_done = bist_done;
   assign pins.bist_fail = bist_fail;
 
+  // The asynchronous resets reach the chip through copies made here, 1 ps
+  // after the bench's class sets them. Verilator 5.046 does not re-evaluate
+  // logic derived from a pin that a class writes through the virtual
+  // interface, so the TAP's reset term never fell when driven directly.
+  logic rst_n_pin      = 1'b1;
+  logic tap_trst_n_pin = 1'b1;
+
+  always @(pins.rst_n) begin
+    #0.001;
+    rst_n_pin = pins.rst_n;
+  end
+
+  always @(pins.tap_trst_n) begin
+    #0.001;
+    tap_trst_n_pin = pins.tap_trst_n;
+  end
+
   dumai_mpe dut (
     .clk        (pins.clk),
-    .rst_n      (pins.rst_n),
+    .rst_n      (rst_n_pin),
     .pi_clk     (pins.pi_clk),
     .pi_data    (pins.pi_data),
     .pi_valid   (pins.pi_valid),
@@ -58,7 +75,7 @@ module mpe_tb;
     .tap_tms    (pins.tap_tms),
     .tap_tdi    (pins.tap_tdi),
     .tap_tdo    (tap_tdo),
-    .tap_trst_n (pins.tap_trst_n),
+    .tap_trst_n (tap_trst_n_pin),
     .bist_done  (bist_done),
     .bist_fail  (bist_fail),
     .test_mode  (pins.test_mode),
