@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route clock_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -93,6 +93,11 @@ $(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(SETUP) 
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
 
+$(BUILD)/eco.md5: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/eco.odb: $(BUILD)/eco.md5
+	$(call run_openroad,eco,$(FLOW)/eco.tcl)
+
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
@@ -103,6 +108,7 @@ stitch:    $(BUILD)/stitch.odb
 clock:     $(BUILD)/clock.odb
 route_global: $(BUILD)/route_global.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -134,6 +140,19 @@ $(BUILD)/clock_report.txt: $(BUILD)/clock.odb $(FLOW)/clock_report.tcl $(SDC) $(
 	@grep -h -A10 "^mode" $@ | grep -v "^\[\|^--"
 
 clock_report: $(BUILD)/clock_report.txt
+
+# The same figures on the routed database, with extracted parasitics
+$(BUILD)/route_report.txt: $(BUILD)/route.odb $(FLOW)/clock_report.tcl $(SDC) $(SETUP)
+	@rm -f $@
+	@for run in $(CLOCK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  echo "route report $$mode $$corner: $(BUILD)/route_report_$${mode}_$$corner.log"; \
+	  FLOW_STAGE=route FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) $(FLOW)/clock_report.tcl > $(BUILD)/route_report_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/route_report_$${mode}_$$corner.txt >> $@; \
+	done
+	@grep -h -A10 "^mode" $@ | grep -v "^\[\|^--"
+
+route_report: $(BUILD)/route_report.txt
 
 # Layout picture of the placed design, committed beside the README
 picture: $(BUILD)/place.odb $(FLOW)/picture.tcl $(FLOW)/picture.py

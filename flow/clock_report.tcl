@@ -6,14 +6,23 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set mode   $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
-open_stage clock [list $corner]
+set stage  [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "clock"}]
+open_stage $stage [list $corner]
 set ::clock_tree_built 1
 read_mode $mode
-estimate_parasitics -placement
 
-set report $build/clock_report_${mode}_$corner.txt
+# Routed stages are extracted with the kit's nominal rules at every corner
+if {$stage eq "clock"} {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+} else {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set parasitics "extracted parasitics (nominal rules)"
+}
+
+set report $build/${stage}_report_${mode}_$corner.txt
 set out [open $report w]
-puts $out "mode $mode, corner $corner, placement parasitics, propagated clocks"
+puts $out "mode $mode, corner $corner, stage $stage, $parasitics, propagated clocks"
 
 # ----------------------------------------------------------------------------
 # Insertion delay

@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+detailed_route \
   -output_drc $build/route_drc.rpt -verbose 1
 
 save_stage route

@@ -132,3 +132,75 @@ The stage added 3,922 clock-tree buffers and 942 hold buffers. The SPI and
 TAP clocks show 0.74 ns of skew at the slow corner, against a 100 ns period.
 Not yet checked: the routed tree, the port-skew rule of sign-off with
 extracted parasitics, and the scan chains, which are still unstitched.
+
+clock-02
+========
+
+The scan chains were stitched after placement (``flow/stitch.tcl``) and the
+clock stage was run again on the stitched database. The first attempt showed
+``func`` setup at -12.1 ns: the Liberty of ``sg13g2_sdfrbpq_1`` times ``SCD``
+without a condition on ``SCE``, so the chains appeared as paths between every
+pair of domains. ``func.sdc`` now disables the ``SCD`` checks while
+``scan_en`` is held low, and the stage was run again from placement.
+
+.. code-block:: text
+
+   u_core/u_spi_target/spi_miso_reg/SCD (sg13g2_sdfrbpq_1)  448.48  460.56  -12.08 (VIOLATED)
+   u_core/u_tap/tap_tdo_reg/SCD (sg13g2_sdfrbpq_1)          448.46  461.41  -12.96 (VIOLATED)
+
+After the fix, ``make clock_report`` gives the figures below at the slow
+corner, with placement parasitics: ``clk`` insertion 2.882 to 3.265 ns, skew
+0.383 ns, setup WNS -0.010 ns at four endpoints of the write-back data
+registers, hold WNS +0.097 ns (+0.050 ns at the fast corner). The stage added
+3,924 clock-tree buffers and 1,058 hold buffers.
+
+route-01
+========
+
+Global routing (``flow/route_global.tcl``) ended with no overflow, after the
+layer reserves were lowered on Metal3 and Metal5. A probe on the clock-01
+database had 1,566 overflows with 0.5 on Metal3, all at the mouths of the
+middle macro channel, where about 400 nets from two rows of macro pins turn
+into the central column.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          517337        140733           27.20%             0 /  0 /  0
+   Metal3         1372237        354552           25.84%             0 /  0 /  0
+   Metal4         1257533        152388           12.12%             0 /  0 /  0
+   Metal5         1594158        178297           11.18%             0 /  0 /  0
+
+Antenna repair after global routing left no violation, and repair with
+global-route parasitics ended at setup WNS 0.00 ns and hold +0.05 ns.
+Detailed routing (``flow/route_detail.tcl``, 8 threads) took 31.6 minutes
+and ended with no DRC violation, from 26,526 after the first pass. The
+router's own antenna check then found 36 nets over the ratio.
+
+``make route_report`` extracts the routed database with the kit's nominal
+OpenRCX rules and times it at each corner. Setup is met everywhere with
+margin (+1.111 ns ``func`` and ``bist``, +2.618 ns ``shift`` at the slow
+corner), but hold misses at about 710 endpoints at every corner, mostly at
+the macros' data and mask pins, whose hold time is 1.0 ns at the slow corner.
+Global-route estimates had shown those paths positive.
+
+.. code-block:: text
+
+   u_core/u_buffer_switch/g_buffer[1].u_buffer/g_macro[1].u_sram/u_macro/A_DIN[49]
+                            1.005    3.433   library hold time
+                                    -0.646   slack (VIOLATED)
+
+========== ========== ============= ============= =========== ============ ============
+Corner     Clock      Insertion min Insertion max Skew        Setup WNS    Hold WNS
+========== ========== ============= ============= =========== ============ ============
+slow       clk        2.262         2.755         0.493       +1.111       -0.646
+typical    clk        1.426         1.737         0.312       +3.373       -0.397
+fast       clk        0.966         1.177         0.212       +4.495       -0.267
+========== ========== ============= ============= =========== ============ ============
+
+An incremental repair of the routed database stopped in the router with
+DRT-1010 (non-orthogonal wires read back at off-grid macro and pad pin
+access), and a second attempt that rerouted those nets as well turned into
+a full reroute with 175,510 violations a third of the way through its first
+pass. The ECO stage (``flow/eco.tcl``) therefore repairs hold against the
+extracted parasitics and routes every signal net again.
