@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
 
-.PHONY: all model bench mutants coverage synth place clock clock_report timing checks check_floorplan early xcheck ci signoff clean
+.PHONY: all model bench mutants coverage synth place stitch clock route_global route eco final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
 
 all: place
 
@@ -34,7 +34,7 @@ coverage:
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-synth place clock clock_report timing checks check_floorplan picture:
+synth place stitch clock route_global route eco final gds views clock_report route_report timing checks check_floorplan picture:
 	$(FLOW) $@
 
 early: place
@@ -76,8 +76,15 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# Rebuilds through the filled GDS, runs every check, then the project's own scripts on the final netlist
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(FLOW) gds views route_report
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_flush || status=1; \
+	scripts/reset_xcheck.sh $(BUILD)/xcheck_final $(BUILD)/final.v || status=1; \
+	scripts/power_ratio.sh $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final_typ.spef || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -527,7 +527,9 @@ which is set to 3,199.68 um, a whole number of 0.48 um sites. The core runs
 from (375.36, 370.44) to (3,575.04, 2,079.00) um, and the die is
 3,950.40 x 2,450 um, the core width plus 375.36 um on each side. The
 macro blocks and the port strips keep the widths of the plan, and the
-central column takes the extra width. The north edge needs
+central column takes the extra width. These are the outline at RTL freeze
+(commit ``aeb59fe``): a die of 9.68 mm² and a core of 5.47 mm², which the
+first full pass fills to 53.8 % with cells and macros. The north edge needs
 19 x 82 um = 1,558 um of the 3,310 um between its corners, so the pad count
 sets no limit there.
 

@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -97,6 +97,56 @@ $(BUILD)/eco.md5: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Final database, hand-off views and layout
+# ----------------------------------------------------------------------------
+FINAL_FROM ?= route
+CORNERS    := slow typ fast
+PYTHON_EXE ?= python3
+KLAYOUT    ?= klayout
+KIT_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_RUN     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz -r
+# Die width, die height and bond pad size as the floorplan sets them
+FLOORPLAN   = $(shell echo 'source $(FLOW)/floorplan_settings.tcl; puts "[lrange $$die_area 2 3] $$bond_pad_size"' | tclsh)
+
+define run_tool
+	@echo "$(1): $(BUILD)/$(1).log"
+	@$(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(BUILD)/final.md5: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/final.odb: export FLOW_FINAL_FROM = $(FINAL_FROM)
+$(BUILD)/final.odb: $(BUILD)/final.md5
+	$(call run_openroad,final,$(FLOW)/final.tcl)
+
+# Parasitics and timing view, one corner a session
+$(BUILD)/final_%.lib $(BUILD)/final_%.spef: $(BUILD)/final.odb $(FLOW)/final_views.tcl $(SDC) $(SETUP)
+	@echo "final views $*: $(BUILD)/final_views_$*.log"
+	@FLOW_CORNER=$* $(OPENROAD) $(FLOW)/final_views.tcl > $(BUILD)/final_views_$*.log 2>&1 || { tail -n 30 $(BUILD)/final_views_$*.log; exit 1; }
+
+# The kit's generator names the cell after the file, which must differ from the LEF's mpe_bondpad
+$(BUILD)/bondpad_square.gds: $(FLOW)/floorplan_settings.tcl
+	$(call run_tool,bondpad,$(KIT_RUN) $(KIT_SCRIPT)/bondpad.py -rd diameter=$(word 3,$(FLOORPLAN)) -rd shape=square -rd output=$@)
+
+$(BUILD)/stream.gds: $(BUILD)/final.odb $(BUILD)/bondpad_square.gds $(FLOW)/stream.py $(FLOW)/bondpad.lef
+	$(call run_tool,stream,$(PYTHON_EXE) $(FLOW)/stream.py $(BUILD)/final.def $(BUILD)/bondpad_square.gds $@)
+
+# The kit's seal ring script takes the die height as its width
+$(BUILD)/seal.gds: $(BUILD)/stream.gds $(FLOW)/floorplan_settings.tcl
+	$(call run_tool,seal,$(KIT_RUN) $(KIT_SCRIPT)/sealring.py -rd input=$< -rd output=$@ -rd width=$(word 2,$(FLOORPLAN)) -rd height=$(word 1,$(FLOORPLAN)))
+
+# The kit fills the metals; its Activ fill does not finish on a die of this size, so fill.py takes it
+$(BUILD)/metal_fill.gds: $(BUILD)/seal.gds
+	$(call run_tool,metal_fill,$(KIT_RUN) $(KIT_SCRIPT)/filler.py -rd no_activ -rd output_file=$@ $<)
+
+$(BUILD)/final.gds: $(BUILD)/metal_fill.gds $(FLOW)/fill.py
+	$(call run_tool,fill,$(PYTHON_EXE) $(FLOW)/fill.py $< $@)
+
+final: $(BUILD)/final.odb
+views: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib)
+gds:   $(BUILD)/final.gds
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb

@@ -17,6 +17,8 @@ if {$stage eq "clock"} {
   set parasitics "placement parasitics"
 } else {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/${stage}_report_$corner.spef
+  read_spef $build/${stage}_report_$corner.spef
   set parasitics "extracted parasitics (nominal rules)"
 }
 

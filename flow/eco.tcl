@@ -13,17 +13,25 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Extracted, the routed design misses hold at the macro data pins by up to 0.65 ns that global-route
-# estimates did not show, so it is repaired against its own parasitics.
+# Extracted, the routed design carries about twice the wire capacitance per micron that the LEF's
+# layer values give the estimates, and misses setup by up to 8.6 ns on long nets with weak drivers,
+# so it is repaired against its own parasitics. The extraction reaches the timer only through a SPEF.
 remove_fillers
 array set master_before {}
 foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
 
 extract_parasitics -ext_model_file $rules
+write_spef $build/eco_route.spef
+read_spef $build/eco_route.spef
 report_tns
 report_wns
 report_worst_slack -min
 
+# Nets that repair changes are estimated again, with per-micron values near the extraction's average
+# (the OpenROAD flow's correlation of the kit's OpenRCX rules) instead of the LEF's
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+set_wire_rc -clock  -resistance 2.49e-3 -capacitance 1.45e-4
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
@@ -79,6 +87,8 @@ save_stage eco
 # ----------------------------------------------------------------------------
 check_antennas -report_file $build/eco_antenna.rpt
 extract_parasitics -ext_model_file $rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
 report_tns
 report_wns
 report_worst_slack -min

@@ -204,3 +204,115 @@ access), and a second attempt that rerouted those nets as well turned into
 a full reroute with 175,510 violations a third of the way through its first
 pass. The ECO stage (``flow/eco.tcl``) therefore repairs hold against the
 extracted parasitics and routes every signal net again.
+
+eco-01
+======
+
+The route-01 figures above were read without wire parasitics:
+``extract_parasitics`` fills the database, and the timer sees the result
+only after ``write_spef`` and ``read_spef``. Read that way, the route-01
+database misses setup by up to 7.28 ns (TNS -1,497.7 ns) at the slow corner,
+and a first ECO attempt that had repaired hold on the unannotated timing and
+routed again missed it by 8.58 ns at 1,513 endpoints with hold met
+everywhere. The extraction gives about twice the wire
+capacitance per micron that the LEF's layer values give the flow's
+estimates (0.183 against 0.092 fF/um on Metal3), so long nets with weak
+drivers, such as the macro read data on their way to the central column,
+were sized for half their load.
+
+.. code-block:: text
+
+   u_core/u_buffer_switch/g_buffer[0].u_buffer/_1331_/Y (sg13g2_o21ai_1)   cap 0.469 pF  slew 4.482 ns  delay 3.316 ns
+   u_core/u_buffer_switch/_2750_/Y (sg13g2_nand3_1)                        cap 0.413 pF  slew 5.552 ns  delay 4.386 ns
+   u_core/u_pass_engine/u_extractor/mask[116]_reg/D                        slack -8.577 (VIOLATED)
+
+``flow/eco.tcl`` now reads the extraction through a SPEF, estimates the
+nets it changes with per-micron values near the extraction's average, and
+repairs design rules, setup and hold before routing every signal net again.
+Its repair took the slow-corner setup WNS from -7.28 to -4.05 ns (TNS from
+-1,497.7 to -97.6 ns, 177 endpoints left), with 888 buffers and 1,257 cells
+resized; it inserted 98 hold buffers.
+
+final-01
+========
+
+The ECO of eco-01 stopped in its own antenna repair, whose incremental
+global route ended with GRT-0232 (congestion too high) once 888 buffers and
+146 diodes had been added. The first full pass therefore takes its final
+database from route-01 as routed (``FINAL_FROM = route`` in
+``flow/Makefile``): ``make -C flow gds views`` wrote ``final.odb``, the
+netlist, DEF, SDC, LEF abstract and the filled GDS. The stages took 73 s
+(final), 36 s (stream), 14 s (seal ring), 11.5 min (the kit's metal fill)
+and 5.5 min (``flow/fill.py``, Activ and GatPoly fill).
+
+The project's own scripts on this pass:
+
+============================ ==================================================
+Script                       Result
+============================ ==================================================
+``scripts/scan_flush.sh``    PASS, 16 chains of 600 flops, no mismatch or
+                             unknown, final netlist (428 s in Icarus)
+``scripts/reset_xcheck.sh``  PASS, 822 samples without an unknown control
+                             output, final netlist
+``make route_report``        ``clk`` 3.108 to 4.073 ns, skew 0.965 ns at slow;
+                             0.669 ns typical; 0.492 ns fast
+============================ ==================================================
+
+Sign-off (``signoff run --only`` with the checks split over three runs, each
+with its own ``--out``) gave the verdicts below. A FAIL marked "row" fails
+only because its pending row has nothing left to cover.
+
+=============== ======= ====================================================
+Check           Verdict Figure or first miss
+=============== ======= ====================================================
+lock            PASS    2 of 2
+design          PASS    14 of 14
+bench           PASS    18 of 18
+coverage        PASS    lines 99.2 %, branches 98.3 %
+size            PASS    51,006 cells
+gatesim         row     24 of 25: every run on the synthesized and the final
+                        netlist from four starts
+equiv           row     6 of 7
+rtl             row     6 of 7
+structure       row     7 of 8
+crossings       PASS    27 of 27
+placement       row     3 of 4
+macros          row     7 of 8
+grid            row     11 of 12
+routing         row     6 of 7
+antenna         OPEN    36 nets, worst ratio 551.6 against 200
+corners         row     15 of 16
+parasitics      OPEN    764 nets without parasitics in the check's timer
+slack           OPEN    setup -8.82 ns func at slow, 1,613 endpoints
+clocks          row     27 of 28
+electrical      OPEN    1,750 pins over the slew limit at slow
+sdc             FAIL    pad ports' budgets against the clock pin
+constrained     PASS    26 of 26
+exceptions      PASS    3 of 3
+goals           PASS    pass_cycles_at_16_lanes 1,040
+power, ir       OPEN    stopped on a net name (see below)
+record          OPEN    runs/signoff.csv not yet written
+=============== ======= ====================================================
+
+The parasitics, power and ir misses share one cause. The clock tree and
+repair name their cells and nets after the nets they buffer, hierarchy
+slashes and escaped brackets included, and the timer can't match 764 of
+those names in a SPEF written from the database. A copy of the final stage
+that flattens those names (6,338 cells and nets, registers untouched) read
+its own SPEF back with 0 partially annotated drivers, against 764 before;
+``flow/final.tcl`` now does so.
+
+The ``sdc`` miss is a constraint fault: ``at_mean_arrival`` sets the port
+budgets against the mean register arrival, but pad ports are judged against
+the clock pin once the tree exists (``pi_data`` input delay 4.86 to 11.66 ns
+against at most 1.0 and at least 7.8 ns).
+
+The setup miss comes from the estimates. ``set_wire_rc -layer`` takes the
+LEF's values (0.092 fF/um on Metal3), about half the extraction's, so
+placement, the tree stage and global-route repair all sized long nets for
+half their load. A trial of the flow with per-layer values near the
+extraction's average (``set_layer_rc``, 0.183 fF/um on Metal3, the
+correlation published with the OpenROAD flow scripts' IHP platform) reached
+-0.09 ns after global placement and repair, and then stopped in the clock
+stage's level balancing on a reference latency that was not measured; it is
+the next step.

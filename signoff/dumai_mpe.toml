@@ -187,3 +187,12 @@ reason = "Scan flops, their SCD and SCE pins, the lockup latches and one output 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) hold the data where a chain passes from a pi_clk, spi_sclk or tap_tck flop to a clk flop. They are transparent while their clock is low and matter only in shift."
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Full load is the workload's steady streaming window, between the figures that the bench prints
+[power]
+workload = "test=workload"
+from_ns  = "power_start_ns"
+to_ns    = "power_end_ns"

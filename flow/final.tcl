@@ -1,0 +1,68 @@
+# ============================================================================
+# final.tcl : final database, netlist, DEF, constraints and abstract
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set start_stage [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}]
+open_stage $start_stage {slow}
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Row fill
+# ----------------------------------------------------------------------------
+# An ECO on the routed database can open gaps in the rows, so they are closed again here.
+# Plain fill only, since decap cells break the kit's Metal1 spacing rule beside the rails.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# The tree and repair name their cells and nets after the nets they buffer, with the hierarchy's
+# slashes and escaped brackets inside. A SPEF written from the database then names 764 nets in a way
+# that the timer can't find again, so those names are flattened. Registers keep their names.
+proc flat_name {name} { return [string map {"\\/" "_" "\\\[" "_" "\\\]" "_" "/" "_" "\[" "_" "\]" "_"} $name] }
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match "u_*" $name] || [string first "/" $name] < 0} continue
+  $object rename [flat_name $name]
+  incr renamed
+}
+puts "final renamed $renamed"
+
+# ----------------------------------------------------------------------------
+# Database and layout
+# ----------------------------------------------------------------------------
+save_stage final
+write_def $build/final.def.tmp
+file rename -force $build/final.def.tmp $build/final.def
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# Row fill, pad spacers, corners and bond pads have no function and no simulation model
+set physical_only {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER PAD_SPACER COVER}} {
+    lappend physical_only [[$inst getMaster] getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $build/final.v
+
+# ----------------------------------------------------------------------------
+# Constraints and abstract
+# ----------------------------------------------------------------------------
+write_sdc -no_timestamp $build/final.sdc
+write_abstract_lef $build/final.lef
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set counts [dict create]
+foreach inst [$block getInsts] { dict incr counts [[$inst getMaster] getType] }
+dict for {type count} $counts { puts [format "final %-14s %8d" $type $count] }

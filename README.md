@@ -9,73 +9,100 @@ at 116 MHz, the pixel ports at 58 MHz, the SPI register target and the memory
 BIST test access port at 10 MHz. The chip has 70 pads and is implemented as one
 flat level, `dumai_mpe`.
 
-![Placed design](doc/layout_place.png)
+![Routed design](doc/layout_final.png)
 
-The picture shows the placed design (`make picture`): pads in green, SRAMs in
-blue, standard cells in red, with the TopMetal grid and the Metal5 straps over
-the macro rows.
+The picture shows the final database of the first full pass (`FLOW_STAGE=final
+flow/picture.tcl` and `flow/picture.py`): pads in green, SRAMs in blue with
+their Metal5 straps, standard cells in red, signal wiring in blue-grey, and
+the TopMetal grid. `doc/layout_place.png` shows the placed design.
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement on the
-designed floorplan, and a first clock-tree stage (run clock-01 in `runs/`)
-meets the insertion and skew targets with setup and hold positive in every
-mode at the slow and fast corners, with placement parasitics. Scan stitching,
-routing, the GDS and the full sign-off run are not done yet. The figures below come from commit `2801dbd`, and
-those of the clock-tree stage from `96b8768`, in the runs named in the last
-column. `make ci` on a clean clone of `269ccd9` ended with `6 passed, 0
-failed` in about 21 minutes.
+The design is **not signed off**. A first full pass has taken it from RTL to
+a sealed, filled GDS (run final-01 in `runs/`): scan chains stitched, clock
+trees built, routed with no DRC violation from the router, filler, seal ring
+and metal and active fill, and the hand-off views. The sign-off command has
+run on that pass, and its misses are listed below and in `signoff/pending`.
+The main miss is timing: the flow's wire estimates carry half the
+capacitance per micron that extraction finds, so long nets were sized for
+half their load and setup misses by 8.82 ns at the slow corner once the
+routed database is extracted.
+
+The figures come from the flow at commit `4de14d0` with the final stage of
+the commit that carries this README (the final database is taken from the
+routed stage, since the ECO stage stopped in global routing), and from the
+sign-off runs named in the last column. The RTL is frozen at `aeb59fe` (see
+below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | setup WNS +0.075 ns in `func` and `bist`, +0.539 ns in `shift`, slow corner | `make timing`, placement parasitics, ideal clocks |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -8.82 ns in `func` and `bist` at slow (1,613 endpoints), -1.30 ns at typical; `shift` setup -0.98 ns (scan_en to the SPI output flop) and hold -0.11 ns (31 endpoints); recovery -0.04 ns; hold met in `func` and `bist` | `signoff --only slack`, final-01 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 (in place), 1,032 (reconstruction) | `signoff --only bench`, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 50,950 logic cells, 9,600 flops, 158 clock gates (synthesis, no buffers) | `make synth` |
-| Utilization | 52 % | 51.8 % after placement, core 3,199.68 x 1,708.56 um, die 3,950.40 x 2,450 um | `make check_floorplan` |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | 3.265 ns and 0.383 ns at the slow corner after the clock-tree stage, placement parasitics (estimate; not yet routed) | `make clock_report`, run clock-01 |
-| Idle power | <= 15 % of full load | not measured: no routed netlist yet | |
-| Partial-load power | <= 30 % of full load | not measured: no routed netlist yet | |
-| Static IR drop | <= 1.6 % at full load | not measured | |
-| Memory BIST | all 12 macros pass on the final netlist | passes on RTL (`test=bist`); no final netlist yet | `signoff --only bench` |
-| Scan | 16 chains, flushed at 20 MHz | 9,600 scan flops; chains not stitched yet | `make check_floorplan` |
-| Four-state reset | no control output unknown after reset | none unknown over 800 samples after reset, synthesized netlist | `make xcheck` (Icarus) |
-| Bench on RTL | every run passes | 11 of 11 runs pass (17 of 17 items) | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `signoff --only mutants`, commit 5f53f0b |
+| Cells | about 30,000 planned | 51,006 cells in the synthesized netlist (sign-off figure `synth_cells`), 9,600 flops, 158 clock gates | `signoff --only size` |
+| Utilization | 52 % | 53.8 % final: 1,142,200 um2 of cells and 1,801,200 um2 of macros in a core of 3,199.68 x 1,708.56 um; die 3,950.40 x 2,450 um | sign-off figures, final-01 |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed** at slow: 3.108 to 4.073 ns, skew 0.965 ns; typical 2.012 to 2.681 ns, 0.669 ns; fast 1.390 to 1.882 ns, 0.492 ns | `make route_report`, extracted, final-01 |
+| Idle power | <= 15 % of full load | not measured on the routed netlist (see open items); 6.12 % before layout | `scripts/power_ratio.sh` on `place.v` |
+| Partial-load power | <= 30 % of full load | not measured on the routed netlist; 16.42 % before layout | same |
+| Static IR drop | <= 1.6 % at full load | not measured: the power check stops on a net-name mismatch | `signoff --only power,ir` |
+| Memory BIST | all 12 macros pass on the final netlist | `test=bist` passes on the synthesized and the final netlist from four starts | `signoff --only gatesim`, 24 of 25 items (the 25th is a stale pending row) |
+| Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops flushed on the final netlist, no mismatch or unknown | `scripts/scan_flush.sh` |
+| Four-state reset | no control output unknown after reset | none unknown over 822 samples after reset, final netlist | `scripts/reset_xcheck.sh` (Icarus) |
+| Bench on RTL | every run passes | 12 of 12 runs pass (18 of 18 items) | `signoff --only bench` |
+| Coverage | 90 % of lines and branches | 99.2 % of lines, 98.3 % of branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | `signoff --only mutants` at `35ba5a6` |
+| Antennas | none | **36 nets** over the ratio after detailed routing | `signoff --only antenna` |
+| DRC and LVS | clean | see `runs/runs.rst`, final-01 | `signoff --only drc,lvs` |
 
-Open items stand in `signoff/pending` with their figures. The run table and
-the records of the runs that decided something are in `runs/`.
+Sign-off on final-01 passed lock, design, bench, coverage, size, crossings
+(27 items), constrained, exceptions and goals, and equiv, rtl, structure,
+placement, macros, grid, routing, corners, clocks and gatesim apart from the
+pending rows that those results make stale. Open: slack, electrical (1,750
+pins over the slew limit at slow), antenna, parasitics (764 nets that the
+check finds without parasitics), sdc (the pad ports' budgets are set from
+the mean register arrival but judged against the clock pin once the tree
+exists), power and ir (a net name that the check's extraction and the final
+netlist write differently), and record. The name fault is fixed in
+`flow/final.tcl` after final-01: a copy of the final stage with flattened
+tree and repair names read its SPEF back with every driver fully annotated.
+`make signoff` rebuilds through the GDS, runs every check in one run and
+then the project's own scripts; for final-01 the checks ran in three
+`--only` runs instead, listed in `runs/runs.rst`.
 
-The size differs from the plan. Synthesis at 16 lanes gives 50,950 cells
-against the 30,000 of the requirements (32,100 in the plan's unit table),
-mostly in the extractor's line buffers, the write-back delay line with its two
-128-bit write ports, and the pipelined lanes. The tile buffer word is fixed at
-128 bits by the two-macro-wide banking, so 8 lanes would need a word
-serializer and would halve every pass, and it would leave the line buffers,
-tile buffers, FIFOs and register file as they are (about 37,000 cells by
-estimate). `LANES` therefore stays 16, and the specification's planned size
-is corrected to the synthesized one. The locked limits plan 60,000 cells.
+The size differs from the plan. Synthesis at 16 lanes gives about 51,000
+cells against the 30,000 of the requirements (32,100 in the plan's unit
+table), mostly in the extractor's line buffers, the write-back delay line
+with its two 128-bit write ports, and the pipelined lanes. The tile buffer
+word is fixed at 128 bits by the two-macro-wide banking, so 8 lanes would
+need a word serializer and would halve every pass, and it would leave the
+line buffers, tile buffers, FIFOs and register file as they are (about
+37,000 cells by estimate). `LANES` therefore stays 16, and the
+specification's planned size is corrected to the synthesized one. The locked
+limits plan 60,000 cells.
 
-Closed so far: the specification and interface, the reference model and its
-golden cases, the whole RTL at full size, the self-checking bench (11 runs,
-all passing on RTL), mutants above both bars, constraints for the three
-modes, and the flow through placement with setup met in every mode at the
-slow corner. A first clock-tree stage has run (clock-01). Open: scan stitching, routing, fill, seal ring
-and GDS, the hand-off views, every layout and deck check, gate-level
-simulation, coverage, the power ratios, IR drop, and the own scripts for
-clock insertion and skew, power and scan flush. The four-state reset check
-runs on the synthesized netlist and passes.
+### RTL freeze
+
+The RTL is frozen at commit `aeb59fe`; it has not changed since. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message. The core width at freeze is 3,199.68 um (core
+3,199.68 x 1,708.56 um, die 3,950.40 x 2,450 um, 9.68 mm2), which gave 51.8 %
+after placement and 53.8 % in the final database.
+
+### Weaknesses
 
 Mutants that survive the bench are weaknesses of the tests, listed here
 because the bars were met without them. In the draw of `signoff --only
-mutants` at commit 5f53f0b (RTL and bench unchanged since) they are: an unused mode code of the load
-assembler after a rejected tile, which behaves as idle; the write-back tag
-register without its reset, written before it is read; a BIST fail bit that
-is never set and the BIST write enable stuck at 1, which no test can reach
-from the pins while the macro models have no faults; and, in control logic,
-the sequencer's set-up condition stuck at 1 (three mutants), a lane-array
-stage enable, the first stage of the port-reset synchronizer, and one arm of
-the BIST state decode.
+mutants` at `35ba5a6` they are the write-back tag register without its
+reset, which is written before it is read; a BIST fail bit that is never
+set and the BIST write enable stuck at 1, which no test can reach from the pins
+while the macro models have no faults; and, in control logic, the
+sequencer's set-up condition stuck at 1 (three mutants), a lane-array stage
+enable, the first stage of the port-reset synchronizer, and one arm of the
+BIST state decode. The chains 13 and 14 shift 599 cycles for a tester that
+changes `pi_data` before the falling clock edge (spec section 13). The power
+ratios capture their window through a Verilator internal call. The TAP takes
+`tap_trst_n` without a synchronizer, which a release on a `tap_tck` edge
+with `tap_tms` low could upset.
 
 ## Test command
 
