@@ -29,9 +29,9 @@ half their load and setup misses by 8.82 ns at the slow corner once the
 routed database is extracted.
 
 The figures come from the flow at commit `4de14d0` with the final stage of
-the commit that carries this README (the final database is taken from the
-routed stage, since the ECO stage stopped in global routing), and from the
-sign-off runs named in the last column. The RTL is frozen at `aeb59fe` (see
+`f461842` before its name flattening, which was added after the run (the
+final database is taken from the routed stage, since the ECO stage stopped
+in global routing), and from the sign-off runs named in the last column. The RTL is frozen at `aeb59fe` (see
 below).
 
 | Target | Specification | Measured | Run |
