@@ -316,3 +316,29 @@ correlation published with the OpenROAD flow scripts' IHP platform) reached
 -0.09 ns after global placement and repair, and then stopped in the clock
 stage's level balancing on a reference latency that was not measured; it is
 the next step.
+
+final-01b
+=========
+
+The route-01 database was passed once more through the final stage with the
+name flattening (``flow/final.tcl`` at ``f461842``, in a build folder of its
+own) and judged for the checks that final-01 could not read. Sign-off
+passed parasitics (3 of 3), power (6 of 6) and ir (2 of 2): 88.27 mW at the
+typical corner over the workload's streaming window (20.95 mW in the
+macros, 13.83 mW in the pads, 20.76 mW in the clock network), and a static
+drop of 0.42 % (5.07 mV) with the supply fed only at the five VDD and five
+VSS pads.
+
+``scripts/power_ratio.sh`` on its netlist, database and typical SPEF gave,
+with every pin annotated:
+
+========== =============== ============== ===========
+Run        Core power (mW) Pads (mW)      Ratio
+========== =============== ============== ===========
+workload   74.85           13.78          100 %
+idle       8.76            7.19           11.70 %
+partial    18.22           20.46          24.34 %
+========== =============== ============== ===========
+
+Core power is the total less the pad group. The ratios pass their bars of
+15 % and 30 %.

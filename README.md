@@ -42,9 +42,9 @@ below).
 | Cells | about 30,000 planned | 51,006 cells in the synthesized netlist (sign-off figure `synth_cells`), 9,600 flops, 158 clock gates | `signoff --only size` |
 | Utilization | 52 % | 53.8 % final: 1,142,200 um2 of cells and 1,801,200 um2 of macros in a core of 3,199.68 x 1,708.56 um; die 3,950.40 x 2,450 um | sign-off figures, final-01 |
 | Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed** at slow: 3.108 to 4.073 ns, skew 0.965 ns; typical 2.012 to 2.681 ns, 0.669 ns; fast 1.390 to 1.882 ns, 0.492 ns | `make route_report`, extracted, final-01 |
-| Idle power | <= 15 % of full load | not measured on the routed netlist (see open items); 6.12 % before layout | `scripts/power_ratio.sh` on `place.v` |
-| Partial-load power | <= 30 % of full load | not measured on the routed netlist; 16.42 % before layout | same |
-| Static IR drop | <= 1.6 % at full load | not measured: the power check stops on a net-name mismatch | `signoff --only power,ir` |
+| Idle power | <= 15 % of full load | 11.70 % (8.76 of 74.85 mW core power, typical corner, routed netlist with its SPEF) | `scripts/power_ratio.sh`, final-01b |
+| Partial-load power | <= 30 % of full load | 24.34 % (18.22 of 74.85 mW) | same |
+| Static IR drop | <= 1.6 % at full load | 0.42 % (5.07 mV) at 88.27 mW, pads included, fed from the five VDD and five VSS pads | `signoff --only power,ir`, final-01b |
 | Memory BIST | all 12 macros pass on the final netlist | `test=bist` passes on the synthesized and the final netlist from four starts | `signoff --only gatesim`, 24 of 25 items (the 25th is a stale pending row) |
 | Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops flushed on the final netlist, no mismatch or unknown | `scripts/scan_flush.sh` |
 | Four-state reset | no control output unknown after reset | none unknown over 822 samples after reset, final netlist | `scripts/reset_xcheck.sh` (Icarus) |
@@ -61,10 +61,11 @@ pending rows that those results make stale. Open: slack, electrical (1,750
 pins over the slew limit at slow), antenna, parasitics (764 nets that the
 check finds without parasitics), sdc (the pad ports' budgets are set from
 the mean register arrival but judged against the clock pin once the tree
-exists), power and ir (a net name that the check's extraction and the final
-netlist write differently), and record. The name fault is fixed in
-`flow/final.tcl` after final-01: a copy of the final stage with flattened
-tree and repair names read its SPEF back with every driver fully annotated.
+exists), and record. Parasitics, power and ir stopped on final-01 at tree
+and repair names that the check's SPEF and the database write differently.
+`flow/final.tcl` now flattens those names, and the same routed database
+passed through that final stage (final-01b) passes parasitics, power and
+ir.
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts; for final-01 the checks ran in three
 `--only` runs instead, listed in `runs/runs.rst`.
