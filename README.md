@@ -111,13 +111,15 @@ with `tap_tms` low could upset.
 make ci
 ```
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench`
-and `--only mutants`, the flow through placement with its checks (unconstrained
-endpoints, SDC names that match nothing, illegal macros, unconnected supplies,
-and the floorplan and scan targets of `scripts/check_floorplan.tcl`), and
-the four-state reset check of `scripts/reset_xcheck.sh` on the synthesized
-netlist, and `signoff run --early` on the placed database. The last line gives the count of
-steps passed and failed.
+It runs the reference model's self-test, `signoff run --only lock,design,bench`,
+`--only mutants` and `--only coverage` (the last two beside the flow), the flow
+through placement with its checks (unconstrained endpoints, SDC names that
+match nothing, illegal macros, unconnected supplies, and the floorplan and
+scan targets of `scripts/check_floorplan.tcl`), the four-state reset check of
+`scripts/reset_xcheck.sh` on the synthesized netlist, and `signoff run
+--early` on the placed database. The last line gives the count of steps
+passed and failed. Routing, the GDS and the whole sign-off run are not in CI,
+since they take about two hours; `make signoff` runs them.
 
 ## Tools
 
@@ -135,6 +137,7 @@ kit is read in place and no file of it is copied into the repository.
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of the golden cases |
 | `tests/cases/` | golden cases written by `model/gen_cases.py` |
+| `tests/` | testbenches of the scan flush and the four-state reset check |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
 | `flow/` | Tcl flow on Yosys and OpenROAD, driven by `flow/Makefile` |
 | `scripts/` | the project's own checks |
