@@ -291,6 +291,8 @@ constrained     PASS    26 of 26
 exceptions      PASS    3 of 3
 goals           PASS    pass_cycles_at_16_lanes 1,040
 power, ir       OPEN    stopped on a net name (see below)
+lvs             row     22 of 23: every pin and port on its database net
+drc             --      not ended at landing, after 45 minutes in the deck
 record          OPEN    runs/signoff.csv not yet written
 =============== ======= ====================================================
 

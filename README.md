@@ -52,7 +52,7 @@ below).
 | Coverage | 90 % of lines and branches | 99.2 % of lines, 98.3 % of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | `signoff --only mutants` at `35ba5a6` |
 | Antennas | none | **36 nets** over the ratio after detailed routing | `signoff --only antenna` |
-| DRC and LVS | clean | see `runs/runs.rst`, final-01 | `signoff --only drc,lvs` |
+| DRC and LVS | clean | LVS clean (every pin and port on its database net); DRC had not ended at landing | `signoff --only drc,lvs`, final-01 |
 
 Sign-off on final-01 passed lock, design, bench, coverage, size, crossings
 (27 items), constrained, exceptions and goals, and equiv, rtl, structure,
