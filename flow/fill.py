@@ -85,6 +85,15 @@ for instance in top.each_inst():
     if not instance.cell.bbox(memory_layer).empty():
         memories.insert(instance.bbox())
 
+# Free space is cut into 50 um tiles 0.6 um apart, which keeps each fill run short and fill of
+# neighbouring tiles apart
+tile = um(50.0)
+tiles = db.Region()
+die_box = top.bbox()
+for x in range(die_box.left, die_box.right, tile):
+    for y in range(die_box.bottom, die_box.top, tile):
+        tiles.insert(db.Box(x, y, x + tile, y + tile).enlarged(-um(0.3), -um(0.3)))
+
 grid = um(0.005)
 bars = []
 for name, number, horizontal in (("metal1", 8, True), ("metal2", 10, False), ("metal3", 30, True),
@@ -94,6 +103,7 @@ for name, number, horizontal in (("metal1", 8, True), ("metal2", 10, False), ("m
     free = inside - metal.sized(um(0.425))
     if number != 67:
         free -= memories.sized(um(0.5))
+    free &= tiles
     del metal
 
     bar = layout.create_cell(f"mpe_{name}_fill")

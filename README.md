@@ -32,7 +32,8 @@ The figures come from the flow at commit `4de14d0` with the final stage of
 `f461842` before its name flattening, which was added after the run (the
 final database is taken from the routed stage, since the ECO stage stopped
 in global routing), and from the sign-off runs named in the last column. The RTL is frozen at `aeb59fe` (see
-below).
+below). `make ci` on a clean clone of `4fa92ef` with an empty HOME ended
+with `7 passed, 0 failed` in 16 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
