@@ -58,16 +58,17 @@ area = inside - outlines.merged().sized(um(1.5))
 # Activ and GatPoly
 # ----------------------------------------------------------------------------
 # The kit's patterns: 3.4 um Activ squares on a 5 um pitch with alternate columns raised by 2.5 um,
-# and 5 x 1.4 um GatPoly bars on a 10 x 2.5 um pitch with alternate rows moved by 5 um. On the common
-# origin each bar crosses a square with 0.8 um to spare at both ends (GFil.j).
+# and 5 x 1.4 um GatPoly bars on a 10 x 2.5 um pitch with alternate rows moved by 5 um. Both sit in
+# 5 x 3.4 um footprints on one origin, so each bar crosses a square with 0.8 um to spare at both ends (GFil.j).
 activ = layout.create_cell("mpe_activ_fill")
 activ.shapes(layout.layer(1, 22)).insert(db.Box(um(0.8), 0, um(4.2), um(3.4)))
 poly = layout.create_cell("mpe_poly_fill")
 poly.shapes(layout.layer(5, 22)).insert(db.Box(0, um(1.0), um(5.0), um(2.4)))
 
+footprint = db.Box(0, 0, um(5.0), um(3.4))
 origin = top.bbox().p1
-top.fill_region(area, activ.cell_index(), activ.bbox(), db.Vector(um(5.0), um(2.5)), db.Vector(0, um(5.0)), origin)
-top.fill_region(area, poly.cell_index(), poly.bbox(), db.Vector(um(10.0), 0), db.Vector(um(5.0), um(2.5)), origin)
+top.fill_region(area, activ.cell_index(), footprint, db.Vector(um(5.0), um(2.5)), db.Vector(0, um(5.0)), origin)
+top.fill_region(area, poly.cell_index(), footprint, db.Vector(um(10.0), 0), db.Vector(um(5.0), um(2.5)), origin)
 
 # ----------------------------------------------------------------------------
 # Metal1 to Metal5 between wires
@@ -75,9 +76,10 @@ top.fill_region(area, poly.cell_index(), poly.bbox(), db.Vector(um(10.0), 0), db
 # The kit's metal fill lies on one grid for the whole die and rarely fits between the rails of fill
 # cells or between routed wires, which leaves the core below the 35 % global and 25 % window densities.
 # Bars of 2 x 1 um along each layer's direction, placed for each free area on its own, and then 1 um
-# squares in what the bars leave, close that gap. Fill keeps 0.42 um from all metal (MxFil.c) and 0.6 um
-# from other fill (MxFil.b), and 5 nm more because each free area puts its fill off the manufacturing
-# grid until it is snapped.
+# squares in what the bars leave, close that gap. Each shape sits 0.3 um inside its footprint, and the
+# footprints keep 0.125 um from all metal, so fill keeps 0.42 um from metal (MxFil.c) and 0.6 um from
+# other fill (MxFil.b) even where two free areas meet at a corner. The 5 nm on top covers the snap to
+# the manufacturing grid, which each free area's own alignment leaves.
 # The SRAMs keep their inside on Metal1 to Metal4 as the kit drew it.
 memory_layer = layout.layer(25, 0)
 memories = db.Region()
@@ -85,25 +87,41 @@ for instance in top.each_inst():
     if not instance.cell.bbox(memory_layer).empty():
         memories.insert(instance.bbox())
 
-# Free space is cut into 50 um tiles 0.6 um apart, which keeps each fill run short and fill of
-# neighbouring tiles apart
-tile = um(50.0)
-tiles = db.Region()
-die_box = top.bbox()
-for x in range(die_box.left, die_box.right, tile):
-    for y in range(die_box.bottom, die_box.top, tile):
-        tiles.insert(db.Box(x, y, x + tile, y + tile).enlarged(-um(0.3), -um(0.3)))
+# Only 50 um tiles below 45 % get this fill, so that no layer passes its 60 % global limit (Mx.k).
+# Cutting the free space at the tile edges also keeps each fill run short.
+class SparseTiles(db.TileOutputReceiver):
+    def __init__(self):
+        self.tiles = db.Region()
+
+    def put(self, ix, iy, tile, density, dbu, clip):
+        if density < 0.45:
+            self.tiles.insert(tile.enlarged(-um(0.005), -um(0.005)))
+
+
+def sparse_tiles(number):
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.tile_size(50.0, 50.0)
+    processor.tile_origin(0.0, 0.0)
+    processor.input("drawn", top.begin_shapes_rec(layout.layer(number, 0)))
+    processor.input("fill", top.begin_shapes_rec(layout.layer(number, 22)))
+    receiver = SparseTiles()
+    processor.output("density", receiver)
+    processor.queue("_output(density, (drawn + fill).area(_tile.bbox) / _tile.bbox.area)")
+    processor.execute("metal density")
+    return receiver.tiles
+
 
 grid = um(0.005)
-bars = []
+metal_fills = []
 for name, number, horizontal in (("metal1", 8, True), ("metal2", 10, False), ("metal3", 30, True),
                                  ("metal4", 50, False), ("metal5", 67, True)):
     metal = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
     metal.insert(top.begin_shapes_rec(layout.layer(number, 22)))
-    free = inside - metal.sized(um(0.425))
+    free = inside - metal.sized(um(0.125))
     if number != 67:
         free -= memories.sized(um(0.5))
-    free &= tiles
+    free &= sparse_tiles(number)
     del metal
 
     bar = layout.create_cell(f"mpe_{name}_fill")
@@ -111,11 +129,13 @@ for name, number, horizontal in (("metal1", 8, True), ("metal2", 10, False), ("m
     bar.shapes(layout.layer(number, 22)).insert(db.Box(0, 0, length, width))
     square = layout.create_cell(f"mpe_{name}_fill_square")
     square.shapes(layout.layer(number, 22)).insert(db.Box(0, 0, um(1.0), um(1.0)))
+    footprint = bar.bbox().enlarged(um(0.3), um(0.3))
     left = db.Region()
-    top.fill_region(free, bar.cell_index(), bar.bbox(), db.Vector(length + um(0.6), 0), db.Vector(0, width + um(0.6)),
-                    None, left, db.Vector(um(0.6), um(0.6)))
-    top.fill_region(left, square.cell_index(), square.bbox(), db.Vector(um(1.6), 0), db.Vector(0, um(1.6)), None)
-    bars += [bar, square]
+    top.fill_region(free, bar.cell_index(), footprint, db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()),
+                    None, left, db.Vector(0, 0))
+    footprint = square.bbox().enlarged(um(0.3), um(0.3))
+    top.fill_region(left, square.cell_index(), footprint, db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()), None)
+    metal_fills += [bar, square]
 
     for instance in top.each_inst():
         if instance.cell_index in (bar.cell_index(), square.cell_index()):
@@ -126,7 +146,7 @@ for name, number, horizontal in (("metal1", 8, True), ("metal2", 10, False), ("m
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-counts = {cell.name: 0 for cell in [activ, poly] + bars}
+counts = {cell.name: 0 for cell in [activ, poly] + metal_fills}
 for instance in top.each_inst():
     if instance.cell.name in counts:
         counts[instance.cell.name] += instance.cell_inst.size()

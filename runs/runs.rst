@@ -292,7 +292,7 @@ exceptions      PASS    3 of 3
 goals           PASS    pass_cycles_at_16_lanes 1,040
 power, ir       OPEN    stopped on a net name (see below)
 lvs             row     22 of 23: every pin and port on its database net
-drc             --      not ended at landing, after 45 minutes in the deck
+drc             OPEN    3 of 15: fill rules, Metal2 density, pad exits, slits
 record          OPEN    runs/signoff.csv not yet written
 =============== ======= ====================================================
 
@@ -344,3 +344,23 @@ partial    18.22           20.46          24.34 %
 
 Core power is the total less the pad group. The ratios pass their bars of
 15 % and 30 %.
+
+DRC of final-01 ended after 2 h 16 min, after the first landing. The kit's
+deck found the following (counts of markers):
+
+.. code-block:: text
+
+   GFil.j      134012  GatPoly fill end cap over Activ fill 0.18 um (flow/fill.py)
+   M2Fil.b         89  Metal2 fill space 0.42 um
+   M3Fil.b         49  Metal3 fill space
+   M4Fil.b         40  Metal4 fill space
+   M5Fil.b         57  Metal5 fill space
+   M2Fil.h          5  Metal2 coverage under 25 % in an 800 x 800 um window
+   Pad.fR_M3..TM2  70-91 each  recommended pad exit length 7 um (bond pads)
+   Slt.c.TM2        5  TopMetal2 wider than 30 um without slits (south supply feeds)
+
+The GatPoly fill of ``flow/fill.py`` draws its poly shapes without the end
+cap over their Activ fill, and the fill spacing markers lie next to routed
+wires, so both fills need their keep-outs widened. The supply feeds from the
+south pads need slits, and the bond-pad exits follow the pad cells' own
+metal stack.

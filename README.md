@@ -53,7 +53,7 @@ with `7 passed, 0 failed` in 16 minutes.
 | Coverage | 90 % of lines and branches | 99.2 % of lines, 98.3 % of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | `signoff --only mutants` at `35ba5a6` |
 | Antennas | none | **36 nets** over the ratio after detailed routing | `signoff --only antenna` |
-| DRC and LVS | clean | LVS clean (every pin and port on its database net); DRC had not ended at landing | `signoff --only drc,lvs`, final-01 |
+| DRC and LVS | clean | LVS clean (every pin and port on its database net); **DRC misses** 12 of 15 rule groups, mostly in the fill (GatPoly fill end cap, 134,012; fill spacing on Metal2 to Metal5, 235), Metal2 density in 5 windows, the bond pads' recommended exit length and unslotted TopMetal2 supply feeds | `signoff --only drc,lvs`, final-01 (2 h 16 min) |
 
 Sign-off on final-01 passed lock, design, bench, coverage, size, crossings
 (27 items), constrained, exceptions and goals, and equiv, rtl, structure,
