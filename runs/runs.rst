@@ -359,8 +359,6 @@ deck found the following (counts of markers):
    Pad.fR_M3..TM2  70-91 each  recommended pad exit length 7 um (bond pads)
    Slt.c.TM2        5  TopMetal2 wider than 30 um without slits (south supply feeds)
 
-The GatPoly fill of ``flow/fill.py`` draws its poly shapes without the end
-cap over their Activ fill, and the fill spacing markers lie next to routed
-wires, so both fills need their keep-outs widened. The supply feeds from the
-south pads need slits, and the bond-pad exits follow the pad cells' own
-metal stack.
+The GatPoly fill of ``flow/fill.py`` does not extend 0.18 um past its
+Activ fill, as GFil.j asks. The fill-spacing, pad-exit and slit markers have
+not been examined in the layout yet.
