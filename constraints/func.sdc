@@ -39,10 +39,12 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Pixel input port (pi_clk)
 # ----------------------------------------------------------------------------
+# Budgets at the pads count from the clock's edge at its own pad (pin timing), as the board sees them, so the
+# clock tree's insertion delay is part of every port path: it eases input setup and output hold and costs
+# input hold, which the flow repairs with delay on the input side.
 set pixel_inputs [get_ports {pi_data[*] pi_valid pi_sot pi_eol}]
-set pixel_clock  [at_mean_arrival pi_clk]
-set_input_delay {*}$pixel_clock -max 7.8 $pixel_inputs
-set_input_delay {*}$pixel_clock -min 1.0 $pixel_inputs
+set_input_delay -clock pi_clk -max 7.8 $pixel_inputs
+set_input_delay -clock pi_clk -min 1.0 $pixel_inputs
 
 # ----------------------------------------------------------------------------
 # Pixel output port (po_clk)
@@ -55,7 +57,7 @@ set_output_delay {*}$forwarded_clock -min 0.0 $pixel_outputs
 # ----------------------------------------------------------------------------
 # SPI target (spi_sclk)
 # ----------------------------------------------------------------------------
-set spi_clock [at_mean_arrival spi_sclk]
+set spi_clock [list -clock spi_sclk]
 set_input_delay  {*}$spi_clock -max 40.0 [get_ports spi_mosi]
 set_input_delay  {*}$spi_clock -min 0.0  [get_ports spi_mosi]
 set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]
@@ -64,7 +66,7 @@ set_output_delay {*}$spi_clock -min 0.0  [get_ports spi_miso]
 # ----------------------------------------------------------------------------
 # Test access port (tap_tck)
 # ----------------------------------------------------------------------------
-set tap_clock [at_mean_arrival tap_tck]
+set tap_clock [list -clock tap_tck]
 set_input_delay  {*}$tap_clock -max 40.0 [get_ports {tap_tms tap_tdi}]
 set_input_delay  {*}$tap_clock -min 0.0  [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap_clock -max 40.0 [get_ports tap_tdo]

@@ -24,7 +24,8 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # The functional clock inputs are deselected at their muxes and carry nothing timed
 set tester_inputs [get_ports {rst_n scan_en pi_data[*] pi_valid pi_sot pi_eol spi_cs_n spi_mosi tap_tms tap_tdi tap_trst_n}]
-set tester_clock  [at_mean_arrival clk]
+# The tester's budgets count from the clock's edge at the clk pad (pin timing)
+set tester_clock  [list -clock clk]
 set_input_delay  {*}$tester_clock -max 10.0 $tester_inputs
 set_input_delay  {*}$tester_clock -min 0.0  $tester_inputs
 set_output_delay {*}$tester_clock -max 10.0 [all_outputs]

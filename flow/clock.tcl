@@ -112,9 +112,15 @@ proc clock_nets {net} {
 
 proc sink_pin {iterm} { return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
 
-# Earliest, latest and mean late arrival over a list of sinks
+# Earliest, latest and mean late arrival over a list of sinks. A pin that no clock reaches yet reads as
+# infinite and is left out; a list with no measured pin gives an empty result.
 proc latency_range {iterms} {
-  set values [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
+  set values {}
+  foreach iterm $iterms {
+    set value [get_property [sink_pin $iterm] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e3} { lappend values $value }
+  }
+  if {![llength $values]} { return {} }
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
@@ -323,9 +329,17 @@ proc size_chains {} {
     foreach chain $chains {
       lassign $chain levels reference own buffers name
       if {$levels == $depth} {
-        set gap [expr {[lindex [latency_range $reference] 2] - [lindex [latency_range $own] 2]}]
         set head [lindex $buffers 0]
+        set reference_range [latency_range $reference]
+        set own_range [latency_range $own]
         set stage [expr {[get_property [get_pins [$head getName]/X] arrival_max_rise] - [get_property [get_pins [$head getName]/A] arrival_max_rise]}]
+        if {![llength $reference_range] || ![llength $own_range] || !($stage > 0.0 && $stage < 10.0)} {
+          puts [format "chain %-64s not sized: reference %d of %d and own %d of %d sinks timed, stage %s" $name \
+            [llength $reference_range] [llength $reference] [llength $own_range] [llength $own] $stage]
+          lappend sized $chain
+          continue
+        }
+        set gap [expr {[lindex $reference_range 2] - [lindex $own_range 2]}]
         set shortest [expr {min($shortest, $stage)}]
         set count [expr {max(0, int(round($gap / $stage)))}]
         for {set i 0} {$i < $count} {incr i} { set buffers [extend_chain $buffers $name] }
@@ -350,9 +364,9 @@ proc trim_gates {root stage} {
     foreach entry $gates {
       lassign $entry level gate
       if {$level != $depth} continue
-      set leaves [sinks_under [[output_of $gate] getNet]]
-      if {![llength $leaves]} continue
-      set count [expr {int(($latest - [lindex [latency_range $leaves] 1]) / $stage)}]
+      set range [latency_range [sinks_under [[output_of $gate] getNet]]]
+      if {![llength $range]} continue
+      set count [expr {int(($latest - [lindex $range 1]) / $stage)}]
       if {$count < 1} continue
       set pin [$gate findITerm CLK]
       lassign [$gate getLocation] x y
@@ -423,6 +437,59 @@ set points [path_points $pixel_centre [core_point $forward_pin] $trunk_spacing v
 set forward_trunk [build_chain $pixel_net po_clk_forward [lrange $points 1 end] $trunk_cell [list $forward_pin]]
 
 # ----------------------------------------------------------------------------
+# SPI and TAP output timing
+# ----------------------------------------------------------------------------
+# spi_miso and tap_tdo change on the falling edge, which leaves about 7 ns for clock, flop and pad into
+# 10 pF, and the output pad alone takes 4.3 to 4.7 ns of it at the slow corner. Each clock pad therefore
+# drives a buffer at its own edge with the clock mux beside it, and the output flop and the inverter that
+# clocks it sit beside the output pad on a branch of their own, ahead of the domain's tree.
+proc at_point {inst point} {
+  global dbu
+  $inst setLocation {*}[lmap value $point {expr {round($value * $dbu)}}]
+}
+
+set pad_buffers {}
+foreach {port mux flop out} {
+  spi_sclk u_core/u_spi_clk_mux/u_mux u_core/u_spi_target/spi_miso_reg spi_miso
+  tap_tck  u_core/u_tap_clk_mux/u_mux u_core/u_tap/tap_tdo_reg         tap_tdo} {
+  set pin [[pad_of $port] findITerm p2c]
+  set net [$pin getNet]
+  set clock_edge [core_point $pin]
+  lappend pad_buffers {*}[build_chain $net ${port}_pad [list $clock_edge] $root_cell [loads $net]]
+  set mux_inst [$block findInst $mux]
+  at_point $mux_inst $clock_edge
+
+  set flop_inst [$block findInst $flop]
+  set inverter [[[[$flop_inst findITerm CLK] getNet] getFirstOutput] getInst]
+  set mux_net [[output_of $mux_inst] getNet]
+  set inverter_input [$inverter findITerm A]
+  if {[clock_role $inverter] ne "buffer" || [$inverter_input getNet] ne $mux_net} {
+    error "$flop is not clocked through an inverter on the output of $mux"
+  }
+  set output_edge [core_point [[pad_of $out] findITerm c2p]]
+  at_point $flop_inst $output_edge
+  at_point $inverter $output_edge
+
+  set others [lsearch -all -inline -not -exact [loads $mux_net] $inverter_input]
+  lappend pad_buffers $mux_net
+  build_chain $mux_net ${port}_tree [list $clock_edge] $root_cell $others
+  lappend pad_buffers {*}[build_chain $mux_net ${port}_output [list $clock_edge] $root_cell [list $inverter_input]]
+
+  # The scan path leaves the flop through a buffer, so that its wire does not slow the pad's input
+  set q_net [[$flop_inst findITerm Q] getNet]
+  set far {}
+  foreach load [loads $q_net] {
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential]} {
+      lappend far $load
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      at_point [$load getInst] $output_edge
+    }
+  }
+  if {[llength $far]} { build_chain $q_net ${out}_scan [list $output_edge] $delay_cell $far SIGNAL }
+}
+
+# ----------------------------------------------------------------------------
 # Pixel output delay
 # ----------------------------------------------------------------------------
 # Into 10 pF the output pad falls about 0.9 ns sooner than po_clk's pad rises at the fast corner, so a falling
@@ -457,7 +524,7 @@ split_levels $clk_tap clk
 # the builder from buffering the trunks again.
 set clock_roots [list $clk_tap]
 foreach port {pi_clk spi_sclk tap_tck} { lappend clock_roots [[[pad_of $port] findITerm p2c] getNet] }
-set trunk_names [lmap net [concat $clk_trunk $pixel_trunk $forward_trunk] {$net getName}]
+set trunk_names [lmap net [concat $clk_trunk $pixel_trunk $forward_trunk $pad_buffers] {$net getName}]
 set tree_list {}
 foreach clock_root $clock_roots {
   foreach net [clock_nets $clock_root] {

@@ -27,10 +27,7 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Nets that repair changes are estimated again, with per-micron values near the extraction's average
-# (the OpenROAD flow's correlation of the kit's OpenRCX rules) instead of the LEF's
-set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
-set_wire_rc -clock  -resistance 2.49e-3 -capacitance 1.45e-4
+# Nets that repair changes are estimated again with the calibrated values that open_stage has set
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 

@@ -81,17 +81,33 @@ set strap_feeds [odb::dbSWire_create $vss ROUTED]
 set ring_low  [expr {[$core_box yMin] - round(($ring_offset + 2 * $ring_width + $ring_spacing) * $dbu)}]
 set ring_high [expr {[$core_box yMax] + round(($ring_offset + 2 * $ring_width + $ring_spacing) * $dbu)}]
 
+# TopMetal2 wider than 30 um needs slits (Slt.c.TM2 in the kit's layout rules), so each feed is drawn as
+# parallel strips of at most 30 um with the 3 um gaps of a slit between them.
+set feed_strip_max 30.0
+set feed_gap       3.0
+proc feed_strips {wire layer x0 y0 x1 y1} {
+  global dbu feed_strip_max feed_gap
+  set width [expr {($x1 - $x0) / double($dbu)}]
+  set count [expr {int(ceil(($width + $feed_gap) / ($feed_strip_max + $feed_gap)))}]
+  set strip [expr {($width - ($count - 1) * $feed_gap) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set left  [expr {$x0 + round($i * ($strip + $feed_gap) * $dbu)}]
+    set right [expr {$i == $count - 1 ? $x1 : $left + round($strip * $dbu)}]
+    odb::dbSBox_create $wire $layer $left $y0 $right $y1 STRIPE
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
   set box [$inst getBBox]
   if {[$box yMin] >= [$core_box yMax]} {
     set pin_edge [expr {[$box yMax] - round(141.5 * $dbu)}]
-    odb::dbSBox_create $feeds $top_metal2 [expr {[$box xMin] + round(7.5 * $dbu)}] [expr {$ring_high - round($ring_width * $dbu)}] \
-      [expr {[$box xMax] - round(7.5 * $dbu)}] $pin_edge STRIPE
+    feed_strips $feeds $top_metal2 [expr {[$box xMin] + round(7.5 * $dbu)}] [expr {$ring_high - round($ring_width * $dbu)}] \
+      [expr {[$box xMax] - round(7.5 * $dbu)}] $pin_edge
   } elseif {[$box yMax] <= [$core_box yMin]} {
     set pin_edge [expr {[$box yMin] + round(141.5 * $dbu)}]
-    odb::dbSBox_create $feeds $top_metal2 [expr {[$box xMin] + round(7.5 * $dbu)}] $pin_edge \
-      [expr {[$box xMax] - round(7.5 * $dbu)}] [expr {$ring_low + round($ring_width * $dbu)}] STRIPE
+    feed_strips $feeds $top_metal2 [expr {[$box xMin] + round(7.5 * $dbu)}] $pin_edge \
+      [expr {[$box xMax] - round(7.5 * $dbu)}] [expr {$ring_low + round($ring_width * $dbu)}]
   }
 }
 

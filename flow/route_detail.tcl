@@ -25,8 +25,20 @@ set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $build/route_drc.rpt -verbose 1
+set route_arguments [list -output_drc $build/route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Wires as routed break the ratio on some nets that the global route's estimate passed. Diodes go in while
+# the router still holds its own wires, since a routed database read back cannot be routed incrementally.
+write_db $build/route_before_antennas.odb
+check_antennas -report_file $build/route_antenna_first.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  if {![repair_antennas -ratio_margin 10]} break
+  detailed_route {*}$route_arguments
+}
 
 save_stage route
 

@@ -21,6 +21,17 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
 # ----------------------------------------------------------------------------
+# Repair ahead of routing
+# ----------------------------------------------------------------------------
+# On the same database the routed estimate reads about 2 ns worse than the placement estimate, mostly on
+# select nets of high fanout that placement repair left on weak buffers with 1 to 2 ns slews. Repair on the
+# routed estimate is slow, so the placement estimate is repaired with that margin first.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 1.5 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_global_congestion.rpt -verbose

@@ -68,6 +68,24 @@ proc read_views {corners} {
   }
 }
 
+# Wire estimates per micron. The LEF's layer values give about half the capacitance that extraction with the
+# kit's OpenRCX rules finds on the routed design (Metal3 0.092 against 0.183 fF/um in run route-01), so long
+# nets were sized for half their load and missed setup by up to 8.8 ns once extracted. These values are the
+# OpenROAD flow scripts' correlation of the same rules for this kit (their platform's setRC.tcl), in kOhm and
+# pF per micron and kOhm per cut.
+proc set_wire_rc_calibrated {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576e-3 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519e-3 -capacitance 1.69121e-4
+  set_layer_rc -layer Metal3 -resistance 1.54329e-3 -capacitance 1.82832e-4
+  set_layer_rc -layer Metal4 -resistance 6.31424e-4 -capacitance 1.66454e-4
+  set_layer_rc -layer Metal5 -resistance 6.84051e-4 -capacitance 8.57431e-5
+  foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 2.0e-3 }
+  set_layer_rc -via TopVia1 -resistance 0.4e-3
+  set_layer_rc -via TopVia2 -resistance 0.22e-3
+  set_wire_rc -signal -resistance 2.07259e-3 -capacitance 1.73072e-4
+  set_wire_rc -clock  -resistance 2.48603e-3 -capacitance 1.44812e-4
+}
+
 proc open_stage {stage {corners {slow fast}}} {
   global build threads signal_layers clock_layers dont_use_cells
   set_thread_count $threads
@@ -75,8 +93,7 @@ proc open_stage {stage {corners {slow fast}}} {
   read_db $build/$stage.odb
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
+  set_wire_rc_calibrated
 }
 
 proc read_mode {mode} {
