@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -76,10 +77,10 @@ top.fill_region(area, poly.cell_index(), footprint, db.Vector(um(10.0), 0), db.V
 # The kit's metal fill lies on one grid for the whole die and rarely fits between the rails of fill
 # cells or between routed wires, which leaves the core below the 35 % global and 25 % window densities.
 # Bars of 2 x 1 um along each layer's direction, placed for each free area on its own, and then 1 um
-# squares in what the bars leave, close that gap. Each shape sits 0.3 um inside its footprint, and the
-# footprints keep 0.125 um from all metal, so fill keeps 0.42 um from metal (MxFil.c) and 0.6 um from
-# other fill (MxFil.b) even where two free areas meet at a corner. The 5 nm on top covers the snap to
-# the manufacturing grid, which each free area's own alignment leaves.
+# squares in what the bars leave, close that gap. Each shape sits 0.215 um inside its footprint, and the
+# footprints keep 0.21 um from all metal, so fill keeps 0.425 um from metal (MxFil.c) and from other fill
+# (MxFil.b) even where two free areas meet at a corner. The 5 nm over the rules' 0.42 um covers the snap
+# to the manufacturing grid, which each free area's own alignment leaves.
 # The SRAMs keep their inside on Metal1 to Metal4 as the kit drew it.
 memory_layer = layout.layer(25, 0)
 memories = db.Region()
@@ -88,52 +89,51 @@ for instance in top.each_inst():
         memories.insert(instance.bbox())
 
 # Only 50 um tiles below 45 % get this fill, so that no layer passes its 60 % global limit (Mx.k).
-# Cutting the free space at the tile edges also keeps each fill run short.
-class SparseTiles(db.TileOutputReceiver):
-    def __init__(self):
-        self.tiles = db.Region()
-
-    def put(self, ix, iy, tile, density, dbu, clip):
-        if density < 0.45:
-            self.tiles.insert(tile.enlarged(-um(0.005), -um(0.005)))
+# Cutting the free space at the tile edges also keeps each fill run short. The keep-out is sized
+# tile by tile, because sizing the whole die's metal at once takes minutes for each layer, and the
+# 0.5 um tile border brings in every wire within reach of the 0.21 um keep-out.
+threads = int(os.environ.get("FLOW_THREADS", 8))
 
 
-def sparse_tiles(number):
+def free_space(number):
+    blocked = memories.sized(um(0.5)) if number != 67 else db.Region()
+    free = db.Region()
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
+    processor.threads = threads
     processor.tile_size(50.0, 50.0)
     processor.tile_origin(0.0, 0.0)
+    processor.tile_border(0.5, 0.5)
     processor.input("drawn", top.begin_shapes_rec(layout.layer(number, 0)))
     processor.input("fill", top.begin_shapes_rec(layout.layer(number, 22)))
-    receiver = SparseTiles()
-    processor.output("density", receiver)
-    processor.queue("_output(density, (drawn + fill).area(_tile.bbox) / _tile.bbox.area)")
-    processor.execute("metal density")
-    return receiver.tiles
+    processor.input("inside", inside)
+    processor.input("blocked", blocked)
+    processor.output("free", free)
+    processor.var("keep", um(0.21))
+    processor.var("edge", um(0.005))
+    processor.queue("var box = _tile.bbox; var metal = drawn + fill; "
+                    "metal.area(box) < 0.45 * box.area && "
+                    "_output(free, (inside & box.enlarged(-edge, -edge)) - metal.sized(keep) - blocked)")
+    processor.execute("metal fill area")
+    return free
 
 
 grid = um(0.005)
 metal_fills = []
 for name, number, horizontal in (("metal1", 8, True), ("metal2", 10, False), ("metal3", 30, True),
                                  ("metal4", 50, False), ("metal5", 67, True)):
-    metal = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
-    metal.insert(top.begin_shapes_rec(layout.layer(number, 22)))
-    free = inside - metal.sized(um(0.125))
-    if number != 67:
-        free -= memories.sized(um(0.5))
-    free &= sparse_tiles(number)
-    del metal
+    free = free_space(number)
 
     bar = layout.create_cell(f"mpe_{name}_fill")
     length, width = (um(2.0), um(1.0)) if horizontal else (um(1.0), um(2.0))
     bar.shapes(layout.layer(number, 22)).insert(db.Box(0, 0, length, width))
     square = layout.create_cell(f"mpe_{name}_fill_square")
     square.shapes(layout.layer(number, 22)).insert(db.Box(0, 0, um(1.0), um(1.0)))
-    footprint = bar.bbox().enlarged(um(0.3), um(0.3))
+    footprint = bar.bbox().enlarged(um(0.215), um(0.215))
     left = db.Region()
     top.fill_region(free, bar.cell_index(), footprint, db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()),
                     None, left, db.Vector(0, 0))
-    footprint = square.bbox().enlarged(um(0.3), um(0.3))
+    footprint = square.bbox().enlarged(um(0.215), um(0.215))
     top.fill_region(left, square.cell_index(), footprint, db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()), None)
     metal_fills += [bar, square]
 

@@ -80,7 +80,10 @@ for gds in gds_files:
 # ----------------------------------------------------------------------------
 # Bond pad
 # ----------------------------------------------------------------------------
-# The kit's generator centres the pad on its origin, and the LEF puts the origin at the lower left corner
+# The kit's generator centres the pad on its origin, and the LEF puts the origin at the lower left corner.
+# The I/O cells carry the pad's metal only 3 um past their edge, short of the 7 um exit length (Pad.fR),
+# so the pad is drawn 4 um out towards the die edge and a strip of its own metal stack bridges the gap.
+# The LEF's top edge faces the I/O cell in every orientation that the floorplan uses.
 pads = db.Layout()
 pads.read(args.bondpad_gds)
 if pads.top_cell().name == args.bondpad_cell:
@@ -89,7 +92,15 @@ layout.read(args.bondpad_gds)
 generated = layout.cell(pads.top_cell().name)
 bondpad = layout.cell(args.bondpad_cell)
 corner = generated.bbox().p1
-bondpad.insert(db.CellInstArray(generated.cell_index(), db.Trans(db.Vector(-corner.x, -corner.y))))
+exit_strip = round(4.0 / layout.dbu)
+bondpad.insert(db.CellInstArray(generated.cell_index(), db.Trans(db.Vector(-corner.x, -corner.y - exit_strip))))
+
+size = generated.bbox()
+strip = db.Box(0, size.height() - exit_strip, size.width(), size.height())
+for number in (8, 10, 30, 50, 67, 126, 134):
+    metal = layout.find_layer(number, 0)
+    if metal is not None and not generated.bbox(metal).empty():
+        bondpad.shapes(metal).insert(strip)
 
 # ----------------------------------------------------------------------------
 # Design tree only
