@@ -23,7 +23,7 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 set route_arguments [list -output_drc $build/route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
@@ -36,7 +36,7 @@ detailed_route {*}$route_arguments
 write_db $build/route_before_antennas.odb
 check_antennas -report_file $build/route_antenna_first.rpt
 for {set round 1} {$round <= 2} {incr round} {
-  if {![repair_antennas -ratio_margin 10]} break
+  if {![repair_antennas -ratio_margin 10 -allow_congestion]} break
   detailed_route {*}$route_arguments
 }
 

@@ -21,17 +21,6 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
 # ----------------------------------------------------------------------------
-# Repair ahead of routing
-# ----------------------------------------------------------------------------
-# On the same database the routed estimate reads about 2 ns worse than the placement estimate, mostly on
-# select nets of high fanout that placement repair left on weak buffers with 1 to 2 ns slews. Repair on the
-# routed estimate is slow, so the placement estimate is repaired with that margin first.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 1.5 -repair_tns 100
-detailed_placement
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_global_congestion.rpt -verbose
@@ -43,23 +32,25 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Setup is not repaired on the routed estimate. With the calibrated wire values 802 endpoints missed after
+# the design repair (-1.5 ns), and repair_timing on that estimate had not finished its first pass after
+# 30 minutes, so setup is left to the repair on extracted parasitics of eco.tcl.
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
 repair_timing -hold -hold_margin 0.05
 
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/route_global_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/route_global_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas -iterations 5 -ratio_margin 20
+repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
 detailed_placement
 check_placement -verbose
 global_connect
