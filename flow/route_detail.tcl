@@ -31,15 +31,9 @@ detailed_route {*}$route_arguments
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Wires as routed break the ratio on some nets that the global route's estimate passed. Diodes go in while
-# the router still holds its own wires, since a routed database read back cannot be routed incrementally.
-write_db $build/route_before_antennas.odb
-check_antennas -report_file $build/route_antenna_first.rpt
-for {set round 1} {$round <= 2} {incr round} {
-  if {![repair_antennas -ratio_margin 10 -allow_congestion]} break
-  detailed_route {*}$route_arguments
-}
-
+# Wires as routed break the ratio on some nets that the global route's estimate passed. Diodes would have
+# to go in while the router still holds its own wires, since a routed database read back cannot be routed
+# incrementally (DRT-1010), but the filler cells leave them no site (DPL-0036), so the misses are reported.
 save_stage route
 
 # ----------------------------------------------------------------------------
