@@ -76,19 +76,19 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.md5
 	$(call run_openroad,stitch,$(FLOW)/stitch.tcl)
 
 # The shift-mode hold repair needs a session of its own, and a failed one leaves no clock.odb behind
-$(BUILD)/clock.md5: $(BUILD)/stitch.odb $(FLOW)/clock.tcl $(FLOW)/clock_shift.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/clock.md5: $(BUILD)/stitch.odb $(FLOW)/clock.tcl $(FLOW)/clock_shift.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/clock.odb: $(BUILD)/clock.md5
 	$(call run_openroad,clock,$(FLOW)/clock.tcl)
 	@echo "clock_shift: $(BUILD)/clock_shift.log"
 	@$(OPENROAD) $(FLOW)/clock_shift.tcl > $(BUILD)/clock_shift.log 2>&1 || { tail -n 30 $(BUILD)/clock_shift.log; rm -f $@; exit 1; }
 
-$(BUILD)/route_global.md5: $(BUILD)/clock.odb $(FLOW)/route_global.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/route_global.md5: $(BUILD)/clock.odb $(FLOW)/route_global.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/route_global.odb: $(BUILD)/route_global.md5
 	$(call run_openroad,route_global,$(FLOW)/route_global.tcl)
 
-$(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(SETUP) FORCE
+$(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(FLOW)/check_inputs.tcl $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
@@ -115,7 +115,7 @@ define run_tool
 	@$(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; rm -f $@; exit 1; }
 endef
 
-$(BUILD)/final.md5: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/final.md5: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/final.odb: export FLOW_FINAL_FROM = $(FINAL_FROM)
 $(BUILD)/final.odb: $(BUILD)/final.md5

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 open_stage stitch {slow fast}
 read_mode func
@@ -583,16 +584,17 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 
 # With both corners in one session the forwarded clock's latency mixes them, which shows the pixel outputs
 # 5 ns short of hold. Their hold is set by the delay chains above and is judged one corner at a time instead.
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_connect
 
+check_inputs
 save_stage clock
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # Port budgets with a reference pin can't be replaced within a session, so the shift constraints get a
 # session of their own after the functional repair in clock.tcl
@@ -23,11 +24,12 @@ report_worst_slack -min
 # differently from sign-off's single corner.
 set hold_margin  0.05
 set setup_margin 0.3
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_connect
 
+check_inputs
 save_stage clock
 
 # ----------------------------------------------------------------------------

@@ -29,11 +29,11 @@ report_worst_slack -min
 
 # Nets that repair changes are estimated again with the calibrated values that open_stage has set
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 
 # Only new and resized cells move
 set held {}

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 set start_stage [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}]
 open_stage $start_stage {slow}
@@ -38,6 +39,7 @@ puts "final renamed $renamed"
 # ----------------------------------------------------------------------------
 # Database and layout
 # ----------------------------------------------------------------------------
+check_inputs
 save_stage final
 write_def $build/final.def.tmp
 file rename -force $build/final.def.tmp $build/final.def

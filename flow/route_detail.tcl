@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 open_stage route_global {slow fast}
 set block [ord::get_db_block]
@@ -34,6 +35,7 @@ detailed_route {*}$route_arguments
 # Wires as routed break the ratio on some nets that the global route's estimate passed. Diodes would have
 # to go in while the router still holds its own wires, since a routed database read back cannot be routed
 # incrementally (DRT-1010), but the filler cells leave them no site (DPL-0036), so the misses are reported.
+check_inputs
 save_stage route
 
 # ----------------------------------------------------------------------------

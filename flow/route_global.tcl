@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 open_stage clock {slow fast}
 set ::clock_tree_built 1
@@ -40,7 +41,7 @@ estimate_parasitics -global_routing
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
 
 global_route -start_incremental
 detailed_placement
@@ -55,6 +56,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+check_inputs
 save_stage route_global
 
 # ----------------------------------------------------------------------------
