@@ -2,8 +2,8 @@
 # check_inputs.tcl : stop on standard-cell inputs left open
 # ============================================================================
 
-# Gate cloning in repair_timing once left the clones of two clock-tree buffers with an open input, which cut
-# the clock of eight registers and macros without an error from the tool.
+# The tree builder once left the clones of two clock-tree buffers with an open input, which cut the clock of
+# eight registers and macros without an error from the tool.
 proc check_inputs {} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {

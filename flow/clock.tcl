@@ -541,6 +541,36 @@ clock_tree_synthesis -clk_nets [join $tree_list] \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $buffer_distance -apply_ndr none -dont_use_dummy_load
 
+# The tree builder clones a non-sink load of a listed net whose sinks lie far apart, such as the head of a
+# delay chain, and can leave the clone's input open: on one run two clones cut the clock of two SRAMs and six
+# registers without an error. Each clone's loads go back to the cell it was copied from, and the clone goes.
+proc merge_clones {} {
+  set block [ord::get_db_block]
+  set merged 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} continue
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [[$original getMaster] getName] ne [[$inst getMaster] getName]} {
+      error "clone [$inst getName] has no original of its cell"
+    }
+    set clone_out [output_of $inst]
+    set target [[output_of $original] getNet]
+    set clone_net [$clone_out getNet]
+    if {$clone_net ne "NULL"} {
+      foreach load [loads $clone_net] {
+        $load disconnect
+        $load connect $target
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$clone_net ne "NULL" && ![llength [$clone_net getITerms]] && ![llength [$clone_net getBTerms]]} { odb::dbNet_destroy $clone_net }
+    incr merged
+  }
+  puts "tree builder clones merged back: $merged"
+}
+merge_clones
+check_inputs
+
 # In a compact tree the builder puts up to 16 leaf buffers on the root, twice the Liberty fanout limit.
 # Where sinks are sparse it also hangs a few registers on upper nets, up to 2 mm from their driver,
 # which gives them a slow clock edge.
