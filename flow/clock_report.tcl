@@ -47,13 +47,16 @@ if {$mode eq "func"} {
         if {$clock in [lmap found [get_property $pin clocks] {get_full_name $found}]} { lappend pins $pin }
       }
     }
-    # A register behind an inverter is clocked by the falling edge, half a period after the rising one
-    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    # A register behind an inverter sees a rising edge half a period after the clock's rising edge, and a
+    # falling edge at the tree's own delay: the earlier of the two transitions at the pin is its insertion.
+    # Taking half a period off every latency above it instead wrapped real latencies past half the slow
+    # corner's 8.62 ns period to near zero.
     set latencies {}
     set slew 0.0
     foreach pin $pins {
-      set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-      if {$latency > $half} { set latency [expr {$latency - $half}] }
+      set rise [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      set fall [expr {([get_property $pin arrival_max_fall] + [get_property $pin arrival_min_fall]) / 2.0}]
+      set latency [expr {min($rise, $fall)}]
       lappend latencies $latency
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
