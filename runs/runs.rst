@@ -362,3 +362,146 @@ deck found the following (counts of markers):
 The GatPoly fill of ``flow/fill.py`` does not extend 0.18 um past its
 Activ fill, as GFil.j asks. The fill-spacing, pad-exit and slit markers have
 not been examined in the layout yet.
+
+route-02
+========
+
+The flow took per-layer wire values near the extraction's (the correlation
+published with the OpenROAD flow scripts' IHP platform, ``set_wire_rc_calibrated``
+in ``flow/setup.tcl``) and pad budgets counted from the clock's edge at its
+own pad. The clock stage ended at -1.41 ns, on the falling-edge SPI and TAP
+output flops (``tap_tdo`` -1.415 ns, ``spi_miso`` -0.957 ns). Global routing
+gave an overflow of 59, and the slack read on its estimate was -3.43 ns
+(TNS -496.5 ns). Setup repair on that estimate had made no progress after
+45 minutes (802 endpoints near -1.5 ns) and the run was stopped; the global
+route stage now repairs only design rules and hold.
+
+clock-03
+========
+
+The SPI and TAP clock pads now drive a buffer at the pad edge, their output
+flops and the inverters that make their falling edge stand beside the output
+pad, and the clock mux output is split into a tree branch and an output
+branch. The clock stage ended at -0.38 ns on ``tap_tdo`` (the builder had
+put the tree branch's first buffer about 700 um from the mux, which carried
+0.144 pF), -0.27 ns on ``spi_miso`` and -0.29 ns in the core, with 1,607 hold
+buffers. A trial that repaired setup at placement with a 1.5 ns margin took
+25 minutes (332 buffers, 572 cells resized) and left -2.33 ns (TNS -328 ns)
+at global route with an overflow of 36, against -3.14 ns without it: too
+little for its time, and not kept.
+
+route-03 and final-02
+=====================
+
+From the clock-03 database, global routing gave an overflow of 63 and
+-3.14 ns (TNS -553.7 ns) on its estimate, and -2.48 ns (TNS -536.8 ns) after
+design-rule and hold repair, with hold at +0.05 ns. 264 antenna diodes
+placed at global route left no antenna violation in the global routes.
+Detailed routing took 29 min 46 s and ended with 0 violations and
+6,173,540 um of wire; 29 nets were over the antenna ratio afterwards (worst
+250.82 against 200). A repair of those after detailed routing stopped with
+DPL-0036, since the filler cells leave the diodes no site, and was removed:
+misses are now reported instead. The core held 2,997,129 um2 of cells and
+macros (55 %).
+
+``make route_report`` on final-02 (slow corner, extracted) read ``clk``
+insertion from 0.006 to 4.307 ns and ``pi_clk`` from 3.364 to 4.248 ns,
+setup -2.973 ns (368 endpoints) and hold -0.142 ns (3 endpoints). The
+0.006 ns came from registers that no clock reached. The tree builder had
+cloned two clock-tree buffers, the heads of delay chains below two clock
+gates of the tile buffers, and left each clone's input open:
+
+.. code-block:: text
+
+   clone_1_u_core/u_buffer_switch/g_buffer[0].u_buffer/group_clk_level_0_delay_0/A   open
+   clone_1_u_core/u_buffer_switch/g_buffer[2].u_buffer/group_clk_level_0_delay_0/A   open
+
+That cut the clock of two SRAMs and six registers with no error from the
+tool. ``flow/check_inputs.tcl`` now stops every stage from the tree on at an
+open cell input (it failed on the route-03 tree database and passed on the
+stitched one), and ``flow/clock.tcl`` moves each clone's loads back to the
+buffer it was copied from right after the tree is built. Gate cloning is
+also left out of every repair after the tree, which had been suspected
+first; a run with that alone still had both clones.
+
+Sign-off's timing checks on final-02 (one ``--only`` run) passed
+parasitics, corners and exceptions and failed on the cut clock (constrained:
+8 clock pins without a clock; power and ir: the workload fails on the final
+netlist). It also found 4.44 ns of hold misses in ``shift`` from the tester
+inputs (692 endpoints) and 3.46 ns of removal misses on ``rst_n`` (8,910
+endpoints). Both came from ``constraints/shift.sdc``: it sets no reference
+pin, so the flow's shift sessions timed ideal clocks and repaired nothing
+against the 4.3 ns tree, and it timed ``rst_n`` as a tester input although
+the plan makes it asynchronous in every mode. The shift constraints now
+propagate the clocks once the tree exists and bound ``rst_n`` by
+``set_max_delay`` with no hold check, as in ``func``.
+
+route-04 and final-03
+=====================
+
+The flow at ``edb6466`` rebuilt from synthesis (synthesis to the stitched
+database in 6 minutes). The tree builder's two clones were merged back and
+every stage passed the open-input check. With propagated clocks, the shift
+session found 2,905 hold misses (worst -4.34 ns, tester inputs against the
+4.3 ns tree) and inserted 2,243 hold buffers; the ``func`` repair inserted
+2,813. Global routing then gave an overflow of 980 (Metal2 322, Metal3 382,
+Metal4 241, Metal5 35) and -5.93 ns on its estimate, -3.64 ns (TNS -705 ns)
+after design-rule and hold repair. Detailed routing took 1 h 2 min and ended
+with 20 violations, all Metal5 shorts between three repair nets and the
+Metal5 straps of one SRAM of tile buffer 0; 6,399,253 um of wire; 31 antenna
+nets.
+
+``make route_report`` (extracted, propagated clocks): ``clk`` insertion
+2.745 to 4.926 ns at slow (skew 2.181 ns), 1.835 to 3.327 ns at typical,
+1.309 to 2.420 ns at fast; ``func`` setup -3.662 ns at slow (524 endpoints),
++0.708 ns at typical. The report first read 0.000 to 4.309 ns at slow: it took
+half a period off every latency above half the period, which wrapped the
+latest sinks; ``flow/clock_report.tcl`` now takes the earlier transition at
+the pin.
+
+Sign-off (``signoff run --record`` with every check but drc, one run, and
+``--only crossings`` again after its shift entry for ``rst_n`` was added):
+
+=============== ======= ====================================================
+Check           Verdict Figure or first miss
+=============== ======= ====================================================
+lock, design    PASS    2 of 2, 14 of 14
+bench, coverage PASS    18 of 18; 3 of 3
+mutants         PASS    2 of 2
+gatesim         PASS    24 of 24
+size, goals     PASS    51,006 cells; pass_cycles_at_16_lanes 1,040
+equiv, rtl      PASS    6 of 6 each (rtl compared with scan_en and
+                        test_mode at 0)
+structure       PASS    7 of 7
+crossings       PASS    27 of 27 after the shift entry (first run: 9,856
+                        unlisted crossings from rst_n in shift)
+placement       PASS    3 of 3
+macros, grid    PASS    7 of 7, 11 of 11
+parasitics      PASS    3 of 3
+corners         PASS    15 of 15
+power, ir       PASS    93.19 mW; 2 of 2
+constrained     PASS    26 of 26
+exceptions      PASS    3 of 3
+routing         FAIL    20 Metal5 shorts (see above)
+lvs             FAIL    21 of 22: VDD to VSS through those shorts
+antenna         OPEN    31 nets, worst 250.03 against 200
+slack           OPEN    setup -4.10 ns func and bist at slow (611
+                        endpoints); shift hold -0.44 ns
+electrical      OPEN    157 slew and 114 capacitance misses at slow
+clocks          FAIL    pi_clk port skew 0.623 ns (at most 0.517); one
+                        clock pin at 153 ps at typical
+sdc, record     row     stale pending rows, now removed
+drc             not run the deck takes 2 h 16 min, more than was left
+=============== ======= ====================================================
+
+Figures written to ``runs/signoff.csv``: core 5,466,800 um2, cells
+1,257,700 um2, wire 6,399,300 um, setup -4.1013 ns, hold -0.4361 ns.
+Own scripts on final-03: ``scripts/scan_flush.sh`` PASS (16 chains of 600,
+no mismatch or unknown, 237 s); ``scripts/reset_xcheck.sh`` PASS (822
+samples); ``scripts/power_ratio.sh`` PASS, idle 12.12 % and partial 24.82 %
+of 79.65 mW core power at typical.
+
+Causes read so far: the worst setup path runs from a buffer-switch state
+register through small placement repair buffers to SRAM write data; the
+overflow and the longer detailed route follow the 5,000 hold buffers.
+Neither has had a fix tried yet.

@@ -81,7 +81,13 @@ reason = "The core samples the chip select to clear the block flag that a frame 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in the clk domain and in the pi_clk domain. In shift it is a timed tester input that resets every flop directly through the test muxes."
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in the clk domain and in the pi_clk domain."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "Test mode hands every reset, the synchronizers' included, straight to rst_n through the test muxes, so that the tester controls it. The tester holds rst_n high through shift and capture and asserts or releases it only with clk stopped, so no flop sees its release near a clock edge; the SDC bounds the release by a maximum delay of one core period."
 
 [[crossing]]
 scheme = "reset"

@@ -18,58 +18,42 @@ the TopMetal grid. `doc/layout_place.png` shows the placed design.
 
 ## Status
 
-The design is **not signed off**. A first full pass has taken it from RTL to
-a sealed, filled GDS (run final-01 in `runs/`): scan chains stitched, clock
-trees built, routed with no DRC violation from the router, filler, seal ring
-and metal and active fill, and the hand-off views. The sign-off command has
-run on that pass, and its misses are listed below and in `signoff/pending`.
-The main miss is timing: the flow's wire estimates carry half the
-capacitance per micron that extraction finds, so long nets were sized for
-half their load and setup misses by 8.82 ns at the slow corner once the
-routed database is extracted.
+The design is **not signed off**. The latest full pass (run final-03 in
+`runs/`) rebuilt it from RTL to a sealed, filled GDS with scan chains, clock
+trees, routing, filler, seal ring, fill and the hand-off views. Its figures
+come from the flow at commit `edb6466`, with the clock report of `ad43217`
+and the shift crossing entry added after the run; sign-off ran every check
+but drc on it. `make ci` on a clean clone of `edb6466` with an empty HOME
+ended with `7 passed, 0 failed` in 6 min 36 s.
 
-The figures come from the flow at commit `4de14d0` with the final stage of
-`f461842` before its name flattening, which was added after the run (the
-final database is taken from the routed stage, since the ECO stage stopped
-in global routing), and from the sign-off runs named in the last column. The RTL is frozen at `aeb59fe` (see
-below). `make ci` on a clean clone of `4fa92ef` with an empty HOME ended
-with `7 passed, 0 failed` in 16 minutes.
+Closed on final-03: lock, design, bench, coverage, mutants, gatesim, size,
+goals, equiv, rtl, structure, crossings, placement, macros, grid,
+parasitics, corners, power, ir, constrained and exceptions, and the own
+scan flush, reset check and power ratios. Open (see `signoff/pending`):
+setup timing, shift hold, electrical, clocks, antennas, 20 Metal5 shorts
+left by the router (routing and LVS), DRC (not run on final-03), clock
+insertion and skew, and the locked cell count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -8.82 ns in `func` and `bist` at slow (1,613 endpoints), -1.30 ns at typical; `shift` setup -0.98 ns (scan_en to the SPI output flop) and hold -0.11 ns (31 endpoints); recovery -0.04 ns; hold met in `func` and `bist` | `signoff --only slack`, final-01 |
-| Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 (in place), 1,032 (reconstruction) | `signoff --only bench`, `test=workload` |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -4.10 ns in `func` and `bist` at slow (611 endpoints), `tap_tdo` output -0.27 ns; `shift` setup -0.43 ns (2 endpoints), hold -0.44 ns (34 endpoints at slow); hold met in `func` and `bist` | `signoff` slack, final-03 |
+| Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,006 cells in the synthesized netlist (sign-off figure `synth_cells`), 9,600 flops, 158 clock gates | `signoff --only size` |
-| Utilization | 52 % | 53.8 % final: 1,142,200 um2 of cells and 1,801,200 um2 of macros in a core of 3,199.68 x 1,708.56 um; die 3,950.40 x 2,450 um | sign-off figures, final-01 |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed** at slow: 3.108 to 4.073 ns, skew 0.965 ns; typical 2.012 to 2.681 ns, 0.669 ns; fast 1.390 to 1.882 ns, 0.492 ns | `make route_report`, extracted, final-01 |
-| Idle power | <= 15 % of full load | 11.70 % (8.76 of 74.85 mW core power, typical corner, routed netlist with its SPEF) | `scripts/power_ratio.sh`, final-01b |
-| Partial-load power | <= 30 % of full load | 24.34 % (18.22 of 74.85 mW) | same |
-| Static IR drop | <= 1.6 % at full load | 0.42 % (5.07 mV) at 88.27 mW, pads included, fed from the five VDD and five VSS pads | `signoff --only power,ir`, final-01b |
-| Memory BIST | all 12 macros pass on the final netlist | `test=bist` passes on the synthesized and the final netlist from four starts | `signoff --only gatesim`, 24 of 25 items (the 25th is a stale pending row) |
-| Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops flushed on the final netlist, no mismatch or unknown | `scripts/scan_flush.sh` |
-| Four-state reset | no control output unknown after reset | none unknown over 822 samples after reset, final netlist | `scripts/reset_xcheck.sh` (Icarus) |
-| Bench on RTL | every run passes | 12 of 12 runs pass (18 of 18 items) | `signoff --only bench` |
-| Coverage | 90 % of lines and branches | 99.2 % of lines, 98.3 % of branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | `signoff --only mutants` at `35ba5a6` |
-| Antennas | none | **36 nets** over the ratio after detailed routing | `signoff --only antenna` |
-| DRC and LVS | clean | LVS clean (every pin and port on its database net); **DRC misses** 12 of 15 rule groups, mostly in the fill (GatPoly fill end cap, 134,012; fill spacing on Metal2 to Metal5, 235), Metal2 density in 5 windows, the bond pads' recommended exit length and unslotted TopMetal2 supply feeds | `signoff --only drc,lvs`, final-01 (2 h 16 min) |
+| Cells | about 30,000 planned | 51,006 in the synthesized netlist, 9,600 flops | `signoff` size |
+| Utilization | 52 % | 55.9 %: 1,257,700 um2 of cells and 1,801,200 um2 of macros in a core of 5,466,800 um2; die 9.68 mm2 | sign-off figures, final-03 |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 2.745 to 4.926 ns at slow, skew 2.181 ns; typical 1.835 to 3.327 ns; fast 1.309 to 2.420 ns | `make route_report`, final-03 |
+| Idle power | <= 15 % of full load | 12.12 % (9.65 of 79.65 mW core power, typical) | `scripts/power_ratio.sh`, final-03 |
+| Partial-load power | <= 30 % of full load | 24.82 % (19.77 of 79.65 mW) | same |
+| Static IR drop | <= 1.6 % at full load | passes at 93.19 mW, fed from the five VDD and five VSS pads | `signoff` ir, final-03 |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-03 |
+| Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops, no mismatch or unknown, final netlist | `scripts/scan_flush.sh`, final-03 |
+| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-03 |
+| Coverage | 90 % of lines and branches | passes (3 of 3) | `signoff` coverage |
+| Antennas | none | **31 nets**, worst 250.03 against 200 | `signoff` antenna, final-03 |
+| DRC and LVS | clean | **LVS** 21 of 22: VDD to VSS through 20 Metal5 shorts; **DRC** not run on final-03 (on final-01, 12 of 15 rule groups failed) | `signoff`, final-03 |
 
-Sign-off on final-01 passed lock, design, bench, coverage, size, crossings
-(27 items), constrained, exceptions and goals, and equiv, rtl, structure,
-placement, macros, grid, routing, corners, clocks and gatesim apart from the
-pending rows that those results make stale. Open: slack, electrical (1,750
-pins over the slew limit at slow), antenna, parasitics (764 nets that the
-check finds without parasitics), sdc (the pad ports' budgets are set from
-the mean register arrival but judged against the clock pin once the tree
-exists), and record. Parasitics, power and ir stopped on final-01 at tree
-and repair names that the check's SPEF and the database write differently.
-`flow/final.tcl` now flattens those names, and the same routed database
-passed through that final stage (final-01b) passes parasitics, power and
-ir.
 `make signoff` rebuilds through the GDS, runs every check in one run and
-then the project's own scripts; for final-01 the checks ran in three
-`--only` runs instead, listed in `runs/runs.rst`.
+then the project's own scripts.
 
 The size differs from the plan. Synthesis at 16 lanes gives about 51,000
 cells against the 30,000 of the requirements (32,100 in the plan's unit
