@@ -90,6 +90,28 @@ proc new_net {name} {
   return $net
 }
 
+# The pixel clock after its mux: pi_clk in func and bist, clk in test mode
+proc pixel_clock_net {} {
+  foreach iterm [[[pad_pin pi_clk p2c] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match *mux2* [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} { return [$pin getNet] }
+    }
+  }
+  error "no clock mux on pi_clk"
+}
+
+# A pad's centre pulled just inside the core, where rows are
+proc place_inside {inst iterm} {
+  global core dbu
+  lassign [centre [$iterm getInst]] x y
+  set margin [expr {round(4.0 * $dbu)}]
+  $inst setLocation [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+                    [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $inst setPlacementStatus PLACED
+}
+
 proc place_near {inst iterm} {
   lassign [centre [$iterm getInst]] x y
   $inst setLocation $x $y
@@ -188,7 +210,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [[pad_pin $scan_in p2c] getNet]
 
   set order [concat $head($chain) $tail($chain)]
-  set position 0
+  set chain_lockups 0
+
+  # A falling-edge flop at the head would take the tester's bit at the falling edge of the cycle in which it
+  # changes when the tester drives early in the cycle, and a cycle later when it drives late, so the chain's
+  # length would depend on the tester's edge. A latch open while the clock is low holds the bit through the
+  # high phase: the head then takes the bit driven anywhere in the previous cycle, as a rising-edge flop would.
+  # The latch sits at the pi_data pad on the pixel clock, so that in func mode it is one more pi_clk port
+  # register rather than a crossing into the SPI or TAP clock.
+  set first [lindex $order 0]
+  if {[lindex [clock_root $first] 1] % 2} {
+    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_head_$chain"]
+    set tie   [odb::dbInst_create $block $tie_master "scan_lockup_head_tie_$chain"]
+    set tie_net [new_net "scan_lockup_head_reset_$chain"]
+    [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm GATE_N] connect [pixel_clock_net]
+    [$latch findITerm D] connect $previous
+    set previous [new_net "scan_lockup_head_q_$chain"]
+    [$latch findITerm Q] connect $previous
+    place_inside $latch [pad_pin $scan_in p2c]
+    place_inside $tie [pad_pin $scan_in p2c]
+    lappend elements [list [$latch getName] lockup]
+    incr lockups
+    incr chain_lockups
+  }
+
   foreach inst $order {
     # Leaving the head's clock root, the last head flop's data is held by a latch on its own clock
     if {[llength $head($chain)] && $inst eq [lindex $tail($chain) 0]} {
@@ -206,6 +253,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       place_near $tie [$source findITerm Q]
       lappend elements [list [$latch getName] lockup]
       incr lockups
+      incr chain_lockups
     }
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -229,14 +277,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$select findITerm S]  connect $test_mode_net
   place_near $select $pad_input
 
-  set flops [expr {[llength $elements] - ([llength $head($chain)] ? 1 : 0)}]
-  puts $report "chain $chain $scan_in $scan_out $flops [expr {[llength $head($chain)] ? 1 : 0}]"
+  set flops [expr {[llength $elements] - $chain_lockups}]
+  puts $report "chain $chain $scan_in $scan_out $flops $chain_lockups"
   set position 0
   foreach element $elements {
     puts $report "element $chain $position [lindex $element 0] [lindex $element 1]"
     incr position
   }
-  puts "chain $chain: $flops flops, head [llength $head($chain)]"
+  puts "chain $chain: $flops flops, head [llength $head($chain)], lockups $chain_lockups"
 }
 close $report
 puts "lockup latches: $lockups"

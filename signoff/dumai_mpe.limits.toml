@@ -84,3 +84,8 @@ load_ff = 10000
 figure = "pass_cycles_at_16_lanes"
 value = "bench_pass_cycles * bench_lanes / 16"
 max = 1040
+
+# Outline at RTL freeze: core 3,199.68 x 1,708.56 um from 52 % utilization, die 3,950.40 x 2,450.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 9678500

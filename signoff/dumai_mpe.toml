@@ -192,7 +192,7 @@ reason = "Scan flops, their SCD and SCE pins, the lockup latches and one output 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) hold the data where a chain passes from a pi_clk, spi_sclk or tap_tck flop to a clk flop. They are transparent while their clock is low and matter only in shift."
+reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) hold the data where a chain passes from a pi_clk, spi_sclk or tap_tck flop to a clk flop, and ahead of a chain whose head is a falling-edge flop, so that its length does not depend on the tester's edge. They are transparent while their clock is low and matter only in shift."
 
 # ----------------------------------------------------------------------------
 # Power
