@@ -802,20 +802,24 @@ last flop of a chain is never a synchronizer's first stage. Each
 ``po_data`` pad is fed through a multiplexer that selects the chain's end
 while ``test_mode`` is high.
 
-Chains 13 and 14 start with a falling-edge flop. A tester that changes
-``pi_data`` before the falling edge of ``clk`` (the 10 ns input delay of the
-``shift`` constraints) sees these two chains one cycle shorter, at 599
-cycles, and one that changes it after the falling edge sees 600. The scan
-flush check (``scripts/scan_flush.sh``) drives the pads 40 ns into each
-cycle and expects 600 on every chain.
+Chains 13 and 14 start with a falling-edge flop, which alone would take a
+bit driven early in the cycle at the same cycle's falling edge and one
+driven late a cycle later. Each of the two chains therefore enters through
+a lockup latch at its ``pi_data`` pad, open while the pixel clock is low
+(``clk`` in test mode), so that every chain shifts exactly its length for
+any tester edge inside the 10 ns input delay of the ``shift`` constraints.
+In ``func`` the latch is one more ``pi_clk`` port register. The scan flush
+check (``scripts/scan_flush.sh``) drives the pads 5 ns and 40 ns into each
+cycle, samples the outputs 40 ns into it, and expects 600 on every chain in
+both runs.
 
 ================ ======= ============ ============================================
 Chains           Flops   Lockups      Head of the chain
 ================ ======= ============ ============================================
-0-8, 10, 11, 15  600     0            ``clk`` flops only
-9, 12            600     1            203 ``pi_clk`` flops each
-13               600     1            65 ``spi_sclk`` flops, one falling-edge
-14               600     1            60 ``tap_tck`` flops, one falling-edge
+0-9, 11, 15      600     0            ``clk`` flops only
+10, 12           600     1            203 ``pi_clk`` flops each
+13               600     2            head latch, 65 ``spi_sclk`` flops
+14               600     2            head latch, 60 ``tap_tck`` flops
 ================ ======= ============ ============================================
 
 14. Targets

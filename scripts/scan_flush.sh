@@ -64,19 +64,34 @@ echo "scan_flush: compiled in $((compiled - start)) s"
 # ----------------------------------------------------------------------------
 # Simulate
 # ----------------------------------------------------------------------------
-status=0
-vvp -n "$build/scan_flush.vvp" > "$build/sim.log" 2>&1 || status=$?
-finished=$(date +%s)
-grep "^scan_flush:" "$build/sim.log"
-echo "scan_flush: simulated in $((finished - compiled)) s"
+# The tester may change pi_data anywhere in its 0 to 10 ns input budget, so
+# the flush runs once driving early and once late, with the strobe late in
+# the cycle both times. Every chain must measure its flop count in both.
+sample_ns=40
+drive_times="5 40"
+declare -A simulation
+for drive_ns in $drive_times; do
+  vvp -n "$build/scan_flush.vvp" +drive_ns=$drive_ns +sample_ns=$sample_ns \
+    > "$build/sim_drive_${drive_ns}ns.log" 2>&1 &
+  simulation[$drive_ns]=$!
+done
 
 failure=""
-if [[ $status -ne 0 ]]; then
-  failure+=", simulation exit $status"
-fi
-if ! grep -q "^scan_flush: simulation PASS" "$build/sim.log"; then
-  failure+=", flush, see $build/sim.log"
-fi
+for drive_ns in $drive_times; do
+  status=0
+  wait "${simulation[$drive_ns]}" || status=$?
+  log=$build/sim_drive_${drive_ns}ns.log
+  grep "^scan_flush:" "$log" | sed "s/^scan_flush: /scan_flush: drive ${drive_ns} ns: /"
+  if [[ $status -ne 0 ]]; then
+    failure+=", simulation driving at $drive_ns ns exit $status"
+  fi
+  if ! grep -q "^scan_flush: simulation PASS" "$log"; then
+    failure+=", flush driving at $drive_ns ns, see $log"
+  fi
+done
+finished=$(date +%s)
+echo "scan_flush: simulated in $((finished - compiled)) s"
+
 if [[ $disagreement -ne 0 ]]; then
   failure+=", chain list and netlist disagree"
 fi

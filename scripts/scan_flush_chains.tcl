@@ -82,11 +82,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
   lappend used_in  [dict get $chain in]
   lappend used_out [dict get $chain out]
 
+  # A lockup holds data for the flop after it, at the head of a chain as well as between clock roots
   set flops 0
   set lockups 0
+  set previous_kind ""
   foreach element [dict get $chain elements] {
     if {[lindex $element 1] eq "flop"} { incr flops } else { incr lockups }
+    if {$previous_kind eq "lockup" && [lindex $element 1] eq "lockup"} { fatal "chain $index has two lockups in a row" }
+    set previous_kind [lindex $element 1]
   }
+  if {$previous_kind eq "lockup"} { fatal "chain $index ends in a lockup" }
   if {$flops != [dict get $chain flops] || $lockups != [dict get $chain lockups]} {
     fatal "chain $index lists $flops flops and $lockups lockups as elements, its header [dict get $chain flops] and [dict get $chain lockups]"
   }
@@ -213,23 +218,29 @@ if {$netlist_scan_flops != $listed_flops} {
 # Clock-to-output delays
 # ----------------------------------------------------------------------------
 # The kit's cell models have zero delays, so Icarus can update a flop before
-# a flop behind more clock buffers samples it. Every flop gets a small clock
-# to output delay, while buffers, gates and latches stay at zero.
+# a flop behind more clock buffers samples it, and a lockup latch that opens
+# on the falling edge races the falling-edge flop behind it. Every flop and
+# latch gets a small delay to its output, while buffers and gates stay at zero.
 file mkdir $out/delays
 set annotations {}
 dict for {path type} $cells {
-  if {![regexp {^sg13g2_s?df} $type]} continue
+  if {![regexp {^sg13g2_(s?df|dl[hl])} $type]} continue
   set delay_file $out/delays/$type.sdf
   if {![file exists $delay_file]} {
+    if {[string match sg13g2_dl* $type]} {
+      set arcs {GATE Q GATE_N Q D Q}
+    } else {
+      set arcs {CLK Q CLK Q_N}
+    }
     set paths ""
-    foreach pin {Q Q_N} {
-      if {$pin in [dict get $cell_ports $type]} {
-        append paths "      (IOPATH CLK $pin ($clock_to_q) ($clock_to_q))\n"
+    foreach {from to} $arcs {
+      if {$from in [dict get $cell_ports $type] && $to in [dict get $cell_ports $type]} {
+        append paths "      (IOPATH $from $to ($clock_to_q) ($clock_to_q))\n"
       }
     }
     set file [open $delay_file w]
     puts $file "(DELAYFILE\n  (SDFVERSION \"3.0\")\n  (TIMESCALE 1ns)"
-    puts $file "  (CELL (CELLTYPE \"$type\") (INSTANCE)\n    (DELAY (ABSOLUTE\n$paths    ))))"
+    puts $file "  (CELL (CELLTYPE \"$type\") (INSTANCE)\n    (DELAY (ABSOLUTE\n$paths    )))"
     puts $file ")"
     close $file
   }
@@ -269,5 +280,5 @@ puts $file "endtask"
 close $file
 
 puts "scan_flush: [dict size $chains] chains, $listed_flops flops listed, longest $longest,\
-      [llength $probes] elements probed, [llength $annotations] flop delays, $problems disagreements"
+      [llength $probes] elements probed, [llength $annotations] flop and latch delays, $problems disagreements"
 exit [expr {$problems ? 3 : 0}]

@@ -195,6 +195,20 @@ names  = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) hold the data where a chain passes from a pi_clk, spi_sclk or tap_tck flop to a clk flop, and ahead of a chain whose head is a falling-edge flop, so that its length does not depend on the tester's edge. They are transparent while their clock is low and matter only in shift."
 
 # ----------------------------------------------------------------------------
+# Bench with a stuck SRAM cell
+# ----------------------------------------------------------------------------
+# The design's bench never reaches inside the chip, so these runs bind a wrapper into the SRAM model that holds
+# one cell of one macro stuck. March C- must then set bist_fail and exactly that macro's bit of BIST_STATUS.
+[[extra_bench]]
+top       = "mpe_tb"
+files     = ["tb/mpe_pins.sv", "tb/mpe_tb_pkg.sv", "tb/mpe_bench.sv", "tb/mpe_tb.sv", "tb/mpe_stuck_cell.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=bist_fault +stuck_macro=0 +stuck_address=165 +stuck_bit=37 +stuck_value=0",
+  "+test=bist_fault +stuck_macro=8 +stuck_address=451 +stuck_bit=12 +stuck_value=1",
+]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Full load is the workload's steady streaming window, between the figures that the bench prints

@@ -2264,6 +2264,58 @@ class mpe_bench;
     wait_results();
     check_passes(outcome, "after tap_trst_n");
     check_counters("after tap_trst_n");
+
+    core_reset_across_pass_end(source);
+  endtask
+
+  // CORE_RESET in each cycle around the end of the first pass of a 16 x 4
+  // tile, latest first. A pass cut before its last write has not ended, so
+  // PASS_CYCLES, cleared before each tile, must read 0 or the pass time of
+  // H + 9 cycles, whatever state the previous cut left behind. The window
+  // counts core cycles from the tile's last beat to the last edge of the
+  // CONTROL frame, and its cuts must fall on both sides of the pass end.
+  localparam int CUT_EARLIEST = 48;
+  localparam int CUT_LATEST   = 64;
+
+  task core_reset_across_pass_end(prng source);
+    tile_set     setup;
+    logic [15:0] value;
+    realtime     last_beat;
+    int          id;
+    int          pass_time;
+    int          before_end;
+    int          after_end;
+
+    setup = new(16, 4);
+    setup.add(step(ERODE, SQUARE, MASK));
+    setup.add(step(DILATE, SQUARE, MARKER));
+    commit_set(setup);
+    pass_time  = 4 + 9;
+    before_end = 0;
+    after_end  = 0;
+    spi_write(REG_PASS_CYCLES, 16'h0000);
+
+    for (int k = CUT_LATEST; k >= CUT_EARLIEST; k--) begin
+      align_camera();
+      push_idle(220);
+      id        = push_tile(natural_image(source, 16, 4));
+      last_beat = planned_sot_time[id] + 15.0 * pi_period();
+      spi_write_at(last_beat + real'(k) * clk_period, REG_CONTROL, 16'h0001);
+      spi_read(REG_PASS_CYCLES, value);
+      if (value == 16'h0000) before_end++;
+      else if (int'(value) == pass_time) after_end++;
+      else
+        fail($sformatf("CORE_RESET %0d cycles after the last beat: PASS_CYCLES %0d, not 0 or %0d",
+                       k, value, pass_time));
+      spi_write(REG_PASS_CYCLES, 16'h0000);
+      spi_write(REG_CONTROL, 16'h0000);
+    end
+
+    note($sformatf("CORE_RESET across a pass end: %0d cuts before it, %0d after it", before_end,
+                   after_end));
+    if (before_end == 0 || after_end == 0)
+      fail("bench schedule: the CORE_RESET cuts do not straddle the end of the pass");
+    check_counters("after CORE_RESET across a pass end");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2558,6 +2610,47 @@ class mpe_bench;
     check_counters("after rst_n during BIST");
   endtask
 
+  // --------------------------------------------------------------------------
+  // bist_fault: March C- against a cell that the testbench holds stuck
+  // --------------------------------------------------------------------------
+  // The stuck cell comes from a model wrapper outside this bench, which takes
+  // the same +stuck_macro. Without it the run fails, since no macro fails.
+  task run_bist_fault();
+    logic [31:0] value;
+    logic [13:0] expected_status;
+    realtime     start;
+    int          macro;
+
+    if (!$value$plusargs("stuck_macro=%d", macro) || macro < 0 || macro > 11) begin
+      fail("bist_fault needs +stuck_macro=0..11");
+      return;
+    end
+    expected_status = 14'h0003 | (14'h0004 << macro);
+
+    tap_instruction(IR_BIST_CTRL);
+    bist_finished = 1'b0;
+    tap_dr(1, 32'h1, value);
+    start = tap_update_time;
+    #(20000.0);
+    if (pins.bist_done !== 1'b0 || pins.bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b and bist_fail %b while BIST runs", pins.bist_done,
+                     pins.bist_fail));
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(14, 32'h0, value);
+    if (value[13:0] !== 14'h0000)
+      fail($sformatf("BIST_STATUS is %04h while BIST runs", value[13:0]));
+
+    wait_bist(start, $sformatf("BIST with a stuck cell in macro %0d", macro), 1'b1);
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(14, 32'h0, value);
+    if (value[13:0] !== expected_status)
+      fail($sformatf("BIST_STATUS is %04h with a stuck cell in macro %0d, expected %04h",
+                     value[13:0], macro, expected_status));
+    else
+      note($sformatf("BIST_STATUS %04h: fail bit %0d for macro %0d", value[13:0], macro + 2,
+                     macro));
+  endtask
+
   // Scans through Pause-IR and Pause-DR, and scans that update unshifted
   task tap_pause_states();
     logic [31:0] first;
@@ -2675,7 +2768,7 @@ class mpe_bench;
     end
   endtask
 
-  task wait_bist(input realtime start, input string where);
+  task wait_bist(input realtime start, input string where, input bit fail_expected = 1'b0);
     realtime deadline;
     real     cycles;
     deadline = start + 1.5 * real'(BIST_MAX) * clk_period;
@@ -2700,7 +2793,8 @@ class mpe_bench;
     if (cycles < real'(BIST_MIN) || cycles > real'(BIST_MAX))
       fail($sformatf("%s: BIST took %0.0f cycles, expected %0d..%0d", where, cycles, BIST_MIN,
                      BIST_MAX));
-    if (pins.bist_fail !== 1'b0) fail($sformatf("%s: bist_fail is %b", where, pins.bist_fail));
+    if (pins.bist_fail !== fail_expected)
+      fail($sformatf("%s: bist_fail is %b, expected %b", where, pins.bist_fail, fail_expected));
   endtask
 
   // ==========================================================================
@@ -2737,19 +2831,20 @@ class mpe_bench;
     join_none
     power_on_reset();
     case (test_name)
-      "workload": run_workload();
-      "idle":     run_idle();
-      "partial":  run_partial();
-      "ops":      run_ops();
-      "recon":    run_recon();
-      "golden":   run_golden();
-      "order":    run_order();
-      "commit":   run_commit();
-      "framing":  run_framing();
-      "resets":   run_resets();
-      "bist":     run_bist();
-      "widths":   run_widths();
-      default:    fail($sformatf("no run named %s", test_name));
+      "workload":   run_workload();
+      "idle":       run_idle();
+      "partial":    run_partial();
+      "ops":        run_ops();
+      "recon":      run_recon();
+      "golden":     run_golden();
+      "order":      run_order();
+      "commit":     run_commit();
+      "framing":    run_framing();
+      "resets":     run_resets();
+      "bist":       run_bist();
+      "widths":     run_widths();
+      "bist_fault": run_bist_fault();
+      default:      fail($sformatf("no run named %s", test_name));
     endcase
     if (pending_results() != 0) fail("results still expected at the end of the run");
     note($sformatf("%0d results checked, %0d SPI frames, %0d errors", results_done, spi_frames,

@@ -11,11 +11,11 @@ module scan_flush_tb;
   // --------------------------------------------------------------------------
   // Timing
   // --------------------------------------------------------------------------
-  // The pads are sampled and driven at one strobe late in the low phase. A
-  // falling-edge flop at the head of a chain has then latched the previous
-  // value already, so that every flop adds exactly one cycle.
+  // The tester drives pi_data and the other inputs +drive_ns after the rising
+  // clk edge and strobes po_data +sample_ns after it. The strobe must fall in
+  // the low phase, where the lockup latches are open. With both at one time
+  // po_data is sampled first.
   localparam real    CLK_PERIOD   = 50.0;
-  localparam real    STROBE       = 40.0;
   localparam integer RESET_CYCLES = 4;
   localparam integer SEARCH       = LONGEST + 64;
   localparam integer WINDOW       = 256;
@@ -95,15 +95,22 @@ module scan_flush_tb;
   // --------------------------------------------------------------------------
   // In the last cycles every element is compared with the pattern delayed by
   // the flops up to it, so that a break is located at its first bad element.
+  // An element ahead of the first flop follows the pad, which holds the
+  // last value driven before the strobe.
   integer first_bad   [0:CHAINS-1];
   string  first_name  [0:CHAINS-1];
   integer probe_count = 0;
+  integer last_driven;
 
   task probe(input integer chain, input integer position, input integer depth,
              input value, input integer cycle, input string name);
+    integer source;
     begin
       probe_count = probe_count + 1;
-      if (value !== sent[cycle - depth][chain_in(chain)] && position < first_bad[chain]) begin
+      source      = cycle - depth;
+      if (source > last_driven)
+        source = last_driven;
+      if (value !== sent[source][chain_in(chain)] && position < first_bad[chain]) begin
         first_bad[chain]  = position;
         first_name[chain] = name;
       end
@@ -113,10 +120,41 @@ module scan_flush_tb;
   // --------------------------------------------------------------------------
   // Shift
   // --------------------------------------------------------------------------
+  real    drive_time;
+  real    sample_time;
   integer cycle;
   integer chain;
 
+  task drive(input integer cycle);
+    begin
+      next_state;
+      sent[cycle] = state[47:32];
+      pi_data     = state[47:32];
+      last_driven = cycle;
+    end
+  endtask
+
+  task sample(input integer cycle);
+    begin
+      seen[cycle] = po_data;
+      if (cycle >= CYCLES - PROBE_CYCLES)
+        probe_elements(cycle);
+    end
+  endtask
+
   initial begin
+    if (!$value$plusargs("drive_ns=%f", drive_time))
+      drive_time = 40.0;
+    if (!$value$plusargs("sample_ns=%f", sample_time))
+      sample_time = 40.0;
+    $display("scan_flush: pi_data driven %0.1f ns and po_data sampled %0.1f ns after the rising clk edge",
+             drive_time, sample_time);
+    if (drive_time <= 0.0 || drive_time >= CLK_PERIOD ||
+        sample_time <= CLK_PERIOD / 2.0 || sample_time >= CLK_PERIOD) begin
+      $display("scan_flush: simulation FAIL, drive time outside the period or strobe outside the low phase");
+      $finish;
+    end
+
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       first_bad[chain]  = 1 << 30;
       first_name[chain] = "";
@@ -124,21 +162,26 @@ module scan_flush_tb;
     annotate_delays;
 
     repeat (RESET_CYCLES) @(posedge clk);
-    #(STROBE);
+    #(drive_time);
     rst_n = 1'b1;
     @(posedge clk);
-    #(STROBE);
-    scan_en = 1'b1;
+    #(drive_time);
+    scan_en     = 1'b1;
+    last_driven = -1;
 
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(posedge clk);
-      #(STROBE);
-      seen[cycle] = po_data;
-      if (cycle >= CYCLES - PROBE_CYCLES)
-        probe_elements(cycle);
-      next_state;
-      sent[cycle] = state[47:32];
-      pi_data     = state[47:32];
+      if (drive_time < sample_time) begin
+        #(drive_time);
+        drive(cycle);
+        #(sample_time - drive_time);
+        sample(cycle);
+      end else begin
+        #(sample_time);
+        sample(cycle);
+        #(drive_time - sample_time);
+        drive(cycle);
+      end
     end
 
     report;
