@@ -37,6 +37,10 @@ coverage:
 synth place stitch clock route_global route eco final gds views clock_report route_report timing checks check_floorplan picture:
 	$(FLOW) $@
 
+.PHONY: handoff handoff_timing handoff_power handoff_ir
+handoff handoff_timing handoff_power handoff_ir:
+	$(FLOW) $@
+
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(BUILD)/place.odb --out build/signoff/early
 

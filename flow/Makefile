@@ -126,6 +126,23 @@ $(BUILD)/final_%.lib $(BUILD)/final_%.spef: $(BUILD)/final.odb $(FLOW)/final_vie
 	@echo "final views $*: $(BUILD)/final_views_$*.log"
 	@FLOW_CORNER=$* $(OPENROAD) $(FLOW)/final_views.tcl > $(BUILD)/final_views_$*.log 2>&1 || { tail -n 30 $(BUILD)/final_views_$*.log; exit 1; }
 
+# Die abstract, and the netlist without and with the physical-only cells
+$(BUILD)/final_abstract.lef $(BUILD)/final_netlist.v $(BUILD)/final_netlist_physical.v &: $(BUILD)/final.odb $(ROOT)/scripts/handoff_views.tcl $(SETUP)
+	$(call run_openroad,handoff_views,$(ROOT)/scripts/handoff_views.tcl)
+
+# Constraints of one mode as the final database reads them, with every corner's extraction
+$(BUILD)/final_%.sdc: $(BUILD)/final.odb $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) $(ROOT)/scripts/handoff_sdc.tcl $(SDC) $(SETUP)
+	@echo "final sdc $*: $(BUILD)/handoff_sdc_$*.log"
+	@HANDOFF_MODE=$* $(OPENROAD) $(ROOT)/scripts/handoff_sdc.tcl > $(BUILD)/handoff_sdc_$*.log 2>&1 || { tail -n 30 $(BUILD)/handoff_sdc_$*.log; exit 1; }
+
+# Pad map of the final database, judged against the specification's; a difference fails views
+$(BUILD)/final_pads.txt: $(BUILD)/final.odb $(ROOT)/scripts/pad_map.tcl $(FLOW)/floorplan_settings.tcl
+	$(call run_openroad,pad_map,$(ROOT)/scripts/pad_map.tcl)
+
+$(BUILD)/pad_map_check.txt: $(BUILD)/final_pads.txt $(ROOT)/doc/pad_map.txt $(ROOT)/scripts/check_pad_map.py
+	@$(PYTHON_EXE) $(ROOT)/scripts/check_pad_map.py $(ROOT)/doc/pad_map.txt $< > $@.tmp; status=$$?; \
+	cat $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; else rm -f $@.tmp; exit 1; fi
+
 # The kit's generator names the cell after the file, which must differ from the LEF's mpe_bondpad
 $(BUILD)/bondpad_square.gds: $(FLOW)/floorplan_settings.tcl
 	$(call run_tool,bondpad,$(KIT_RUN) $(KIT_SCRIPT)/bondpad.py -rd diameter=$(word 3,$(FLOORPLAN)) -rd shape=square -rd output=$@)
@@ -146,6 +163,7 @@ $(BUILD)/final.gds: $(BUILD)/metal_fill.gds $(FLOW)/fill.py
 
 final: $(BUILD)/final.odb
 views: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib)
+views: $(BUILD)/final_abstract.lef $(BUILD)/final_netlist.v $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/pad_map_check.txt
 gds:   $(BUILD)/final.gds
 
 synth:     $(BUILD)/synth.v
@@ -209,6 +227,38 @@ picture: $(BUILD)/place.odb $(FLOW)/picture.tcl $(FLOW)/picture.py
 	@FLOW_STAGE=place $(OPENROAD) $(FLOW)/picture.tcl > $(BUILD)/picture.log 2>&1
 	@python3 $(FLOW)/picture.py $(BUILD)/place.def $(BUILD)/place.boxes $(ROOT)/doc/layout_place.png >> $(BUILD)/picture.log 2>&1
 	@echo "picture: $(ROOT)/doc/layout_place.png"
+
+# ----------------------------------------------------------------------------
+# Hand-off reports of the final database
+# ----------------------------------------------------------------------------
+# Slack of every mode at every corner and clock latency per corner, one mode and corner a session
+$(BUILD)/handoff_timing.txt: $(BUILD)/final.odb $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) $(ROOT)/scripts/handoff_timing.tcl $(ROOT)/scripts/handoff_report.py $(SDC) $(SETUP)
+	@rm -f $@
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(BUILD)/handoff_timing_$${mode}_$$corner.log; echo "handoff timing $$mode $$corner: $$log"; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD) $(ROOT)/scripts/handoff_timing.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	done; done
+	@$(PYTHON_EXE) $(ROOT)/scripts/handoff_report.py timing $(BUILD) $@
+
+# The bench runs of the power ratios; a ratio over its limit still gives the report
+$(BUILD)/handoff_power.txt: $(BUILD)/final.odb $(BUILD)/final_netlist.v $(BUILD)/final_typ.spef $(ROOT)/scripts/power_ratio.sh $(ROOT)/scripts/power_ratio.tcl $(ROOT)/scripts/handoff_report.py
+	@rm -f $@ $(BUILD)/handoff_power/*.power.log
+	@echo "handoff power: $(BUILD)/handoff_power.log"
+	@POWER_BUILD=$(BUILD)/handoff_power $(ROOT)/scripts/power_ratio.sh $(BUILD)/final_netlist.v $(BUILD)/final.odb $(BUILD)/final_typ.spef \
+	  > $(BUILD)/handoff_power.log 2>&1 || tail -n 5 $(BUILD)/handoff_power.log
+	@$(PYTHON_EXE) $(ROOT)/scripts/handoff_report.py power $(BUILD) $@
+
+# Static drop of VDD and VSS from the workload's activity, fed at the core supply pads
+$(BUILD)/handoff_ir.txt: $(BUILD)/handoff_power.txt $(BUILD)/final_typ.spef $(ROOT)/scripts/handoff_ir.tcl $(ROOT)/scripts/handoff_report.py $(SETUP)
+	@rm -f $@ $(BUILD)/handoff_ir_data.txt
+	$(call run_openroad,handoff_ir,$(ROOT)/scripts/handoff_ir.tcl)
+	@$(PYTHON_EXE) $(ROOT)/scripts/handoff_report.py ir $(BUILD) $@
+
+.PHONY: handoff handoff_timing handoff_power handoff_ir
+handoff_timing: $(BUILD)/handoff_timing.txt
+handoff_power:  $(BUILD)/handoff_power.txt
+handoff_ir:     $(BUILD)/handoff_ir.txt
+handoff: handoff_timing handoff_power handoff_ir
 
 $(BUILD)/congestion.txt: $(BUILD)/place.odb $(FLOW)/congestion.tcl
 	$(call run_openroad,congestion,$(FLOW)/congestion.tcl)
