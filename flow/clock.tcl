@@ -588,23 +588,6 @@ puts "nets split for fanout: $split, local buffers for distant sinks: $local"
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach net [concat $clk_trunk $pixel_trunk $forward_trunk] { assign_ndr -ndr clock_trunk -net [$net getName] }
 
-# Routing added 1.7 ns to the slowest branch of one run's tree, on upper nets that detoured through the
-# congested centre. Every net above the leaves takes the trunk's wide, spaced rule as well.
-set upper_nets 0
-foreach clock_root $clock_roots {
-  foreach net [clock_nets $clock_root] {
-    if {[$net getName] in $trunk_names || [$net getNonDefaultRule] ne "NULL"} continue
-    set leaf 0
-    foreach load [loads $net] {
-      if {[clock_role [$load getInst]] eq "sink"} { set leaf 1 }
-    }
-    if {$leaf} continue
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr upper_nets
-  }
-}
-puts "upper clock nets on the trunk rule: $upper_nets"
-
 # ----------------------------------------------------------------------------
 # Balancing on the measured tree
 # ----------------------------------------------------------------------------

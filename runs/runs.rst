@@ -505,3 +505,40 @@ Causes read so far: the worst setup path runs from a buffer-switch state
 register through small placement repair buffers to SRAM write data; the
 overflow and the longer detailed route follow the 5,000 hold buffers.
 Neither has had a fix tried yet.
+
+route-05
+========
+
+The flow at ``761e596`` was taken to global routing in a build folder of its
+own, with two changes aimed at the setup and electrical misses of final-03.
+In ``flow/global.tcl`` the buffers that the timing-driven placer keeps from
+its own repair (10,164, chains of ``sg13g2_buf_1`` at seven loads each) were
+removed, and every net of more than 24 loads was given a spatial tree of at
+most eight loads a buffer (8,212 ``sg13g2_buf_4``) before ``repair_design``.
+In ``flow/clock.tcl`` every clock net above the leaves (1,427 nets) took the
+trunk's wide, spaced rule.
+
+The trees did shorten the long nets they were meant for. On the stitched
+database the scan enable had reached the capture registers 9.6 ns after its
+pad through ten chained ``sg13g2_buf_1``, and the core reset 6 ns. But setup
+at placement fell from -0.10 to -0.69 ns, the func hold repair after the
+tree inserted 1,009 delay chains (2,813 on final-03) and the shift one 2,271,
+and global routing ended far worse:
+
+=========================== ============== ==============
+Figure                      final-03       route-05
+=========================== ============== ==============
+Hold buffers after the tree about 5,050    4,926
+Overflow (Metal2 to Metal5) 980            5,282
+Global-route wire (um)      --             9,921,780
+Setup on the estimate (ns)  -5.93          -11.39
+=========================== ============== ==============
+
+The first global route of route-05 never finished: with the wide rule on the
+upper clock nets, the router met overflow, dropped the rule from a few nets
+(GRT-0273) and began its 30 iterations again, four times in 66 minutes. The
+second run, with the rule taken off those nets again, gave the figures
+above. The congestion report lists gcells of zero capacity at the SRAM pin
+edges and tree nets through the central column; which of the tree buffers
+caused the extra 3 mm of wire per 1,000 nets was not traced. Both changes
+were taken out of the flow, and the run was not routed further.
