@@ -88,16 +88,17 @@ do not shrink with the lane count either. The estimate at 8 lanes is about
 37,000 cells, and every pass would take twice as long (section 2.3).
 
 The power ratios of section 14 also favour 16 lanes. At full load the core
-drew 79.65 mW at the typical corner (run final-03), of which about 21 mW in
-the SRAMs and 21 mW in the clock network (breakdown of run final-01b, the
-latest one recorded). At 8 lanes the macros are read half as often per
-cycle, and the lane array, which holds 15 % of the flops and 42 % of the
-logic cells, switches half as much. That takes about 10.5 mW from the SRAMs
-and between 4.4 and 9.5 mW from the lanes, so full load would fall to about
-60 to 65 mW. Idle (9.65 mW) and partial load (19.77 mW) come from the clock
-trunks, the line buffers, the FIFOs, the register file and leakage, and
-would stay. Idle would then be 14.9 to 16.2 % and partial load 30.6 to
-33.2 % of full load, against bars of 15 % and 30 %.
+drew 79.61 mW at the typical corner in run final-04 (``scripts/power_ratio.sh``):
+20.86 mW in the SRAMs, 24.35 mW in the clock network, 20.71 mW in the other
+flops and 13.69 mW in combinational cells. At 8 lanes the macros are read
+half as often per cycle, and the lane array, which holds 15 % of the flops
+and 42 % of the logic cells, switches half as much. That takes about
+10.4 mW from the SRAMs and between 4.4 and 12.3 mW from the rest of the
+core, so full load would fall to about 57 to 65 mW. Idle (9.63 mW) and
+partial load (19.75 mW) come from the clock trunks, the line buffers, the
+FIFOs, the register file and leakage, and would stay. Idle would then be
+14.9 to 16.9 % and partial load 30.5 to 34.7 % of full load, against bars
+of 15 % and 30 %.
 
 2. Pipeline and pass timing
 ===========================

@@ -22,6 +22,8 @@ lef_files = [
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_files
+# The build folder also holds the chip's own abstract, which the reader would otherwise take in beside the DEF
+config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE : 0/0"
 config.produce_routing = True

@@ -542,3 +542,81 @@ above. The congestion report lists gcells of zero capacity at the SRAM pin
 edges and tree nets through the central column; which of the tree buffers
 caused the extra 3 mm of wire per 1,000 nets was not traced. Both changes
 were taken out of the flow, and the run was not routed further.
+
+final-04
+========
+
+The flow at ``4d1329f`` (the final-03 flow with the scan head latches)
+rebuilt from synthesis. The stages before detailed routing ran with 8
+threads, detailed routing with 10 (``FLOW_THREADS``). The GDS took the
+committed ``flow/fill.py``.
+
+=============================== ============== ==============
+Figure                          final-03       final-04
+=============================== ============== ==============
+Setup after the tree (ns)       -0.38          -0.38
+Hold repair, func / shift       2,813 / 2,243  2,825 / 2,237
+Overflow (Metal2 to Metal5)     980            473
+Setup on the global route (ns)  -3.64          -4.94
+Detailed route                  1 h 2 min      43 min 36 s
+Routing violations              20             14
+Wire (um)                       6,399,253      6,380,365
+Antenna nets after routing      31             26
+=============================== ============== ==============
+
+The 14 routing violations are again Metal5 shorts at the macro straps of
+tile buffer 0, on five repair and hold nets of ``g_macro[2]`` and one of the
+buffer switch (``route_drc.rpt``). Each short is a vertical Metal5 segment,
+0.2 um wide, across a horizontal 4 um VDD or VSS strap of the macro grid.
+The router sees the straps: the nets were globally routed north to south
+across the macro, where Metal3 is covered by the macro's obstruction and
+Metal4 mostly by its obstructions and supply pins, so the only vertical way left crosses the
+Metal5 straps. The global router's capacity over the macros does not show
+that, so the fix belongs in global routing (no vertical capacity over the
+macros, or the repair buffers kept on the macros' pin side), not in the
+detailed router.
+
+The worst setup path (-6.54 ns at slow) runs from the read capture of tile
+buffer 0 to the extractor's source register: an ``sg13g2_a22oi_1`` drives
+631 fF of routed wire (5.8 ns) and an ``sg13g2_buf_1`` 329 fF (1.5 ns). Both
+nets were sized at global routing, and detailed routing gave them more wire
+than its estimate. No repair runs on the routed database yet. Insertion
+(``make route_report``) was 2.760 to 4.657 ns at slow (skew 1.897 ns), 1.843
+to 3.063 ns at typical and 1.315 to 2.140 ns at fast.
+
+Sign-off ran as two runs: every check but drc (``--record``), and ``--only
+drc`` in its own folder, started together on the final GDS.
+
+=============== ======= ====================================================
+Check           Verdict Figure or first miss
+=============== ======= ====================================================
+lock, design    PASS    2 of 2, 14 of 14
+bench, coverage PASS    18 of 18; 3 of 3
+mutants, rtl    PASS    2 of 2; 6 of 6
+gatesim         PASS    24 of 24
+size, equiv     PASS    2 of 2; 6 of 6
+structure       PASS    7 of 7 (6 lockup latches listed)
+crossings       PASS    28 of 28
+placement       PASS    3 of 3
+macros, grid    PASS    7 of 7, 11 of 11
+parasitics      PASS    3 of 3
+corners, sdc    PASS    15 of 15; 35 of 35
+power, ir       PASS    6 of 6; 2 of 2
+constrained     PASS    26 of 26
+exceptions      PASS    3 of 3
+antenna         OPEN    26 nets, worst 464.63 against 200
+slack           OPEN    47 of 63: setup -6.54 ns func and bist at slow
+                        (545 endpoints); shift hold -0.44 ns at slow
+electrical      OPEN    10 of 28: 246 slew and 125 capacitance misses at
+                        slow
+clocks          OPEN    25 of 27: pi_clk port skew 0.637 ns (at most
+                        0.517), 13 of 40 port registers
+routing         OPEN    4 of 6: 14 Metal5 shorts
+=============== ======= ====================================================
+
+Own scripts on final-04: ``scripts/scan_flush.sh`` PASS (16 chains of 600
+at a drive 5 ns and 40 ns into the cycle, 220 s each);
+``scripts/reset_xcheck.sh`` PASS (822 samples); ``scripts/power_ratio.sh``
+PASS, idle 12.09 % and partial 24.80 % of 79.61 mW core power at typical
+(cells 34.39 mW, clock network 24.35 mW, SRAMs 20.86 mW, pads 13.78 mW).
+The pad map of the final database matched ``doc/pad_map.txt`` (70 pads).

@@ -11,46 +11,48 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of the first full pass (`FLOW_STAGE=final
+The picture shows the final database of run final-04 (`FLOW_STAGE=final
 flow/picture.tcl` and `flow/picture.py`): pads in green, SRAMs in blue with
 their Metal5 straps, standard cells in red, signal wiring in blue-grey, and
 the TopMetal grid. `doc/layout_place.png` shows the placed design.
 
 ## Status
 
-The design is **not signed off**. The latest full pass (run final-03 in
-`runs/`) rebuilt it from RTL to a sealed, filled GDS with scan chains, clock
-trees, routing, filler, seal ring, fill and the hand-off views. Its figures
-come from the flow at commit `edb6466`, with the clock report of `ad43217`
-and the shift crossing entry added after the run; sign-off ran every check
-but drc on it. `make ci` on a clean clone of `edb6466` with an empty HOME
-ended with `7 passed, 0 failed` in 6 min 36 s.
+The design is **not signed off**. The latest full pass (run final-04 in
+`runs/`) rebuilt it at commit `4d1329f` from RTL to a sealed, filled GDS
+with scan chains, clock trees, routing, filler, seal ring, fill and the
+hand-off views. Sign-off ran as two runs on that database: every check but
+drc in one (`--record`), and drc alone in its own folder, which takes over
+two hours and had not ended when this page was written. A trial of fanout
+trees at placement and a wide rule on the upper clock nets (run route-05)
+made global routing far worse and was taken out again.
 
-Closed on final-03: lock, design, bench, coverage, mutants, gatesim, size,
-goals, equiv, rtl, structure, crossings, placement, macros, grid,
-parasitics, corners, power, ir, constrained and exceptions, and the own
-scan flush, reset check and power ratios. Open (see `signoff/pending`):
-setup timing, shift hold, electrical, clocks, antennas, 20 Metal5 shorts
-left by the router (routing and LVS), DRC (not run on final-03), clock
-insertion and skew, and the locked cell count.
+Closed on final-04: lock, design, bench, coverage, gatesim, size, structure,
+crossings, equiv, placement, macros, grid, parasitics, corners, power,
+constrained, exceptions and sdc, and the own scan flush (now at an early and
+a late tester edge), reset check and power ratios. Open (see
+`signoff/pending`): setup and hold timing, electrical, clocks, antennas, 14
+Metal5 shorts at one SRAM (routing and LVS), DRC, and clock insertion and
+skew. The mutants, rtl, ir, lvs and goals checks of the run are given below
+as they ended.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -4.10 ns in `func` and `bist` at slow (611 endpoints), `tap_tdo` output -0.27 ns; `shift` setup -0.43 ns (2 endpoints), hold -0.44 ns (34 endpoints at slow); hold met in `func` and `bist` | `signoff` slack, final-03 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -6.54 ns in `func` and `bist` at slow (545 endpoints), `spi_miso` output -0.18 ns; hold -0.12 ns at slow, -0.14 ns at fast (3 and 17 endpoints); `shift` setup -0.30 ns (2 endpoints from `rst_n`), hold -0.44 ns at slow (18 SCD endpoints) | `signoff` slack, final-04 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,006 in the synthesized netlist, 9,600 flops | `signoff` size |
-| Utilization | 52 % | 55.9 %: 1,257,700 um2 of cells and 1,801,200 um2 of macros in a core of 5,466,800 um2; die 9.68 mm2 | sign-off figures, final-03 |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 2.745 to 4.926 ns at slow, skew 2.181 ns; typical 1.835 to 3.327 ns; fast 1.309 to 2.420 ns | `make route_report`, final-03 |
-| Idle power | <= 15 % of full load | 12.12 % (9.65 of 79.65 mW core power, typical) | `scripts/power_ratio.sh`, final-03 |
-| Partial-load power | <= 30 % of full load | 24.82 % (19.77 of 79.65 mW) | same |
-| Static IR drop | <= 1.6 % at full load | passes at 93.19 mW, fed from the five VDD and five VSS pads | `signoff` ir, final-03 |
-| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-03 |
-| Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops, no mismatch or unknown, final netlist | `scripts/scan_flush.sh`, final-03 |
-| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-03 |
-| Coverage | 90 % of lines and branches | passes (3 of 3) | `signoff` coverage |
-| Antennas | none | **31 nets**, worst 250.03 against 200 | `signoff` antenna, final-03 |
-| DRC and LVS | clean | **LVS** 21 of 22: VDD to VSS through 20 Metal5 shorts; **DRC** not run on final-03 (on final-01, 12 of 15 rule groups failed) | `signoff`, final-03 |
+| Cells | about 30,000 planned | 51,006 in the synthesized netlist, 9,600 flops; the locked ceiling is 60,000 | `signoff` size |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 2.760 to 4.657 ns at slow, skew 1.897 ns; typical 1.843 to 3.063 ns; fast 1.315 to 2.140 ns | `make route_report`, final-04 |
+| Idle power | <= 15 % of full load | 12.09 % (9.63 of 79.61 mW core power, typical) | `scripts/power_ratio.sh`, final-04 |
+| Partial-load power | <= 30 % of full load | 24.80 % (19.75 of 79.61 mW) | same |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-04 |
+| Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops, no mismatch or unknown, with the tester driving 5 ns and 40 ns into the cycle | `scripts/scan_flush.sh`, final-04 |
+| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-04 |
+| Coverage | 90 % of lines and branches | passes (3 of 3) | `signoff` coverage, final-04 |
+| Antennas | none | **26 nets**, worst 464.63 against 200 | `signoff` antenna, final-04 |
+| Electrical | no slew or capacitance miss | **missed**: 246 slew and 125 capacitance misses at slow, 53 and 78 at typical, 32 and 40 at fast | `signoff` electrical, final-04 |
+| Routing | no violation | **14 Metal5 shorts** at the straps of one SRAM of tile buffer 0 | `signoff` routing, final-04 |
+| DRC | clean | **not yet known**: the deck was still running on the final-04 GDS | `signoff --only drc`, final-04 |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
@@ -64,7 +66,8 @@ need a word serializer and would halve every pass, and it would leave the
 line buffers, tile buffers, FIFOs and register file as they are (about
 37,000 cells by estimate). `LANES` therefore stays 16, and the
 specification's planned size is corrected to the synthesized one. The locked
-limits plan 60,000 cells.
+limits hold a ceiling of 60,000 cells, twice the plan, which the synthesized
+netlist meets.
 
 ### RTL freeze
 
@@ -78,17 +81,17 @@ after placement and 53.8 % in the final database.
 
 Mutants that survive the bench are weaknesses of the tests, listed here
 because the bars were met without them. In the draw of `signoff --only
-mutants` at `35ba5a6` they are the write-back tag register without its
-reset, which is written before it is read; a BIST fail bit that is never
-set and the BIST write enable stuck at 1, which no test can reach from the pins
-while the macro models have no faults; and, in control logic, the
-sequencer's set-up condition stuck at 1 (three mutants), a lane-array stage
-enable, the first stage of the port-reset synchronizer, and one arm of the
-BIST state decode. The chains 13 and 14 shift 599 cycles for a tester that
-changes `pi_data` before the falling clock edge (spec section 13). The power
-ratios capture their window through a Verilator internal call. The TAP takes
-`tap_trst_n` without a synchronizer, which a release on a `tap_tck` edge
-with `tap_tms` low could upset.
+mutants` after the stuck-cell runs (main draw 29 of 30, control 14 of 20)
+they are the write-back tag's valid bit without its reset, the sequencer's
+set-up condition stuck at 1 (three mutants), a lane-array stage enable, one
+arm of the BIST state decode, and the first stage of the port-reset
+synchronizer. `runs/mutants.rst` argues why no test from the pins can see
+the first six; the last changes only a latency that the specification
+leaves open. The BIST fail bits and write enable are caught only by the
+stuck-cell runs, a second bench that a release does not count. The power
+ratios capture their window through a Verilator internal call. The TAP
+takes `tap_trst_n` without a synchronizer, which a release on a `tap_tck`
+edge with `tap_tms` low could upset.
 
 ## Test command
 
@@ -125,7 +128,7 @@ kit is read in place and no file of it is copied into the repository.
 | `tests/` | testbenches of the scan flush and the four-state reset check |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
 | `flow/` | Tcl flow on Yosys and OpenROAD, driven by `flow/Makefile` |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off views and reports |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and run records |
 
