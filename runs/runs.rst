@@ -612,7 +612,15 @@ electrical      OPEN    10 of 28: 246 slew and 125 capacitance misses at
 clocks          OPEN    25 of 27: pi_clk port skew 0.637 ns (at most
                         0.517), 13 of 40 port registers
 routing         OPEN    4 of 6: 14 Metal5 shorts
+lvs             OPEN    21 of 22: VDD to VSS and to one repair net through
+                        those shorts (extraction 1,723 s)
+goals           PASS    2 of 2
+drc             running started with the others; not ended at this record
 =============== ======= ====================================================
+
+The run ended ``SIGNOFF PARTIAL`` (22 passed; open routing, antenna, lvs,
+slack, clocks, electrical; drc left to its own run). Its 18 figures are in
+``runs/signoff.csv``.
 
 Own scripts on final-04: ``scripts/scan_flush.sh`` PASS (16 chains of 600
 at a drive 5 ns and 40 ns into the cycle, 220 s each);
@@ -620,3 +628,23 @@ at a drive 5 ns and 40 ns into the cycle, 220 s each);
 PASS, idle 12.09 % and partial 24.80 % of 79.61 mW core power at typical
 (cells 34.39 mW, clock network 24.35 mW, SRAMs 20.86 mW, pads 13.78 mW).
 The pad map of the final database matched ``doc/pad_map.txt`` (70 pads).
+
+DRC before the final GDS
+------------------------
+
+While final-04 was routed, the kit's decks (``run_drc.py``, main, density
+and extra tables, 3 cores) ran on GDS files built by the same chain from
+the stitched database, with and without filler cells, and on windows of
+the final-04 GDS. The whole stitched die took 172 min 38 s. GFil.j, the
+Metal2 to Metal5 fill spacing rules, M2Fil.h, the Pad.fR exits and
+Slt.c.TM2, which failed on final-01, gave no marker. The density tables were
+clean on the whole final-04 GDS (1,301 s): Activ 39.8 %, GatPoly 18.6 %,
+Metal1 to Metal5 48.7, 38.0, 47.9, 50.5 and 55.6 % against 60 %, and
+Metal2's lowest 800 um window at 25.48 % against 25 %. Two marker classes
+remain. ``topmetal2_drw_Offgrid`` (40) comes from the TopMetal2 pad feeds of
+``flow/grid.tcl``, whose three strips of 19.667 um put two edges of each
+feed off the 5 nm grid; the strip width has to be rounded to the grid in the
+database. ``metal1_pin_Offgrid`` (12,288) comes from 256 Metal1 pin shapes
+inside the kit's SRAM layout, on each of the 12 macros; whether the
+sign-off deck counts them inside a black box was not checked. NW.b and pSD.b
+markers of the stitched GDS lie at sites that the filler cells take later.

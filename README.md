@@ -27,14 +27,14 @@ two hours and had not ended when this page was written. A trial of fanout
 trees at placement and a wide rule on the upper clock nets (run route-05)
 made global routing far worse and was taken out again.
 
-Closed on final-04: lock, design, bench, coverage, gatesim, size, structure,
-crossings, equiv, placement, macros, grid, parasitics, corners, power,
-constrained, exceptions and sdc, and the own scan flush (now at an early and
+Closed on final-04: lock, design, bench, coverage, mutants, gatesim, size,
+structure, crossings, equiv, rtl, placement, macros, grid, parasitics,
+corners, power, ir, constrained, exceptions, sdc and goals, and the own scan flush (now at an early and
 a late tester edge), reset check and power ratios. Open (see
 `signoff/pending`): setup and hold timing, electrical, clocks, antennas, 14
 Metal5 shorts at one SRAM (routing and LVS), DRC, and clock insertion and
-skew. The mutants, rtl, ir, lvs and goals checks of the run are given below
-as they ended.
+skew. The run ended `SIGNOFF PARTIAL`, with mutants, rtl, ir and goals
+passing and lvs open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,7 +52,8 @@ as they ended.
 | Antennas | none | **26 nets**, worst 464.63 against 200 | `signoff` antenna, final-04 |
 | Electrical | no slew or capacitance miss | **missed**: 246 slew and 125 capacitance misses at slow, 53 and 78 at typical, 32 and 40 at fast | `signoff` electrical, final-04 |
 | Routing | no violation | **14 Metal5 shorts** at the straps of one SRAM of tile buffer 0 | `signoff` routing, final-04 |
-| DRC | clean | **not yet known**: the deck was still running on the final-04 GDS | `signoff --only drc`, final-04 |
+| LVS | clean | **21 of 22**: VDD to VSS through the Metal5 shorts | `signoff` lvs, final-04 |
+| DRC | clean | **not yet known**: the deck was still running on the final-04 GDS. Diagnostic runs of the kit's decks on earlier GDS files of this flow and on windows of final-04 left 40 off-grid TopMetal2 edges at the pad feeds and 12,288 off-grid pin shapes inside the kit's SRAM layout; the fill, density, pad exit and slit rules were clean | `signoff --only drc`, final-04; `runs/runs.rst` |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
