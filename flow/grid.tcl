@@ -89,7 +89,8 @@ proc feed_strips {wire layer x0 y0 x1 y1} {
   global dbu feed_strip_max feed_gap
   set width [expr {($x1 - $x0) / double($dbu)}]
   set count [expr {int(ceil(($width + $feed_gap) / ($feed_strip_max + $feed_gap)))}]
-  set strip [expr {($width - ($count - 1) * $feed_gap) / $count}]
+  # Strips of an even share would end off the 5 nm grid, so each is rounded down and the last takes the rest
+  set strip [expr {floor(($width - ($count - 1) * $feed_gap) / $count / 0.005) * 0.005}]
   for {set i 0} {$i < $count} {incr i} {
     set left  [expr {$x0 + round($i * ($strip + $feed_gap) * $dbu)}]
     set right [expr {$i == $count - 1 ? $x1 : $left + round($strip * $dbu)}]
