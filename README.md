@@ -53,7 +53,7 @@ passing and lvs open.
 | Electrical | no slew or capacitance miss | **missed**: 246 slew and 125 capacitance misses at slow, 53 and 78 at typical, 32 and 40 at fast | `signoff` electrical, final-04 |
 | Routing | no violation | **14 Metal5 shorts** at the straps of one SRAM of tile buffer 0 | `signoff` routing, final-04 |
 | LVS | clean | **21 of 22**: VDD to VSS through the Metal5 shorts | `signoff` lvs, final-04 |
-| DRC | clean | **not yet known**: the deck was still running on the final-04 GDS. Diagnostic runs of the kit's decks on earlier GDS files of this flow and on windows of final-04 left 40 off-grid TopMetal2 edges at the pad feeds and 12,288 off-grid pin shapes inside the kit's SRAM layout; the fill, density, pad exit and slit rules were clean | `signoff --only drc`, final-04; `runs/runs.rst` |
+| DRC | clean | **not yet known**: the deck was still running on the final-04 GDS. Diagnostic runs of the kit's decks on earlier GDS files of this flow and on windows of final-04 left 40 off-grid TopMetal2 edges at the pad feeds (rounded to the grid at `008e243`, not yet in a full run) and 12,288 off-grid pin shapes inside the kit's SRAM layout; the fill, density, pad exit and slit rules were clean | `signoff --only drc`, final-04; `runs/runs.rst` |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
