@@ -25,7 +25,9 @@ hand-off views. Sign-off ran as two runs on that database: every check but
 drc in one (`--record`), and drc alone in its own folder, which takes over
 two hours and had not ended when this page was written. A trial of fanout
 trees at placement and a wide rule on the upper clock nets (run route-05)
-made global routing far worse and was taken out again.
+made global routing far worse and was taken out again. `make ci` on a clean
+clone of `18db8de` with an empty HOME ended with `7 passed, 0 failed` in
+about 11 minutes on a machine busy with the drc run.
 
 Closed on final-04: lock, design, bench, coverage, mutants, gatesim, size,
 structure, crossings, equiv, rtl, placement, macros, grid, parasitics,
