@@ -564,17 +564,21 @@ Wire (um)                       6,399,253      6,380,365
 Antenna nets after routing      31             26
 =============================== ============== ==============
 
-The 14 routing violations are again Metal5 shorts at the macro straps of
-tile buffer 0, on five repair and hold nets of ``g_macro[2]`` and one of the
-buffer switch (``route_drc.rpt``). Each short is a vertical Metal5 segment,
-0.2 um wide, across a horizontal 4 um VDD or VSS strap of the macro grid.
-The router sees the straps: the nets were globally routed north to south
-across the macro, where Metal3 is covered by the macro's obstruction and
-Metal4 mostly by its obstructions and supply pins, so the only vertical way left crosses the
-Metal5 straps. The global router's capacity over the macros does not show
-that, so the fix belongs in global routing (no vertical capacity over the
-macros, or the repair buffers kept on the macros' pin side), not in the
-detailed router.
+The 14 routing violations are again Metal5 shorts (``route_drc.rpt``), on
+five repair and hold nets. Each is a vertical Metal5 segment, 0.2 um wide,
+across a pair of horizontal 4 um VDD and VSS straps of the macro grid, over
+one of two SRAMs: macro 0 of tile buffer 1 (y 1,289 to 1,480 um) and macro 2
+of tile buffer 0 (y 1,520 to 1,711 um). The nets join cells north and south
+of a macro (``u_core/u_buffer_switch/net40232`` runs from y 1,504 to
+1,176 um across macro 0 of tile buffer 1). Over the macros Metal3 is covered
+by their obstruction and Metal2 and Metal4 nearly so, which leaves only a
+vertical Metal5 jog across the straps. After the run, global routing of the
+final-04 clock database was repeated twice with a region adjustment of 1.0
+on Metal4, and then on Metal2 and Metal4, over every macro: its resources,
+overflow (473) and wire were unchanged, so the global router already counts
+those layers as blocked there. Why the detailed router took these nets
+across the macros instead of around them was not traced; the guides of the
+five nets are the next thing to read.
 
 The worst setup path (-6.54 ns at slow) runs from the read capture of tile
 buffer 0 to the extractor's source register: an ``sg13g2_a22oi_1`` drives

@@ -34,7 +34,7 @@ structure, crossings, equiv, rtl, placement, macros, grid, parasitics,
 corners, power, ir, constrained, exceptions, sdc and goals, and the own scan flush (now at an early and
 a late tester edge), reset check and power ratios. Open (see
 `signoff/pending`): setup and hold timing, electrical, clocks, antennas, 14
-Metal5 shorts at one SRAM (routing and LVS), DRC, and clock insertion and
+Metal5 shorts over two SRAMs (routing and LVS), DRC, and clock insertion and
 skew. The run ended `SIGNOFF PARTIAL`, with mutants, rtl, ir and goals
 passing and lvs open.
 
@@ -53,7 +53,7 @@ passing and lvs open.
 | Coverage | 90 % of lines and branches | passes (3 of 3) | `signoff` coverage, final-04 |
 | Antennas | none | **26 nets**, worst 464.63 against 200 | `signoff` antenna, final-04 |
 | Electrical | no slew or capacitance miss | **missed**: 246 slew and 125 capacitance misses at slow, 53 and 78 at typical, 32 and 40 at fast | `signoff` electrical, final-04 |
-| Routing | no violation | **14 Metal5 shorts** at the straps of one SRAM of tile buffer 0 | `signoff` routing, final-04 |
+| Routing | no violation | **14 Metal5 shorts** across the straps of two SRAMs | `signoff` routing, final-04 |
 | LVS | clean | **21 of 22**: VDD to VSS through the Metal5 shorts | `signoff` lvs, final-04 |
 | DRC | clean | **not yet known**: the deck was still running on the final-04 GDS. Diagnostic runs of the kit's decks on earlier GDS files of this flow and on windows of final-04 left 40 off-grid TopMetal2 edges at the pad feeds (rounded to the grid at `008e243`, not yet in a full run) and 12,288 off-grid pin shapes inside the kit's SRAM layout; the fill, density, pad exit and slit rules were clean | `signoff --only drc`, final-04; `runs/runs.rst` |
 
