@@ -619,11 +619,14 @@ routing         OPEN    4 of 6: 14 Metal5 shorts
 lvs             OPEN    21 of 22: VDD to VSS and to one repair net through
                         those shorts (extraction 1,723 s)
 goals           PASS    2 of 2
-drc             running started with the others; not ended at this record
+drc             OPEN    3 of 4: 40 topmetal2_drw_Offgrid markers at the
+                        pad feeds, nothing else (``--only drc``, 4,635 s)
 =============== ======= ====================================================
 
 The run ended ``SIGNOFF PARTIAL`` (22 passed; open routing, antenna, lvs,
-slack, clocks, electrical; drc left to its own run). Its 18 figures are in
+slack, clocks, electrical; drc left to its own run). The drc run ended after
+1 h 17 min with one rule broken, the 40 off-grid TopMetal2 edges of the pad
+feeds described below; the kit's macros and pads were read as black boxes. Its 18 figures are in
 ``runs/signoff.csv``.
 
 Own scripts on final-04: ``scripts/scan_flush.sh`` PASS (16 chains of 600

@@ -22,8 +22,8 @@ The design is **not signed off**. The latest full pass (run final-04 in
 `runs/`) rebuilt it at commit `4d1329f` from RTL to a sealed, filled GDS
 with scan chains, clock trees, routing, filler, seal ring, fill and the
 hand-off views. Sign-off ran as two runs on that database: every check but
-drc in one (`--record`), and drc alone in its own folder, which takes over
-two hours and had not ended when this page was written. A trial of fanout
+drc in one (`--record`), and drc alone in its own folder, which ended after
+1 h 17 min with only the off-grid pad feed edges open. A trial of fanout
 trees at placement and a wide rule on the upper clock nets (run route-05)
 made global routing far worse and was taken out again. `make ci` on a clean
 clone of `18db8de` with an empty HOME ended with `7 passed, 0 failed` in
@@ -55,7 +55,7 @@ passing and lvs open.
 | Electrical | no slew or capacitance miss | **missed**: 246 slew and 125 capacitance misses at slow, 53 and 78 at typical, 32 and 40 at fast | `signoff` electrical, final-04 |
 | Routing | no violation | **14 Metal5 shorts** across the straps of two SRAMs | `signoff` routing, final-04 |
 | LVS | clean | **21 of 22**: VDD to VSS through the Metal5 shorts | `signoff` lvs, final-04 |
-| DRC | clean | **not yet known**: the deck was still running on the final-04 GDS. Diagnostic runs of the kit's decks on earlier GDS files of this flow and on windows of final-04 left 40 off-grid TopMetal2 edges at the pad feeds (rounded to the grid at `008e243`, not yet in a full run) and 12,288 off-grid pin shapes inside the kit's SRAM layout; the fill, density, pad exit and slit rules were clean | `signoff --only drc`, final-04; `runs/runs.rst` |
+| DRC | clean | **3 of 4**: only 40 off-grid TopMetal2 edges at the pad feeds, rounded to the grid at `008e243` and not yet in a full run; the fill, density, pad exit and slit rules pass | `signoff --only drc`, final-04 (1 h 17 min) |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
