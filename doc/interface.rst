@@ -364,7 +364,9 @@ Reset           Effect
                 value. Tiles, results and any BIST run are lost.
                 ``spi_miso``, ``irq`` and the ``po_`` outputs other than
                 ``po_clk`` go to 0 at once.
-                ``rst_n`` must stay low for at least 100 ns.
+                ``rst_n`` must stay low for at least 100 ns. The TAP
+                leaves reset as it does after ``tap_trst_n``, two rising
+                edges of ``tap_tck`` after ``rst_n`` rises.
 ``CORE_RESET``  While the bit is 1, the processing, the tile buffers' states
                 and both FIFOs are held in reset. Tiles being loaded or run
                 and results being sent are lost without an event, and the
@@ -375,8 +377,12 @@ Reset           Effect
                 Tiles already loaded keep running, and results that finish
                 in the meantime wait and drain after the bit is cleared.
 ``spi_cs_n``    High between frames, it resets the SPI frame logic.
-``tap_trst_n``  Low, it resets the TAP controller to Test-Logic-Reset. A
-                running BIST goes on.
+``tap_trst_n``  Low, it resets the TAP controller to Test-Logic-Reset at
+                once. A running BIST goes on. The release is synchronized
+                to ``tap_tck``, so the controller stays in Test-Logic-Reset
+                for the first two rising edges of ``tap_tck`` after
+                ``tap_trst_n`` rises, whatever ``tap_tms`` is, and follows
+                ``tap_tms`` from the third.
 =============== ==============================================================
 
 After ``rst_n`` rises, and after ``spi_cs_n`` rises at the end of the frame

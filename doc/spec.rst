@@ -493,7 +493,8 @@ BIST hold       ``clk``,     the processing and both pixel ports are held for th
 SPI frame       ``spi_sclk`` asynchronous while ``rst_n`` is low or ``spi_cs_n`` is high,
                              released by the falling edge of ``spi_cs_n``, timed as
                              recovery against ``spi_sclk``
-TAP             ``tap_tck``  ``tap_trst_n`` low or ``rst_n`` low
+TAP             ``tap_tck``  asserts asynchronously while ``tap_trst_n`` or ``rst_n`` is
+                             low, released through ``mpe_reset_sync`` on ``tap_tck``
 =============== ============ ==========================================================
 
 The SPI frame logic has no synchronizer, since ``spi_sclk`` toggles only

@@ -36,9 +36,24 @@ module mpe_tap
   localparam logic [3:0] EXIT2_IR         = 4'hE;
   localparam logic [3:0] UPDATE_IR        = 4'hF;
 
+  logic tap_arst_n;
   logic tap_rst_n;
 
-  assign tap_rst_n = test_mode ? pin_rst_n : (tap_trst_n && pin_rst_n);
+  // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+  // Either pin asserts the reset at once. Its release waits two rising edges
+  // of tap_tck, so that a release close to an edge cannot leave the state
+  // register split between two states.
+  assign tap_arst_n = tap_trst_n && pin_rst_n;
+
+  mpe_reset_sync u_tap_reset (
+    .clk        (tap_tck),
+    .arst_n     (tap_arst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (pin_rst_n),
+    .rst_n      (tap_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Controller

@@ -58,10 +58,10 @@ reason = "every output drives the board's 10 pF, above the pad's Liberty capacit
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "tap_trst_n"]
-to     = ["u_core.u_spi_target.*", "u_core.u_tap.*"]
+from   = ["rst_n"]
+to     = ["u_core.u_spi_target.*", "u_core.u_tap.bist_start_toggle_reg"]
 modes  = ["func", "bist"]
-reason = "The SPI and TAP flops take the pin resets without a synchronizer, because their clocks run only during a frame or a scan. At the release of rst_n the SPI frame logic is still held by the block flag, and the request and acknowledge flops have their reset value at D, so none of them changes on a clock edge near the release. The TAP leaves reset in Test-Logic-Reset and stays there while tap_tms is high, so its release is made with tap_tms high or tap_tck still."
+reason = "The SPI flops and the TAP's BIST start toggle take rst_n without a synchronizer, because their clocks run only during a frame or a scan. At the release of rst_n the SPI frame logic is still held by the block flag, and the request and acknowledge flops have their reset value at D, so none of them changes on a clock edge near the release. The start toggle changes only in Update-DR, which the TAP cannot reach within two tap_tck edges of a reset."
 
 [[crossing]]
 scheme = "other"
@@ -81,7 +81,13 @@ reason = "The core samples the chip select to clear the block flag that a frame 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in the clk domain and in the pi_clk domain."
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in the clk domain, in the pi_clk domain and, together with tap_trst_n, in the tap_tck domain."
+
+[[crossing]]
+scheme = "reset"
+from   = ["tap_trst_n"]
+modes  = ["func", "bist"]
+reason = "tap_trst_n is asserted asynchronously and released through a two-stage synchronizer on tap_tck, so the TAP stays in Test-Logic-Reset for two edges after the release."
 
 [[crossing]]
 scheme = "other"

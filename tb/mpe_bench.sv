@@ -121,6 +121,7 @@ class mpe_bench;
   // TAP host
   // --------------------------------------------------------------------------
   bit      tap_reset_state = 1'b1;
+  int      tap_held_edges  = 0;
   realtime tap_update_time = 0.0;
   bit      background      = 1'b0;
 
@@ -130,13 +131,17 @@ class mpe_bench;
     #(TCK_HALF);
     tdo          = pins.tap_tdo;
     pins.tap_tck = 1'b1;
+    if (tap_held_edges > 0) tap_held_edges--;
     #(TCK_HALF);
     pins.tap_tck = 1'b0;
   endtask
 
+  // The edges that a reset release still holds are clocked with tap_tms
+  // high, which keeps Test-Logic-Reset whether they are held or not.
   task tap_enter_idle();
     bit unused;
     if (tap_reset_state) begin
+      while (tap_held_edges > 0) tap_cycle(1'b1, 1'b0, unused);
       tap_cycle(1'b0, 1'b0, unused);
       tap_reset_state = 1'b0;
     end
@@ -205,11 +210,16 @@ class mpe_bench;
     if (sample !== 1'b0) fail($sformatf("tap_tdo is %b in %s", sample, where));
   endtask
 
+  task tap_release();
+    pins.tap_trst_n = 1'b1;
+    tap_reset_state = 1'b1;
+    tap_held_edges  = TAP_RELEASE_EDGES;
+  endtask
+
   task pulse_tap_reset();
     pins.tap_trst_n = 1'b0;
     #(200.0);
-    pins.tap_trst_n = 1'b1;
-    tap_reset_state = 1'b1;
+    tap_release();
   endtask
 
   // SCLK and TCK keep toggling in the power windows, with SPI deselected and
@@ -854,6 +864,8 @@ class mpe_bench;
     #(2.0);
     pins.rst_n      = 1'b1;
     reset_rise_time = $realtime;
+    tap_reset_state = 1'b1;
+    tap_held_edges  = TAP_RELEASE_EDGES;
     bist_finished   = 1'b0;
     forget_registers();
     exp_done       = 0;
@@ -869,8 +881,7 @@ class mpe_bench;
     assert_reset();
     pins.tap_trst_n = 1'b0;
     repeat (12) @(posedge pins.pi_clk);
-    pins.tap_trst_n = 1'b1;
-    tap_reset_state = 1'b1;
+    tap_release();
     release_reset();
   endtask
 
@@ -2265,7 +2276,68 @@ class mpe_bench;
     check_passes(outcome, "after tap_trst_n");
     check_counters("after tap_trst_n");
 
+    // tap_trst_n in Shift-DR, released at a tap_tck edge and 1 ns before one
+    tap_release_at_edge(0.0, 1'b0, "tap_trst_n released at a tap_tck edge");
+    tap_release_at_edge(1.0, 1'b0, "tap_trst_n released 1 ns before a tap_tck edge");
+    tap_release_at_edge(1.0, 1'b1, "tap_trst_n released 1 ns before an edge, tap_tms one on the third");
+
     core_reset_across_pass_end(source);
+  endtask
+
+  // tap_trst_n falls in the high phase of tap_tck during a BYPASS scan and
+  // rises the given lead before a rising edge of tap_tck, as the chip sees
+  // both. With a lead of 0 the two change in one time step, and whether
+  // that edge counts is a race. tap_tms is low on the held edges, so both
+  // outcomes end in Run-Test/Idle and the IDCODE scan from the third edge
+  // after the release must work.
+  task tap_release_at_edge(input real lead, input bit hold_check, input string where);
+    logic [31:0] value;
+    int          held;
+
+    // Reset in mid-scan
+    tap_hold_bypass_one();
+    pins.tap_tck = 1'b1;
+    #(TCK_HALF / 2.0);
+    pins.tap_trst_n = 1'b0;
+    #(TCK_HALF / 4.0);
+    if (pins.tap_tdo !== 1'b0)
+      fail($sformatf("%s: tap_tdo is %b with tap_trst_n low", where, pins.tap_tdo));
+    #(TCK_HALF / 4.0);
+    pins.tap_tck = 1'b0;
+
+    // A free controller would walk from Test-Logic-Reset into Shift-DR here
+    tap_quiet_cycle(1'b0, $sformatf("Test-Logic-Reset, tap_trst_n low (%s)", where));
+    tap_quiet_cycle(1'b1, $sformatf("Test-Logic-Reset, tap_trst_n low (%s)", where));
+    tap_quiet_cycle(1'b0, $sformatf("Test-Logic-Reset, tap_trst_n low (%s)", where));
+    tap_quiet_cycle(1'b0, $sformatf("Test-Logic-Reset, tap_trst_n low (%s)", where));
+
+    // Release
+    pins.tap_tms = 1'b0;
+    pins.tap_tdi = 1'b1;
+    #(TCK_HALF - lead - RESET_COPY_DELAY);
+    pins.tap_trst_n = 1'b1;
+    #(lead + RESET_COPY_DELAY);
+    if (pins.tap_tdo !== 1'b0)
+      fail($sformatf("%s: tap_tdo is %b at the release", where, pins.tap_tdo));
+    pins.tap_tck = 1'b1;
+    #(TCK_HALF);
+    pins.tap_tck = 1'b0;
+
+    // An edge in the time step of the release is not after it
+    held = (lead > 0.0) ? TAP_RELEASE_EDGES - 1 : TAP_RELEASE_EDGES;
+    repeat (held)
+      tap_quiet_cycle(1'b0, $sformatf("Test-Logic-Reset after the release (%s)", where));
+
+    // A tap_tms one on the third edge keeps Test-Logic-Reset. Had the held
+    // edges been followed, it would leave Run-Test/Idle for Select-DR-Scan
+    // and put the scan below out of step.
+    if (hold_check) tap_quiet_cycle(1'b1, $sformatf("Test-Logic-Reset (%s)", where));
+
+    // IDCODE scan
+    tap_reset_state = 1'b1;
+    tap_dr(32, 32'h0, value);
+    if (value !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads %08h, expected %08h", where, value, IDCODE_VALUE));
   endtask
 
   // CORE_RESET in each cycle around the end of the first pass of a 16 x 4
@@ -2595,7 +2667,6 @@ class mpe_bench;
     if (pins.tap_tdo !== 1'b0) fail($sformatf("tap_tdo is %b with rst_n low", pins.tap_tdo));
     #(180.0);
     release_reset();
-    tap_reset_state = 1'b1;
     tap_stay_in_reset();
     expect_idcode("IDCODE after rst_n in Shift-DR");
     setup = new(32, 8);
@@ -2745,8 +2816,7 @@ class mpe_bench;
     #(20.0);
     if (pins.tap_tdo !== 1'b0) fail($sformatf("tap_tdo is %b with tap_trst_n low", pins.tap_tdo));
     #(180.0);
-    pins.tap_trst_n = 1'b1;
-    tap_reset_state = 1'b1;
+    tap_release();
     tap_stay_in_reset();
     expect_idcode("IDCODE after tap_trst_n in Shift-DR");
   endtask

@@ -44,12 +44,12 @@ module mpe_tb;
   logic tap_trst_n_pin = 1'b1;
 
   always @(pins.rst_n) begin
-    #0.001;
+    #(RESET_COPY_DELAY);
     rst_n_pin = pins.rst_n;
   end
 
   always @(pins.tap_trst_n) begin
-    #0.001;
+    #(RESET_COPY_DELAY);
     tap_trst_n_pin = pins.tap_trst_n;
   end
 

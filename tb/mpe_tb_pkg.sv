@@ -30,6 +30,17 @@ package mpe_tb_pkg;
   localparam int  BIST_MIN    = 3 * 10 * 512;
   localparam int  BIST_MAX    = 17000;
 
+  // Asynchronous resets reach the chip this long after the bench sets them
+  localparam real RESET_COPY_DELAY = 0.001;
+
+  // --------------------------------------------------------------------------
+  // TAP
+  // --------------------------------------------------------------------------
+  localparam logic [31:0] IDCODE_VALUE = 32'h0000_4D51;
+
+  // Rising edges of tap_tck held in Test-Logic-Reset after a reset release
+  localparam int TAP_RELEASE_EDGES = 2;
+
   // --------------------------------------------------------------------------
   // Step encoding
   // --------------------------------------------------------------------------
