@@ -3,24 +3,66 @@ Dumai-MPE Run Table
 =====================
 
 Every flow run that decided something is listed below, with the stage it
-reached and its figures at the slow corner. Slack is read with placement
-parasitics, with ideal clocks until the clock tree exists and propagated
-clocks after it. Hold is not judged
-before the clock tree, and overflow comes from a trial global route where
-one was run. Area is the standard-cell area after the stage, macros left out.
+reached. Up to the clock tree, slack is read at the slow corner with
+placement parasitics, with ideal clocks until the tree exists and propagated
+clocks after it (the clock-03 record names no corner). The routing runs give
+the slack on the global router's estimate, whose corner the records do not
+name, after the design-rule and hold repair of that stage in route-01,
+route-03 and route-04. route-02 was read before its setup repair, which was
+stopped, and the route-05 record does not say whether repair had run. The
+final runs other than final-02 give the setup slack of sign-off's slack
+check at the slow corner. Hold is not judged before the clock tree. It is
+the worst hold slack that the record gives, which for clock-01 and clock-02
+is the fast corner's (+0.100 and +0.097 ns at slow). For the final runs it
+is sign-off's worst hold miss in ``shift``, at the slow corner for final-04
+and at a corner that the record does not state for final-02 and final-03.
+Overflow comes from global routing, or from a trial global route where one
+was run. The DRC count is the number of routing violations after detailed
+routing, followed for the final runs by the verdict of sign-off's drc check
+as rules passed of rules checked. Area is the standard-cell area after the
+stage, macros left out, and for final-03 and final-04 it is the cell area
+that sign-off wrote to ``runs/signoff.csv``.
 
-============ ============== ========== ========== ========== ========== ========== ========== ================
-Run          Stage reached  WNS func   WNS shift  WNS bist   TNS (all)  Hold       Overflow   Cell area (um2)
-============ ============== ========== ========== ========== ========== ========== ========== ================
-place-01     placement      +0.040     -6.223     +0.040     -6.223     --         --         --
-place-02     placement      +0.114     -2.116     +0.114     -2.116     --         1,259      1,034,000
-place-03     global         --         --         --         --         --         --         --
-place-04     placement      +0.075     +0.539     +0.075     0          --         --         1,031,700
-clock-01     clock tree     +0.009     +0.665     +0.009     0          +0.050     --         --
-============ ============== ========== ========== ========== ========== ========== ========== ================
+========== ============== ========= ========= ========= ========= ========= ========= =============== ===============
+Run        Stage reached  WNS func  WNS shift WNS bist  TNS (all) Hold      Overflow  DRC count       Cell area (um2)
+========== ============== ========= ========= ========= ========= ========= ========= =============== ===============
+place-01   placement      +0.040    -6.223    +0.040    -6.223    --        --        --              --
+place-02   placement      +0.114    -2.116    +0.114    -2.116    --        1,259     --              1,034,000
+place-03   global         --        --        --        --        --        --        --              --
+place-04   placement      +0.075    +0.539    +0.075    0         --        --        --              1,031,700
+clock-01   clock tree     +0.009    +0.665    +0.009    0         +0.050    1,566     --              --
+clock-02   clock tree     -0.010    --        --        --        +0.050    --        --              --
+route-01   detailed route 0.00      --        --        --        +0.05     0         0               --
+eco-01     ECO            -4.05     --        --        -97.6     --        --        --              --
+final-01   sign-off       -8.82     --        --        --        --        --        drc 3 of 15     --
+final-01b  sign-off       --        --        --        --        --        --        --              --
+route-02   global route   -3.43     --        --        -496.5    --        59        --              --
+clock-03   clock tree     -0.38     --        --        --        --        --        --              --
+route-03   detailed route -2.48     --        --        -536.8    +0.05     63        0               --
+final-02   sign-off       -2.973    --        --        --        -4.44     --        --              --
+route-04   detailed route -3.64     --        --        -705      --        980       20              --
+final-03   sign-off       -4.10     --        -4.10     --        -0.44     980       20, drc not run 1,257,700
+route-05   global route   -11.39    --        --        --        --        5,282     --              --
+final-04   sign-off       -6.54     --        -6.54     --        -0.44     473       14, drc 3 of 4  1,255,090
+========== ============== ========= ========= ========= ========= ========= ========= =============== ===============
 
-The records below give the cause and the fix of each run. The DRC count is
-not given because no run has been routed yet.
+The records below give the cause and the fix of each run. Where a record
+gives one setup slack without naming the mode (clock-02, route-01, eco-01,
+route-02, clock-03, route-03, final-02 and route-05), it stands under
+``func`` and the ``shift`` and ``bist`` columns read --. The clock-01
+overflow comes from a probe global route with the layer reserves that
+route-01 then lowered. Read with its extraction, the routed route-01
+database missed setup by 7.28 ns (TNS -1,497.7 ns) at the slow corner, as
+eco-01 found. The +1.111 ns of its route report had been read without wire
+parasitics. The eco-01 figures are those of its repair on the route-01
+extraction, with estimates for the nets it changed, before it routed again.
+final-01b was judged for parasitics, power and ir, which the table does not
+cover. The setup slack of final-02 is that of ``make route_report`` (slow
+corner, extracted parasitics), which gave -0.142 ns of hold. The overflow of
+final-03 is that of route-04, which the later records quote under final-03,
+and its 20 routing violations are those of sign-off's routing check. The
+route-03 record gives 2,997,129 um2 for cells and macros together, which is
+not a cell area and is left out.
 
 place-01 and place-02
 =====================
