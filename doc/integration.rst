@@ -218,8 +218,9 @@ raise no interrupt. Results leave in the order of the tiles, and
 
 Scan uses the pixel pads. With ``test_mode`` at 1 every scanned flop is
 clocked from the ``clk`` pad through the test clock multiplexer of its
-domain, and every reset follows ``rst_n``. The 9,600 scanned flops form 16
-chains of 600 flops, chain i running from ``pi_data[i]`` to ``po_data[i]``.
+domain, and every reset follows ``rst_n``. The 9,602 scanned flops form 16
+chains, chains 0 and 1 of 601 flops and the others of 600, chain i running
+from ``pi_data[i]`` to ``po_data[i]``.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. The macros are
 not in the chains, and BIST covers them.
 
@@ -242,7 +243,7 @@ A test is run as follows:
 
 1. Set ``test_mode`` to 1, pulse ``rst_n`` low with ``clk`` stopped, and set
    ``scan_en`` to 1.
-2. Shift 600 cycles, loading ``pi_data[i]`` and unloading ``po_data[i]``.
+2. Shift 601 cycles, loading ``pi_data[i]`` and unloading ``po_data[i]``.
 3. Set ``scan_en`` to 0 and apply the capture cycles.
 4. Set ``scan_en`` to 1 and shift the response out while the next pattern
    shifts in.

@@ -797,8 +797,8 @@ given in the Interface Specification, section 6.
 13. Scan
 ========
 
-Every flop is scanned, those of the SPI and TAP domains included. The 9,600
-scan flops form 16 chains of exactly 600, each running from ``pi_data[i]``
+Every flop is scanned, those of the SPI and TAP domains included. The 9,602
+scan flops form 16 chains, two of 601 and fourteen of 600, each running from ``pi_data[i]``
 to ``po_data[i]``. In ``shift`` the test clock multiplexer at each domain
 root selects the ``clk`` pad, every reset comes from ``rst_n``, and
 ``scan_en`` opens every clock gate through its test enable. A load of all
@@ -810,9 +810,13 @@ The flops of the ``pi_clk``, ``spi_sclk`` and ``tap_tck`` roots start the
 chain whose stripe of the core they lie in, falling-edge flops first, so a
 chain changes clock root at most once. The change passes a lockup latch
 (``sg13g2_dllrq_1``) that is transparent while the leaving root's clock is
-low. The remaining ``clk`` flops fill each chain to 600 in horizontal
-stripes from south to north, ordered in 48 um columns from west to east. The
-last flop of a chain is never a synchronizer's first stage. Each
+low. The remaining ``clk`` flops fill each chain to its length in horizontal
+stripes from south to north, ordered in 48 um columns from west to east.
+Within a stripe the flops under one clock gate follow each other, so that a
+chain crosses between two gates' trees as seldom as possible. Such a link
+carries the skew between the two trees as a hold requirement in ``shift``,
+and chains that mixed the groups needed about 1,750 hold buffers on their
+links. The last flop of a chain is never a synchronizer's first stage. Each
 ``po_data`` pad is fed through a multiplexer that selects the chain's end
 while ``test_mode`` is high.
 
@@ -824,16 +828,17 @@ a lockup latch at its ``pi_data`` pad, open while the pixel clock is low
 any tester edge inside the 10 ns input delay of the ``shift`` constraints.
 In ``func`` the latch is one more ``pi_clk`` port register. The scan flush
 check (``scripts/scan_flush.sh``) drives the pads 5 ns and 40 ns into each
-cycle, samples the outputs 40 ns into it, and expects 600 on every chain in
-both runs.
+cycle, samples the outputs 40 ns into it, and expects each chain's own
+length in both runs.
 
 ================ ======= ============ ============================================
 Chains           Flops   Lockups      Head of the chain
 ================ ======= ============ ============================================
-0-9, 11, 15      600     0            ``clk`` flops only
+0, 1             601     0            ``clk`` flops only
+2-9, 11, 15      600     0            ``clk`` flops only
 10, 12           600     1            203 ``pi_clk`` flops each
 13               600     2            head latch, 65 ``spi_sclk`` flops
-14               600     2            head latch, 60 ``tap_tck`` flops
+14               600     2            head latch, 62 ``tap_tck`` flops
 ================ ======= ============ ============================================
 
 14. Targets

@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco_shift final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -88,20 +88,26 @@ $(BUILD)/route_global.md5: $(BUILD)/clock.odb $(FLOW)/route_global.tcl $(FLOW)/c
 $(BUILD)/route_global.odb: $(BUILD)/route_global.md5
 	$(call run_openroad,route_global,$(FLOW)/route_global.tcl)
 
-$(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(FLOW)/check_inputs.tcl $(SETUP) FORCE
+$(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
 
-$(BUILD)/eco.md5: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SDC) $(SETUP) FORCE
+# Repair on the routed database's own parasitics, functional constraints first, then shift hold
+$(BUILD)/eco.md5: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
 
+$(BUILD)/eco_shift.md5: $(BUILD)/eco.odb $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
+	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)
+
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and layout
 # ----------------------------------------------------------------------------
-FINAL_FROM ?= route
+FINAL_FROM ?= eco_shift
 CORNERS    := slow typ fast
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
@@ -177,6 +183,7 @@ clock:     $(BUILD)/clock.odb
 route_global: $(BUILD)/route_global.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
+eco_shift: $(BUILD)/eco_shift.odb
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -210,13 +217,13 @@ $(BUILD)/clock_report.txt: $(BUILD)/clock.odb $(FLOW)/clock_report.tcl $(SDC) $(
 clock_report: $(BUILD)/clock_report.txt
 
 # The same figures on the routed database, with extracted parasitics
-$(BUILD)/route_report.txt: $(BUILD)/route.odb $(FLOW)/clock_report.tcl $(SDC) $(SETUP)
+$(BUILD)/route_report.txt: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/clock_report.tcl $(SDC) $(SETUP)
 	@rm -f $@
 	@for run in $(CLOCK_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  echo "route report $$mode $$corner: $(BUILD)/route_report_$${mode}_$$corner.log"; \
-	  FLOW_STAGE=route FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) $(FLOW)/clock_report.tcl > $(BUILD)/route_report_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  cat $(BUILD)/route_report_$${mode}_$$corner.txt >> $@; \
+	  FLOW_STAGE=$(FINAL_FROM) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) $(FLOW)/clock_report.tcl > $(BUILD)/route_report_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/$(FINAL_FROM)_report_$${mode}_$$corner.txt >> $@; \
 	done
 	@grep -h -A10 "^mode" $@ | grep -v "^\[\|^--"
 

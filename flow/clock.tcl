@@ -220,7 +220,7 @@ proc build_chain {net name points cell moved {type CLOCK}} {
 # Loads that end fewer levels below the net than the deepest ones move to a delay chain of their own.
 # Each entry of ::chains holds the reference sinks, the chain's own sinks and its buffers.
 proc split_levels {net name} {
-  global chains delay_cell
+  global chains root_cell
   set groups [dict create]
   foreach load [loads $net] { dict lappend groups [levels_below $load] $load }
   if {[dict size $groups] < 2} return
@@ -234,7 +234,7 @@ proc split_levels {net name} {
   lassign [[$driver getInst] getLocation] x y
   dict for {level members} $groups {
     if {$level == $deepest} continue
-    set head [place_cell $delay_cell ${name}_level_${level}_delay_0 [to_um $x] [to_um $y]]
+    set head [place_cell $root_cell ${name}_level_${level}_delay_0 [to_um $x] [to_um $y]]
     [$head findITerm A] connect $net
     set out [clock_net ${name}_level_$level]
     [$head findITerm X] connect $out
@@ -249,20 +249,21 @@ proc split_levels {net name} {
   }
 }
 
-# One more buffer at the end of a chain, between its last buffer and the chain's net
+# One more delay buffer at the front of a chain. The chain's first cell stays the driver of its net, since
+# a delay cell on a tree root of 400 fF gave a 0.6 ns clock edge that routing made worse.
 proc extend_chain {buffers name} {
   global delay_cell
-  set last [lindex $buffers end]
-  set out  [[$last findITerm X] getNet]
-  lassign [$last getLocation] x y
+  set first [lindex $buffers 0]
+  set input [[$first findITerm A] getNet]
+  lassign [$first getLocation] x y
   set index [llength $buffers]
   set stage [place_cell $delay_cell ${name}_$index [to_um $x] [to_um $y]]
   set link [clock_net ${name}_link_$index]
-  [$last findITerm X] disconnect
-  [$last findITerm X] connect $link
-  [$stage findITerm A] connect $link
-  [$stage findITerm X] connect $out
-  return [linsert $buffers end $stage]
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $link
+  [$stage findITerm A] connect $input
+  [$stage findITerm X] connect $link
+  return [linsert $buffers 0 $stage]
 }
 
 # A net of more loads than the limit is split by location under buffers of its own
@@ -321,38 +322,49 @@ proc shorten_leaves {net reach cell} {
 }
 
 # Chains are sized from the measured tree, the innermost first, since an outer chain compares sinks that
-# already include the inner ones. Returns the shortest stage delay seen.
+# already include the inner ones. The delay of one stage is read off a delay cell once the chain has one,
+# so a chain is sized again in up to three rounds. Returns the shortest stage delay seen.
+proc stage_delay {inst} {
+  return [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+}
+
 proc size_chains {} {
   global chains
   set shortest 1.0
+  set fallback 1.0
   foreach depth [lsort -integer -unique [lmap chain $chains {lindex $chain 0}]] {
-    set sized {}
-    foreach chain $chains {
-      lassign $chain levels reference own buffers name
-      if {$levels == $depth} {
-        set head [lindex $buffers 0]
-        set reference_range [latency_range $reference]
-        set own_range [latency_range $own]
-        set stage [expr {[get_property [get_pins [$head getName]/X] arrival_max_rise] - [get_property [get_pins [$head getName]/A] arrival_max_rise]}]
-        if {![llength $reference_range] || ![llength $own_range] || !($stage > 0.0 && $stage < 10.0)} {
-          puts [format "chain %-64s not sized: reference %d of %d and own %d of %d sinks timed, stage %s" $name \
-            [llength $reference_range] [llength $reference] [llength $own_range] [llength $own] $stage]
-          lappend sized $chain
-          continue
+    for {set round 0} {$round < 3} {incr round} {
+      set sized {}
+      set added 0
+      foreach chain $chains {
+        lassign $chain levels reference own buffers name
+        if {$levels == $depth} {
+          set reference_range [latency_range $reference]
+          set own_range [latency_range $own]
+          set stage [stage_delay [lindex $buffers 0]]
+          if {![llength $reference_range] || ![llength $own_range] || !($stage > 0.0 && $stage < 10.0)} {
+            puts [format "chain %-64s not sized: reference %d of %d and own %d of %d sinks timed, stage %s" $name \
+              [llength $reference_range] [llength $reference] [llength $own_range] [llength $own] $stage]
+            lappend sized $chain
+            continue
+          }
+          set gap [expr {[lindex $reference_range 2] - [lindex $own_range 2]}]
+          if {[llength $buffers] > 1} { set shortest [expr {min($shortest, $stage)}] }
+          set fallback [expr {min($fallback, $stage)}]
+          set count [expr {max(0, int(round($gap / $stage)))}]
+          for {set i 0} {$i < $count} {incr i} { set buffers [extend_chain $buffers $name] }
+          incr added $count
+          puts [format "chain %-64s round %d %2d buffers, gap %+.3f ns, stage %.3f ns" $name $round [llength $buffers] $gap $stage]
+          set chain [list $levels $reference $own $buffers $name]
         }
-        set gap [expr {[lindex $reference_range 2] - [lindex $own_range 2]}]
-        set shortest [expr {min($shortest, $stage)}]
-        set count [expr {max(0, int(round($gap / $stage)))}]
-        for {set i 0} {$i < $count} {incr i} { set buffers [extend_chain $buffers $name] }
-        puts [format "chain %-64s %2d buffers, %+.3f ns added" $name [llength $buffers] [expr {$count * $stage}]]
-        set chain [list $levels $reference $own $buffers $name]
+        lappend sized $chain
       }
-      lappend sized $chain
+      set chains $sized
+      estimate_parasitics -placement
+      if {!$added} break
     }
-    set chains $sized
-    estimate_parasitics -placement
   }
-  return $shortest
+  return [expr {$shortest < 1.0 ? $shortest : $fallback}]
 }
 
 # Working down from the root, a gate whose whole subtree arrives early gets buffers in front of its clock
@@ -449,6 +461,10 @@ proc at_point {inst point} {
   $inst setLocation {*}[lmap value $point {expr {round($value * $dbu)}}]
 }
 
+# The output budget counts from the mean arrival at the domain's registers, and the output flop sat
+# 0.26 to 0.31 ns after it in run final-04 (spi_miso and tap_tdo 0.13 to 0.18 ns short at the slow
+# corner). Three buffers on the tree branch move the mean about 0.45 ns later than the output branch.
+set branch_delay_count 3
 set pad_buffers {}
 foreach {port mux flop out} {
   spi_sclk u_core/u_spi_clk_mux/u_mux u_core/u_spi_target/spi_miso_reg spi_miso
@@ -473,7 +489,7 @@ foreach {port mux flop out} {
 
   set others [lsearch -all -inline -not -exact [loads $mux_net] $inverter_input]
   lappend pad_buffers $mux_net
-  build_chain $mux_net ${port}_tree [list $clock_edge] $root_cell $others
+  build_chain $mux_net ${port}_tree [lrepeat $branch_delay_count $clock_edge] $root_cell $others
   lappend pad_buffers {*}[build_chain $mux_net ${port}_output [list $clock_edge] $root_cell [list $inverter_input]]
 
   # The scan path leaves the flop through a buffer, so that its wire does not slow the pad's input
@@ -599,6 +615,53 @@ set stage [size_chains]
 trim_gates $clk_tap $stage
 trim_gates $pixel_net $stage
 size_chains
+
+# ----------------------------------------------------------------------------
+# Pixel port registers
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean arrival at the port registers, which must lie within 0.517 ns of
+# it. The output registers sit at the east end of the pixel tree and arrived 0.64 ns early in run
+# final-04, so each register more than a tenth of that limit early gets delay cells at its clock pin.
+proc port_register_pins {} {
+  set names {}
+  foreach end [sta::find_timing_paths -from [get_ports {pi_data[*] pi_valid pi_sot pi_eol}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [file dirname [get_full_name [get_property $end endpoint]]]
+  }
+  foreach end [sta::find_timing_paths -to [get_ports {po_data[*] po_valid po_sot po_eol}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [file dirname [get_full_name [get_property $end startpoint]]]
+  }
+  set iterms {}
+  foreach name [lsort -unique $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach clock_pin {CLK GATE_N} {
+      set iterm [$inst findITerm $clock_pin]
+      if {$iterm ne "NULL"} { lappend iterms $iterm }
+    }
+  }
+  return $iterms
+}
+
+proc balance_port_registers {stage round} {
+  global delay_cell
+  set iterms [port_register_pins]
+  set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set delayed 0
+  foreach iterm $iterms arrival $arrivals {
+    set count [expr {int(round(($mean - $arrival) / $stage))}]
+    if {$mean - $arrival < 0.05 || $count < 1} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    build_chain [$iterm getNet] [$inst getName]_clock_delay_$round [lrepeat $count [list [to_um $x] [to_um $y]]] $delay_cell [list $iterm]
+    incr delayed
+  }
+  puts [format "port registers: %d, mean %.3f ns, %.3f to %.3f ns, %d delayed" [llength $iterms] $mean \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $delayed]
+  estimate_parasitics -placement
+}
+balance_port_registers $stage 0
+balance_port_registers $stage 1
 
 # ----------------------------------------------------------------------------
 # Propagated clocks

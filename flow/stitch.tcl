@@ -76,6 +76,23 @@ proc serpentine {insts column} {
   return $ordered
 }
 
+# Flops under one clock gate stay together, each group in serpentine order and the groups in the order in
+# which the serpentine first meets them. A link between two gates' trees carries their skew as a hold
+# requirement in shift, which cost about 1,750 hold buffers on chains that mixed the groups.
+proc gate_of {inst} {
+  set source [driver_of [[$inst findITerm CLK] getNet]]
+  if {$source eq "NULL"} { return "" }
+  return [[$source getInst] getName]
+}
+
+proc by_gate {insts column} {
+  set groups [dict create]
+  foreach inst [serpentine $insts $column] { dict lappend groups [gate_of $inst] $inst }
+  set ordered {}
+  dict for {gate members} $groups { lappend ordered {*}$members }
+  return $ordered
+}
+
 proc by_height {insts} {
   set keyed {}
   foreach inst $insts { lappend keyed [list [lindex [centre $inst] 1] $inst] }
@@ -176,12 +193,13 @@ foreach clock_name $clock_names {
   }
 }
 
-# Core-clock flops fill each chain to the quota, in stripes from south to north
+# Core-clock flops fill each chain to an even share of all flops, in stripes from south to north
 set core_flops [by_height [dict get $groups $core_key]]
 set taken 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set count [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $taken : $quota - [llength $head($chain)]}]
-  set tail($chain) [serpentine [lrange $core_flops $taken [expr {$taken + $count - 1}]] [expr {round($column_width * $dbu)}]]
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set count [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $taken : $length - [llength $head($chain)]}]
+  set tail($chain) [by_gate [lrange $core_flops $taken [expr {$taken + $count - 1}]] [expr {round($column_width * $dbu)}]]
   incr taken $count
   # A synchronizer's first stage must not drive the scan output
   for {set index [expr {[llength $tail($chain)] - 1}]} {$index >= 0} {incr index -1} {

@@ -1,0 +1,90 @@
+# ============================================================================
+# reroute.tcl : incremental routing after changes to a routed database
+# ============================================================================
+
+proc set_reroute_layers {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.10
+}
+
+proc route_arguments {stage} {
+  global build
+  return [list -output_drc $build/${stage}_drc.rpt -verbose 1]
+}
+
+# Wires as routed break the ratio on some nets that the global route passed. Diodes are placed while the
+# rows are still open, and only their nets are routed again.
+proc repair_routed_antennas {stage} {
+  global build
+  for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {!$violations} break
+    repair_antennas -iterations 5 -ratio_margin 20
+    detailed_route {*}[route_arguments $stage]
+  }
+  check_antennas -report_file $build/${stage}_antenna.rpt
+}
+
+# Each signal net's pins and their cells' masters and locations, to find the nets that an ECO touched
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Nets whose pins changed lose their wires, so that the router takes them from the new guides. The rest
+# keep theirs. The router reads back its own off-grid access to macro and pad pins on this version.
+proc destroy_changed_wires {before} {
+  set destroyed 0
+  set after [net_signatures]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "wires destroyed on changed nets: $destroyed"
+  return $destroyed
+}
+
+# New and resized cells are legalized; every other cell keeps its place
+proc place_changed {masters} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# The routed database's parasitics from the kit's nominal rules. The timer sees them only through a SPEF.
+proc read_extraction {name} {
+  global build
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
