@@ -236,9 +236,26 @@ the routed design is marked as not yet run.
      - ``+test=framing``: 65 rows for a height of 64 (``EXCESS``) followed
        by a normal tile, and the tail of a dropped tile, longer than a tile,
        discarded without ``EXCESS``
+   * - R18
+     - ``tap_trst_n`` rises within the recovery window of a rising edge of
+       ``tap_tck`` while ``tap_tms`` is low. Some bits of the TAP state
+       register leave Test-Logic-Reset at that edge and others at the next,
+       so the controller can land in a state that no ``tap_tms`` sequence
+       leads to.
+     - Minor
+     - The TAP reset is asserted at once and released through a two-stage
+       synchronizer on ``tap_tck``, as the other domains' resets are. The
+       controller stays in Test-Logic-Reset for the first two rising edges
+       after the release.
+     - ``+test=resets``: ``tap_trst_n`` released at a ``tap_tck`` edge and
+       1 ns before one with ``tap_tms`` low, IDCODE read from the third
+       edge, and a third case with ``tap_tms`` high on the third edge
 
 2. Notes on the findings
 ========================
+
+R18 was found on the RTL after its freeze, when the reset of each clock
+domain was read against that domain's clock, and the RTL was changed for it.
 
 The R3 case as worked holds for the hexagonal element. On the square
 element the top border is left out, so rows 0 and 1 of the eroded ramp are
