@@ -622,18 +622,23 @@ size_chains
 # The port budgets count from the mean arrival at the port registers, which must lie within 0.517 ns of
 # it. The output registers sit at the east end of the pixel tree and arrived 0.64 ns early in run
 # final-04, so each register more than a tenth of that limit early gets delay cells at its clock pin.
+# The registers that the timer finds on the pixel ports' own paths, one port at a time
 proc port_register_pins {} {
   set names {}
-  foreach end [sta::find_timing_paths -from [get_ports {pi_data[*] pi_valid pi_sot pi_eol}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    lappend names [file dirname [get_full_name [get_property $end endpoint]]]
+  foreach port [get_ports {pi_data[*] pi_valid pi_sot pi_eol}] {
+    foreach end [sta::find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $end endpoint]]
+      if {[file tail $pin] eq "D"} { lappend names [file dirname $pin] }
+    }
   }
-  foreach end [sta::find_timing_paths -to [get_ports {po_data[*] po_valid po_sot po_eol}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    lappend names [file dirname [get_full_name [get_property $end startpoint]]]
+  foreach port [get_ports {po_data[*] po_valid po_sot po_eol}] {
+    foreach end [sta::find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+      lappend names [file dirname [get_full_name [get_property $end startpoint]]]
+    }
   }
   set iterms {}
   foreach name [lsort -unique $names] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [get_cells $name]]
     foreach clock_pin {CLK GATE_N} {
       set iterm [$inst findITerm $clock_pin]
       if {$iterm ne "NULL"} { lappend iterms $iterm }

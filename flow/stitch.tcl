@@ -18,6 +18,7 @@ set lockup_cell   sg13g2_dllrq_1
 set output_cell   sg13g2_mux2_1
 set scan_flop     sg13g2_sdfrbpq_*
 set first_stage   */stage_reg
+set gate_penalty  60.0
 
 # ----------------------------------------------------------------------------
 # Netlist queries
@@ -76,21 +77,55 @@ proc serpentine {insts column} {
   return $ordered
 }
 
-# Flops under one clock gate stay together, each group in serpentine order and the groups in the order in
-# which the serpentine first meets them. A link between two gates' trees carries their skew as a hold
-# requirement in shift, which cost about 1,750 hold buffers on chains that mixed the groups.
+# From the first flop of the serpentine, each next flop is the nearest one left, where a flop under
+# another clock gate counts the penalty on top of its distance. A link between two gates' trees carries
+# their skew as a hold requirement in shift. On the placed design of run final-04's flow the serpentine
+# alone changed gate at 5,548 of its links with 216 mm of link length, grouping by gate gave 453 changes
+# for 681 mm, and a penalty of 60 um gives about 1,700 changes for some 240 mm.
 proc gate_of {inst} {
   set source [driver_of [[$inst findITerm CLK] getNet]]
   if {$source eq "NULL"} { return "" }
   return [[$source getInst] getName]
 }
 
-proc by_gate {insts column} {
-  set groups [dict create]
-  foreach inst [serpentine $insts $column] { dict lappend groups [gate_of $inst] $inst }
-  set ordered {}
-  dict for {gate members} $groups { lappend ordered {*}$members }
-  return $ordered
+proc nearest_order {insts column penalty} {
+  global dbu
+  set ordered [serpentine $insts $column]
+  if {[llength $ordered] < 3} { return $ordered }
+  set xs {}
+  set ys {}
+  set gates {}
+  foreach inst $ordered {
+    lassign [centre $inst] x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+    lappend gates [gate_of $inst]
+  }
+  set left {}
+  for {set index 1} {$index < [llength $ordered]} {incr index} { lappend left $index }
+  set current 0
+  set chain [list 0]
+  while {[llength $left]} {
+    set x0 [lindex $xs $current]
+    set y0 [lindex $ys $current]
+    set g0 [lindex $gates $current]
+    set best_position 0
+    set best_cost 1e18
+    set position 0
+    foreach index $left {
+      set cost [expr {abs([lindex $xs $index] - $x0) + abs([lindex $ys $index] - $y0)}]
+      if {[lindex $gates $index] ne $g0} { set cost [expr {$cost + $penalty}] }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_position $position
+      }
+      incr position
+    }
+    set current [lindex $left $best_position]
+    set left [lreplace $left $best_position $best_position]
+    lappend chain $current
+  }
+  return [lmap index $chain {lindex $ordered $index}]
 }
 
 proc by_height {insts} {
@@ -199,7 +234,7 @@ set taken 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
   set count [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $taken : $length - [llength $head($chain)]}]
-  set tail($chain) [by_gate [lrange $core_flops $taken [expr {$taken + $count - 1}]] [expr {round($column_width * $dbu)}]]
+  set tail($chain) [nearest_order [lrange $core_flops $taken [expr {$taken + $count - 1}]] [expr {round($column_width * $dbu)}] $gate_penalty]
   incr taken $count
   # A synchronizer's first stage must not drive the scan output
   for {set index [expr {[llength $tail($chain)] - 1}]} {$index >= 0} {incr index -1} {
