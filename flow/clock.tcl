@@ -669,6 +669,87 @@ balance_port_registers $stage 0
 balance_port_registers $stage 1
 
 # ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+# The read path leaves under 2 ns after the macro's clock-to-output, so a macro clock must not arrive
+# after its capture flops. In the balanced tree the macros were the latest sinks of all (up to 5.1 ns at
+# the slow corner, against 4.4 to 4.8 ns for their capture flops). Each macro's clock pins are moved to
+# a buffer of their own, driven from the latest point of their branch that still lets the macro arrive
+# a margin before the mean of its capture flops.
+set macro_margin    0.15
+set macro_buffer_ns 0.2
+
+proc capture_flops {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [loads [$iterm getNet]] {
+      if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} { lappend found [[$load getInst] findITerm CLK] }
+    }
+  }
+  return $found
+}
+
+# Nets from the macro's clock pin up through buffers to the clock gate's output, each with its arrival
+proc branch_points {iterm} {
+  set points {}
+  set net [$iterm getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend points [list $net [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] arrival_max_rise]]
+    if {[clock_role $inst] ne "buffer" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $points
+}
+
+proc early_macro_clocks {margin buffer_delay stage} {
+  global root_cell delay_cell
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set clock_pin [$macro findITerm A_CLK]
+    set capture [latency_range [capture_flops $macro]]
+    set before [lindex [latency_range [list $clock_pin]] 0]
+    if {![llength $capture] || $before eq ""} { error "macro [$macro getName]: clock or capture flops not timed" }
+    set target [expr {[lindex $capture 2] - $margin}]
+    if {$before <= $target} continue
+    # The wire from a branch point to the macro adds to the buffer's own delay, so the buffer moves up the
+    # branch until the macro arrives in time or the gate's output is reached
+    set points {}
+    foreach point [branch_points $clock_pin] {
+      lassign $point net arrival
+      if {$arrival + $buffer_delay <= $target && [llength [loads $net]] < 8} { lappend points $net }
+    }
+    if {![llength $points]} { puts "macro [$macro getName]: no branch point early enough"; continue }
+    set pins [list $clock_pin [$macro findITerm A_BIST_CLK]]
+    lassign [core_point $clock_pin] x y
+    build_chain [lindex $points 0] [$macro getName]_clock [list [list $x $y]] $root_cell $pins
+    set buffer_input [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A]
+    estimate_parasitics -placement
+    set after [lindex [latency_range [list $clock_pin]] 0]
+    foreach net [lrange $points 1 end] {
+      if {$after <= $target} break
+      $buffer_input disconnect
+      $buffer_input connect $net
+      estimate_parasitics -placement
+      set after [lindex [latency_range [list $clock_pin]] 0]
+    }
+
+    # A step up the branch can overshoot by a whole subtree, so delay cells take the macro back to its target
+    set count [expr {int(($target - $after) / $stage)}]
+    if {$count > 0} {
+      build_chain [$buffer_input getNet] [$macro getName]_clock_delay [lrepeat $count [list $x $y]] $delay_cell [list $buffer_input]
+      estimate_parasitics -placement
+      set after [lindex [latency_range [list $clock_pin]] 0]
+    }
+    puts [format "macro %-70s capture mean %.3f, clock %.3f -> %.3f ns" [$macro getName] [lindex $capture 2] $before $after]
+  }
+}
+early_macro_clocks $macro_margin $macro_buffer_ns $stage
+
+# ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean register arrival once the tree exists, so the constraints are read again

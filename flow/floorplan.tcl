@@ -159,4 +159,28 @@ global_connect
 # Rows are cut around each macro and its halo, so no cell lands in the keep-out
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Between two buffer groups both macros turn their backs to the gap, and over the macros Metal2 to
+# Metal4 are blocked. A cell placed in the gap can reach the channels only across a macro. Run final-04
+# had its 14 Metal5 shorts beside the gap between buffers A and B, and the next placement put 771 cells
+# in the gaps and overflowed 2,111 times, all in gcells of no capacity over the macros. The gaps
+# therefore take no cells.
+set gaps 0
+set boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach lower $boxes {
+  foreach upper $boxes {
+    lassign $lower x0 low_bottom x1 low_top
+    lassign $upper ux0 up_bottom ux1 up_top
+    if {$ux0 != $x0 || $up_bottom <= $low_top || $up_bottom - $low_top > round(($buffer_gap + 1.0) * $dbu)} continue
+    odb::dbBlockage_create $block [expr {$x0 - $halo}] $low_top [expr {$x1 + $halo}] $up_bottom
+    incr gaps
+  }
+}
+if {$gaps != 4} { error "found $gaps gaps between buffer groups, expected 4" }
+puts "placement blockages between buffer groups: $gaps"
+
 save_stage floorplan
