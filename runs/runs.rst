@@ -697,3 +697,64 @@ database. ``metal1_pin_Offgrid`` (12,288) comes from 256 Metal1 pin shapes
 inside the kit's SRAM layout, on each of the 12 macros; whether the
 sign-off deck counts them inside a black box was not checked. NW.b and pSD.b
 markers of the stitched GDS lie at sites that the filler cells take later.
+
+route-06 and route-07
+=====================
+
+Both runs rebuilt from synthesis with the TAP reset synchronizer (two more
+flops, 9,602 in all) and the flow changes listed below, and neither was
+routed to the end.
+
+route-06 stitched each chain's stripe with the flops of one clock gate
+together. The shift hold repair after the tree then inserted 495 buffers
+(2,237 on final-04), but the links between scan flops grew from about 0.82
+to 1.25 m of half-perimeter wire, and global routing overflowed 2,420
+times. The run was stopped after global routing. An offline comparison of
+chain orders on the placed design gave the figures below, summed over the
+16 chains.
+
+=========================== ============= ===============
+Order of a chain's flops    Link length   Gate changes
+=========================== ============= ===============
+Serpentine (final-04)       216 mm        5,548
+Grouped by gate (route-06)  681 mm        453
+Nearest, 30 um penalty      208 mm        2,697
+Nearest, 80 um penalty      275 mm        1,221
+=========================== ============= ===============
+
+route-07 took the nearest flop with a 60 um penalty for another gate
+(``flow/stitch.tcl``), which gave 874 shift hold buffers. The tree's
+balancing chains are now driven by ``sg13g2_buf_8`` with their delay cells
+in front, the SPI and TAP tree branches take three buffers so that their
+falling-edge output flops no longer arrive after the domain's mean, and the
+40 pixel port registers are balanced (4.12 to 4.52 ns at slow). ``make
+clock_report`` on its tree database, with placement parasitics:
+
+========== ========== ============= ============= =========== ============
+Corner     Clock      Insertion min Insertion max Skew        Hold WNS
+========== ========== ============= ============= =========== ============
+slow       clk        3.567         4.811         1.244       +0.063
+typical    clk        2.685         3.656         0.971       +0.089
+fast       clk        1.934         2.994         1.059       -0.201
+========== ========== ============= ============= =========== ============
+
+The same report on the final-04 tree database (read offline, late arrivals
+at slow) shows the macros as the latest sinks of all, up to 5.34 ns, with
+their capture flops at 4.4 to 4.8 ns, so the wide spread before routing is
+not new with route-07. Which change since clock-01 (0.383 ns) widened it
+was not traced.
+
+Global routing of route-07 overflowed 2,111 times (Metal2 875, Metal3 647,
+Metal4 543, Metal5 46), every overflow in a gcell of no capacity over the
+west macros between y = 1,200 and 1,600 um. Setup on the estimate after
+repair was -3.14 ns (-4.94 ns on final-04). Detailed routing, now without
+filler cells, stood at 491 violations after 13 iterations (451 Metal4
+shorts, 20 Metal5 shorts, 19 Metal4 spacing) and lost about ten an
+iteration at seven minutes each, so it was stopped.
+
+The cause was read from the placed database. Between two buffer groups
+both macros turn their backs to the 40 um gap, and 771 cells stood in the
+two gaps of each block (380 and 253 in the gap between buffers A and B).
+Such a cell reaches the channels only across a macro, where Metal2 to Metal4
+are blocked. final-04's 14 Metal5 shorts lay beside the same gap. The
+floorplan now puts a hard placement blockage over each gap.
