@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros [get_cells [$inst getName]] }
 }
 
+# The branch of a sink is the clock gate nearest above it, or the root; a macro is a branch of its own
+proc branch_of {pin} {
+  set inst [sta::sta_to_db_inst [get_cells [file dirname [get_full_name $pin]]]]
+  if {[[$inst getMaster] isBlock]} { return "macro [$inst getName]" }
+  set net [[$inst findITerm [file tail [get_full_name $pin]]] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return root }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match *slgcp* $master]} { return "gate [$cell getName]" }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return root }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+set branches [dict create]
 if {$mode eq "func"} {
   puts $out [format "  %-10s %6s %9s %9s %9s %9s %9s" clock sinks min max mean skew slew]
   foreach clock {clk pi_clk spi_sclk tap_tck} {
@@ -59,12 +76,29 @@ if {$mode eq "func"} {
       set latency [expr {min($rise, $fall)}]
       lappend latencies $latency
       set slew [expr {max($slew, [get_property $pin slew_max])}]
+      if {$clock eq "clk"} { dict lappend branches [branch_of $pin] $latency }
     }
     set latencies [lsort -real $latencies]
     set count [llength $latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
     puts $out [format "  %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $clock $count [lindex $latencies 0] [lindex $latencies end] \
                  $mean [expr {[lindex $latencies end] - [lindex $latencies 0]}] $slew]
+  }
+}
+
+# Insertion per branch of clk, the latest ten and the earliest five by their mean, and every macro
+if {[dict size $branches]} {
+  set rows {}
+  dict for {branch values} $branches {
+    lappend rows [list $branch [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  set rows [lsort -real -index 4 -decreasing $rows]
+  set shown [concat [lrange $rows 0 9] [lrange $rows end-4 end] [lsearch -all -inline -index 0 -glob $rows {macro *}]]
+  puts $out [format "  clk branches: %d, latest ten, earliest five, macros" [llength $rows]]
+  foreach row [lsort -real -index 4 -decreasing [lsort -unique $shown]] {
+    lassign $row branch count low high mean
+    puts $out [format "    %-84s %5d %7.3f %7.3f %7.3f" $branch $count $low $high $mean]
   }
 }
 
