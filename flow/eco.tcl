@@ -29,6 +29,33 @@ set_reroute_layers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+# The tree builder can take the first buffer of po_clk's trunk for a sink of the pixel clock's tree. On
+# the bffb8dd tree it hung two levels and 0.65 ns of wire below the mux, po_clk left 1.4 ns late at the
+# fast corner, and po_valid missed hold by 0.72 ns. The trunk is driven from the mux again, and the
+# branch left without loads goes.
+set forward_input [[$block findInst po_clk_forward_0] findITerm A]
+set mux_output    [[$block findInst u_core/u_pi_clk_mux/u_mux] findITerm X]
+set old_net [$forward_input getNet]
+if {$old_net ne [$mux_output getNet]} {
+  $forward_input disconnect
+  $forward_input connect [$mux_output getNet]
+  set removed 0
+  while {![llength [lsearch -all [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 1]]} {
+    set driver [$old_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set cell [$driver getInst]
+    set next [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
+    incr removed
+    set old_net $next
+  }
+  puts "forwarded clock driven from the mux again, $removed buffers removed"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
