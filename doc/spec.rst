@@ -635,10 +635,13 @@ east block: drain stream and BIST broadcast      about 36
 The load stream carries 16 data bits and 3 framing bits, the drain stream
 16 data bits and 4 framing bits, and the BIST broadcast about 16 bits.
 Metal5 over the macros is therefore far from full. The limit is the rule
-that nothing but these streams crosses the macros, and the wires run beside
-the 39 um gaps between buffer groups so that repeaters can be placed there.
-Channel width and Metal5 use are judged at global route before any detailed
-routing.
+that nothing but these streams crosses the macros. The 39 um gaps between
+buffer groups take no cells, because both macros beside a gap turn their
+backs to it and a cell there reaches the channels only across a macro.
+Placed cells in those gaps gave the Metal5 shorts of run final-04 and a
+global-route overflow of 2,111 in route-07, all over the macros, so each gap
+carries a hard placement blockage (``flow/floorplan.tcl``). Channel width
+and Metal5 use are judged at global route before any detailed routing.
 
 8. Power grid and IR drop
 =========================
@@ -723,7 +726,35 @@ branch as ``A_CLK``.
 
 The read path leaves under 2 ns after the macro's clock-to-output
 (8.62 - 6.6 - 0.26 ns), so a macro clock must not arrive later than the
-clock of its capture flops. ``pi_clk`` has a short branch for the input
+clock of its capture flops.
+
+The macro's own timing points the same way. Its Liberty gives the data and
+address pins a negative setup and a long hold, and the enables a short
+setup and hold. The table below gives the values at the smallest input
+slew.
+
+=============== =========== =========== =========== ===========
+Pin             Setup slow  Hold slow   Setup fast  Hold fast
+=============== =========== =========== =========== ===========
+``A_DIN``       -0.94       1.05        -0.30       0.41
+``A_ADDR``      -0.74       0.85        -0.24       0.34
+``A_MEN``       0.32        0.38        0.14        0.18
+``A_WEN``       0.31        0.37        0.14        0.18
+=============== =========== =========== =========== ===========
+
+A macro clock that arrives d ns ahead of its registers adds d to the read
+path, to the hold margin of every input pin and to the setup required at
+the enables, and takes d from the setup margin of data and address, which
+their negative setup leaves untouched for d up to about 0.7 ns. The clock
+stage therefore drives each macro's ``A_CLK`` and ``A_BIST_CLK`` from a
+buffer of its own, taken from the latest point of its branch that brings
+it 0.15 ns ahead of the mean of its capture flops (``flow/clock.tcl``). In
+the balanced tree without that step the macros were the latest sinks of all,
+up to 0.6 ns after their capture flops, and hold repair placed about 330
+buffer chains at their pins. With it the macros arrive 0.6 to 0.8 ns ahead
+at the slow corner before routing. On one stitched database the functional
+hold repair after the tree fell from 2,555 buffers without the step to
+1,593 with it. ``pi_clk`` has a short branch for the input
 capture flops at the west edge and a second branch across the die for the
 output side, balanced to each other for the port skew rule. The trunk's
 insertion delay is measured from the first clock tree.
