@@ -37,6 +37,7 @@ check_inputs
 # Routing again
 # ----------------------------------------------------------------------------
 destroy_changed_wires $before
+destroy_pin_access_wires
 global_route -end_incremental -allow_congestion
 detailed_route {*}[route_arguments eco_shift]
 repair_routed_antennas eco_shift

@@ -60,6 +60,25 @@ proc destroy_changed_wires {before} {
   return $destroyed
 }
 
+# The router writes its off-grid access to macro and pad pins as short diagonal segments once a net has
+# been routed again in the same session (after antenna repair), and stops with DRT-1010 when it reads them
+# back. Every net on a macro or pad pin therefore loses its wire before a routed database is routed again.
+proc destroy_pin_access_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isPad]} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+        break
+      }
+    }
+  }
+  puts "wires destroyed on macro and pad pin nets: $destroyed"
+}
+
 # New and resized cells are legalized; every other cell keeps its place
 proc place_changed {masters} {
   set held {}
