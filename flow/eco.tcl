@@ -23,6 +23,10 @@ report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# Outside the incremental window, since a wire removed inside it makes the global router read the
+# database back through the detailed router, which stops on those segments
+destroy_pin_access_wires
+
 set before  [net_signatures]
 set masters [cell_masters]
 set_reroute_layers
@@ -74,7 +78,6 @@ check_inputs
 # Routing again
 # ----------------------------------------------------------------------------
 destroy_changed_wires $before
-destroy_pin_access_wires
 global_route -end_incremental -allow_congestion
 detailed_route {*}[route_arguments eco]
 repair_routed_antennas eco

@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 read_extraction eco_shift_route
 report_worst_slack -min
 
+# Outside the incremental window, since a wire removed inside it makes the global router read the
+# database back through the detailed router, which stops on those segments
+destroy_pin_access_wires
+
 set before  [net_signatures]
 set masters [cell_masters]
 set_reroute_layers
@@ -37,7 +41,6 @@ check_inputs
 # Routing again
 # ----------------------------------------------------------------------------
 destroy_changed_wires $before
-destroy_pin_access_wires
 global_route -end_incremental -allow_congestion
 detailed_route {*}[route_arguments eco_shift]
 repair_routed_antennas eco_shift
