@@ -93,7 +93,8 @@ $(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(FLOW)/r
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
 
-# Repair on the routed database's own parasitics, functional constraints first, then shift hold
+# Repair on the routed database's own parasitics, functional constraints first, then shift hold. Their
+# incremental routing does not converge yet (run final-05), so the final database comes from route.
 $(BUILD)/eco.md5: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
@@ -107,7 +108,7 @@ $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and layout
 # ----------------------------------------------------------------------------
-FINAL_FROM ?= eco_shift
+FINAL_FROM ?= route
 CORNERS    := slow typ fast
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
