@@ -758,3 +758,71 @@ two gaps of each block (380 and 253 in the gap between buffers A and B).
 Such a cell reaches the channels only across a macro, where Metal2 to Metal4
 are blocked. final-04's 14 Metal5 shorts lay beside the same gap. The
 floorplan now puts a hard placement blockage over each gap.
+
+final-05
+========
+
+The flow at ``bffb8dd`` (route-07's flow with a hard placement blockage in
+each gap between buffer groups and the macro clocks taken ahead of their
+capture flops) rebuilt from the floorplan, with the routing stage of
+``73fcec5``. The stages before detailed routing ran with 8 threads,
+detailed routing and the later stages with 10.
+
+=============================== ============== ============== ==============
+Figure                          final-04       route-07       final-05
+=============================== ============== ============== ==============
+Hold repair, func / shift       2,825 / 2,237  2,555 / 874    1,161 / 591
+Setup after the tree (ns)       -0.38          -0.09          -0.05
+Overflow (Metal2 to Metal5)     473            2,111          0
+Setup on the global route (ns)  -4.94          -3.14          -1.17
+Detailed route                  43 min 36 s    stopped        18 min
+Routing violations              14             491 (stopped)  0
+Wire (um)                       6,380,365      --             6,155,277
+Antenna nets after routing      26             --             0
+=============================== ============== ============== ==============
+
+Detailed routing reached no violation, and the antenna repair in the same
+session placed 57 diodes and a jumper on the 36 nets over the ratio, after
+which none remained. No net had a Metal5 short, so the step that routes
+such nets again did nothing.
+
+``make clock_report`` on the tree database (placement parasitics) gave the
+figures below for ``clk``. The macros are now the earliest branches, 3.567
+to 3.667 ns at slow, and the latest is the program gate's (4.485 to 4.536
+ns).
+
+========== ============= ============= =========== ============
+Corner     Insertion min Insertion max Skew        Clock slew
+========== ============= ============= =========== ============
+slow       3.567         4.607         1.040       0.208
+typical    2.477         3.260         0.783       0.175
+fast       1.844         2.482         0.638       0.158
+========== ============= ============= =========== ============
+
+The same report found ``po_valid`` 0.716 ns short of hold at the fast
+corner. The tree builder had taken the first buffer of the forwarded
+clock's trunk for a sink of the pixel clock tree, two levels and 0.65 ns
+of wire below the mux, so ``po_clk`` left 1.4 ns late. ``flow/eco.tcl``
+reconnects the trunk to the mux (+0.68 ns on the tree database), but the
+ECO did not complete, as described below.
+
+ECO on the routed database
+--------------------------
+
+Extracted, the routed database missed setup by 1.66 ns at slow (TNS
+-71.4 ns, 398 endpoints) and showed 149 slew, 97 capacitance and 9 fanout
+misses. ``flow/eco.tcl`` repaired them on that extraction: 45 cells
+resized and 14 buffers for the design rules, 262 cells resized for setup
+(+0.035 ns on its estimate), 119 hold buffers. Routing the changes again
+failed three times. The first two attempts stopped with DRT-1010
+(non-orthogonal wires) on nets of macro and pad pins. Once a net has been
+routed twice in one session, as the antenna repair does, the router stores
+its off-grid pin access as short diagonal segments that it cannot read
+back; the read-back of final-04, whose nets were routed once, had shown
+none. In the second attempt the wires of those nets were removed inside the
+incremental window, and the global router's end of the window read the
+database back through the detailed router. The third attempt removed them
+before the window, and detailed routing started, but with 751,167
+violations after its second iteration against 27,714 for the first pass of
+the whole design, so it was stopped. Why the router saw so many was not
+traced. The final database therefore comes from the routed stage.

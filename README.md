@@ -93,8 +93,9 @@ the first six; the last changes only a latency that the specification
 leaves open. The BIST fail bits and write enable are caught only by the
 stuck-cell runs, a second bench that a release does not count. The power
 ratios capture their window through a Verilator internal call. The TAP
-takes `tap_trst_n` without a synchronizer, which a release on a `tap_tck`
-edge with `tap_tms` low could upset.
+reset now releases through a synchronizer on `tap_tck`, and the bench
+releases `tap_trst_n` on a `tap_tck` edge with `tap_tms` low (review item
+R18).
 
 ## Test command
 
