@@ -44,8 +44,9 @@ module mpe_tap
   // --------------------------------------------------------------------------
   // Either pin asserts the reset at once. Its release waits two rising edges
   // of tap_tck, so that a release close to an edge cannot leave the state
-  // register split between two states.
-  assign tap_arst_n = tap_trst_n && pin_rst_n;
+  // register split between two states. In test mode rst_n alone resets the
+  // synchronizer too, so that tap_trst_n cannot hold its flops in a chain.
+  assign tap_arst_n = test_mode ? pin_rst_n : (tap_trst_n && pin_rst_n);
 
   mpe_reset_sync u_tap_reset (
     .clk        (tap_tck),
