@@ -44,6 +44,9 @@ route-04   detailed route -3.64     --        --        -705      --        980 
 final-03   sign-off       -4.10     --        -4.10     --        -0.44     980       20, drc not run 1,257,700
 route-05   global route   -11.39    --        --        --        --        5,282     --              --
 final-04   sign-off       -6.54     --        -6.54     --        -0.44     473       14, drc 3 of 4  1,255,090
+route-06   global route   -4.47     --        --        -781.85   --        2,420     --              --
+route-07   detailed route -3.14     --        --        -703.43   --        2,111     491 (stopped)   --
+final-05   sign-off       -2.27     --        -2.27     -104.9    -0.19     0         0, drc not done 1,205,300
 ========== ============== ========= ========= ========= ========= ========= ========= =============== ===============
 
 The records below give the cause and the fix of each run. Where a record
@@ -62,7 +65,10 @@ corner, extracted parasitics), which gave -0.142 ns of hold. The overflow of
 final-03 is that of route-04, which the later records quote under final-03,
 and its 20 routing violations are those of sign-off's routing check. The
 route-03 record gives 2,997,129 um2 for cells and macros together, which is
-not a cell area and is left out.
+not a cell area and is left out. route-06 gives the global route's
+estimate before its repair, which was stopped, and route-07 the estimate
+after it. final-05's hold is the worst of sign-off's func and shift hold
+misses at the slow corner, and its cell area that of ``runs/signoff.csv``.
 
 place-01 and place-02
 =====================
@@ -826,3 +832,59 @@ before the window, and detailed routing started, but with 751,167
 violations after its second iteration against 27,714 for the first pass of
 the whole design, so it was stopped. Why the router saw so many was not
 traced. The final database therefore comes from the routed stage.
+
+Sign-off ran as two runs on the final-05 database, every check but drc with
+``--record``, and drc alone in its own folder, started together. The first
+ended ``SIGNOFF FAIL`` with the verdicts below. A FAIL marked "row" fails
+only because its pending row had nothing left to cover; those rows were then
+removed.
+
+=============== ======= ====================================================
+Check           Verdict Figure or first miss
+=============== ======= ====================================================
+lock, design    PASS    2 of 2, 14 of 14
+bench, coverage PASS    18 of 18; 3 of 3
+mutants, rtl    PASS    2 of 2; 6 of 6
+gatesim         PASS    24 of 24
+size, equiv     PASS    51,015 cells; 6 of 6
+structure       PASS    7 of 7
+crossings       PASS    29 of 29
+placement       PASS    3 of 3
+macros, grid    PASS    7 of 7, 11 of 11
+parasitics      PASS    3 of 3
+corners, sdc    PASS    15 of 15; 35 of 35
+power, ir       PASS    6 of 6 (91.14 mW); 2 of 2
+constrained     PASS    26 of 26
+exceptions      PASS    3 of 3
+goals           PASS    2 of 2, pass_cycles_at_16_lanes 1,040
+antenna         row     1 of 2, no antenna violation
+routing         row     6 of 7, no routing violation
+clocks          row     27 of 28, every port register within its limit
+lvs             row     22 of 23, every pin and port on its net (1,647 s)
+slack           OPEN    52 of 63: setup -2.27 ns func and bist at slow
+                        (362 endpoints, 104.9 ns in all, worst from the
+                        drain serializer's ``beat_bank_reg``); hold -0.19 ns
+                        func slow, -0.13 ns fast; shift hold -0.19 ns slow,
+                        -0.17 ns fast (35 endpoints)
+electrical      OPEN    10 of 28: 281 slew and 139 capacitance misses at
+                        slow
+drc             not run the deck was still running when the session
+                        closed
+=============== ======= ====================================================
+
+``make route_report`` on the routed database (extracted, propagated clocks)
+gave ``clk`` insertion 3.017 to 4.679 ns at slow (skew 1.663 ns), 1.953 to
+3.187 ns at typical and 1.336 to 2.328 ns at fast, and ``pi_clk`` 3.603 to
+4.115 ns at slow (skew 0.512 ns, 0.930 ns on final-04). Own scripts on
+final-05: ``scripts/reset_xcheck.sh`` PASS (822 samples);
+``scripts/power_ratio.sh`` PASS, idle 11.78 % and partial 24.57 % of
+77.57 mW core power at typical (cells 33.60 mW, clock network 23.11 mW,
+SRAMs 20.86 mW, pads 13.78 mW); ``scripts/scan_flush.sh`` FAIL, 15 of 16
+chains at both tester edges. Chain 14 leaves the pattern at position 21,
+``u_tap/u_tap_reset/released_reg``: the new synchronizer's own reset took
+``tap_trst_n`` in test mode, which the flush holds low, so its two flops
+stayed in reset while the chain shifted. The RTL now takes that reset from
+``rst_n`` alone in test mode, as every other reset (``a822d75``), which no
+full run has built yet. Not run on final-05: the hand-off timing, power and
+IR reports (``make handoff``).
+

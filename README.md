@@ -11,51 +11,55 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-04 (`FLOW_STAGE=final
+The picture shows the final database of run final-05 (`FLOW_STAGE=final
 flow/picture.tcl` and `flow/picture.py`): pads in green, SRAMs in blue with
-their Metal5 straps, standard cells in red, signal wiring in blue-grey, and
-the TopMetal grid. `doc/layout_place.png` shows the placed design.
+their Metal5 straps, standard cells in red under the signal wiring in
+blue-grey, and the TopMetal grid. `doc/layout_place.png` shows an earlier
+placed design.
 
 ## Status
 
-The design is **not signed off**. The latest full pass (run final-04 in
-`runs/`) rebuilt it at commit `4d1329f` from RTL to a sealed, filled GDS
-with scan chains, clock trees, routing, filler, seal ring, fill and the
-hand-off views. Sign-off ran as two runs on that database: every check but
-drc in one (`--record`), and drc alone in its own folder, which ended after
-1 h 17 min with only the off-grid pad feed edges open. A trial of fanout
-trees at placement and a wide rule on the upper clock nets (run route-05)
-made global routing far worse and was taken out again. `make ci` on a clean
-clone of `18db8de` with an empty HOME ended with `7 passed, 0 failed` in
-about 11 minutes on a machine busy with the drc run.
+The design is **not signed off**. The latest full pass, run final-05 in
+`runs/`, rebuilt from the floorplan with the RTL at `9717966` (TAP reset
+synchronizer), the flow at `bffb8dd` (no cells in the gaps between buffer
+groups, macro clocks ahead of their capture flops, scan links kept within
+a clock gate's tree) and the routing stage of `73fcec5` (routed again at
+`a04762d`, whose `flow/reroute.tcl` adds only procedures that this stage
+does not call), and took its final database from the routed stage
+(`FINAL_FROM = route`, `a04762d`). It reached global routing with no overflow and detailed routing
+with no violation and no antenna net in 18 minutes. The repair on the
+routed parasitics (`flow/eco.tcl`) ran, but its incremental routing did not
+converge and was stopped, so the routed database is unrepaired.
 
-Closed on final-04: lock, design, bench, coverage, mutants, gatesim, size,
-structure, crossings, equiv, rtl, placement, macros, grid, parasitics,
-corners, power, ir, constrained, exceptions, sdc and goals, and the own scan flush (now at an early and
-a late tester edge), reset check and power ratios. Open (see
-`signoff/pending`): setup and hold timing, electrical, clocks, antennas, 14
-Metal5 shorts over two SRAMs (routing and LVS), DRC, and clock insertion and
-skew. The run ended `SIGNOFF PARTIAL`, with mutants, rtl, ir and goals
-passing and lvs open.
+Sign-off of final-05 ran as two runs, every check but drc with `--record`
+and drc alone. The first ended `SIGNOFF FAIL` only because four pending
+rows (routing, antenna, lvs, clocks) had nothing left to cover: each of
+those checks passed every other item, LVS included, and the rows are now
+removed. Open are slack and electrical. The drc run had not ended when the
+session closed. The project's own scan flush found chain 14 broken at the
+new TAP reset synchronizer, whose own reset took `tap_trst_n` in test mode;
+the RTL is fixed at `a822d75`, not yet in a full run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -6.54 ns in `func` and `bist` at slow (545 endpoints), `spi_miso` output -0.18 ns; hold -0.12 ns at slow, -0.14 ns at fast (3 and 17 endpoints); `shift` setup -0.30 ns (2 endpoints from `rst_n`), hold -0.44 ns at slow (18 SCD endpoints) | `signoff` slack, final-04 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -2.27 ns in `func` and `bist` at slow (362 endpoints); hold -0.19 ns at slow, -0.13 ns at fast (4 and 27 endpoints); `shift` hold -0.19 ns at slow, -0.17 ns at fast (6 and 35) | `signoff` slack, final-05 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,006 in the synthesized netlist, 9,600 flops; the locked ceiling is 60,000 | `signoff` size |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 2.760 to 4.657 ns at slow, skew 1.897 ns; typical 1.843 to 3.063 ns; fast 1.315 to 2.140 ns | `make route_report`, final-04 |
-| Idle power | <= 15 % of full load | 12.09 % (9.63 of 79.61 mW core power, typical) | `scripts/power_ratio.sh`, final-04 |
-| Partial-load power | <= 30 % of full load | 24.80 % (19.75 of 79.61 mW) | same |
-| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-04 |
-| Scan | 16 chains, flushed at 20 MHz | 16 chains of 600 flops, no mismatch or unknown, with the tester driving 5 ns and 40 ns into the cycle | `scripts/scan_flush.sh`, final-04 |
-| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-04 |
-| Coverage | 90 % of lines and branches | passes (3 of 3) | `signoff` coverage, final-04 |
-| Antennas | none | **26 nets**, worst 464.63 against 200 | `signoff` antenna, final-04 |
-| Electrical | no slew or capacitance miss | **missed**: 246 slew and 125 capacitance misses at slow, 53 and 78 at typical, 32 and 40 at fast | `signoff` electrical, final-04 |
-| Routing | no violation | **14 Metal5 shorts** across the straps of two SRAMs | `signoff` routing, final-04 |
-| LVS | clean | **21 of 22**: VDD to VSS through the Metal5 shorts | `signoff` lvs, final-04 |
-| DRC | clean | **3 of 4**: only 40 off-grid TopMetal2 edges at the pad feeds, rounded to the grid at `008e243` and not yet in a full run; the fill, density, pad exit and slit rules pass | `signoff --only drc`, final-04 (1 h 17 min) |
+| Cells | about 30,000 planned | 51,015 in the synthesized netlist, 9,602 flops; the locked ceiling is 60,000 | `signoff` size, final-05 |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.017 to 4.679 ns at slow, skew 1.663 ns; typical 1.953 to 3.187 ns; fast 1.336 to 2.328 ns | `make route_report`, final-05 |
+| Port registers | within 0.517 ns of their mean | passes at every corner | `signoff` clocks, final-05 |
+| Idle power | <= 15 % of full load | 11.78 % (9.14 of 77.57 mW core power, typical) | `scripts/power_ratio.sh`, final-05 |
+| Partial-load power | <= 30 % of full load | 24.57 % (19.06 of 77.57 mW) | same |
+| Static IR drop | <= 1.6 % at full load | passes (2 of 2) | `signoff` ir, final-05 |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-05 |
+| Scan | 16 chains, flushed at 20 MHz | **15 of 16**: chain 14 stops at `u_tap/u_tap_reset/released_reg` at both tester edges (fixed in the RTL at `a822d75`) | `scripts/scan_flush.sh`, final-05 |
+| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-05 |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 29 of 30 and 14 of 20) | `signoff` coverage and mutants, final-05 |
+| Antennas | none | none | `signoff` antenna, final-05 |
+| Electrical | no slew or capacitance miss | **missed**: 281 slew and 139 capacitance misses at slow, 38 and 93 at typical, 23 and 53 at fast | `signoff` electrical, final-05 |
+| Routing | no violation | none | `signoff` routing, final-05 |
+| LVS | clean | 22 of 22 items | `signoff` lvs, final-05 (1,647 s) |
+| DRC | clean | **not judged**: the run was still going when the session closed; final-04 had only 40 off-grid pad feed edges, since rounded to the grid | `signoff --only drc` |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
@@ -74,11 +78,14 @@ netlist meets.
 
 ### RTL freeze
 
-The RTL is frozen at commit `aeb59fe`; it has not changed since. From here
-on an RTL change needs a reason from a report, a review or a failing test,
+The RTL was frozen at commit `aeb59fe`. It has changed since only for
+review item R18, the TAP reset release (`9717966`, and `a822d75` for its
+test-mode reset), with the bench, mutants and coverage run again. Every
+later RTL change needs a reason from a report, a review or a failing test,
 written in its commit message. The core width at freeze is 3,199.68 um (core
 3,199.68 x 1,708.56 um, die 3,950.40 x 2,450 um, 9.68 mm2), which gave 51.8 %
-after placement and 53.8 % in the final database.
+after placement and 52.4 % with the two synchronizer flops and the gap
+blockages in run final-05.
 
 ### Weaknesses
 
@@ -95,7 +102,9 @@ stuck-cell runs, a second bench that a release does not count. The power
 ratios capture their window through a Verilator internal call. The TAP
 reset now releases through a synchronizer on `tap_tck`, and the bench
 releases `tap_trst_n` on a `tap_tck` edge with `tap_tms` low (review item
-R18).
+R18). The bench does not shift the scan chains, so the synchronizer's
+test-mode reset fault of `9717966` passed bench, gatesim and mutants and
+was found only by the scan flush on the final netlist.
 
 ## Test command
 
