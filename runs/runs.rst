@@ -830,8 +830,22 @@ incremental window, and the global router's end of the window read the
 database back through the detailed router. The third attempt removed them
 before the window, and detailed routing started, but with 751,167
 violations after its second iteration against 27,714 for the first pass of
-the whole design, so it was stopped. Why the router saw so many was not
-traced. The final database therefore comes from the routed stage.
+the whole design, so it was stopped. Its wire length stayed at 6,157,997 um,
+so the wires read back were kept, and the misses are of the kind that
+pieces of wire read back as separate shapes would give:
+
+.. code-block:: text
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  27912      0   2072      0   5522      0    262
+   Min Area             0      0 175773      0  31786      0   8131      0     84
+   Short                0      2  31272      5 317677      7 105460     20  58092
+
+The read-back of final-04, whose routing stage called the router once, gave
+14. The likely cause is therefore the second call of the router in
+final-05's routing stage (the antenna repair), which changes how the
+database stores the wires; this was not proved. The final database
+therefore comes from the routed stage.
 
 Sign-off ran as two runs on the final-05 database, every check but drc with
 ``--record``, and drc alone in its own folder, started together. The first
