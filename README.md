@@ -38,7 +38,9 @@ those checks passed every other item, LVS included, and the rows are now
 removed. Open are slack and electrical. The drc run had not ended when the
 session closed. The project's own scan flush found chain 14 broken at the
 new TAP reset synchronizer, whose own reset took `tap_trst_n` in test mode;
-the RTL is fixed at `a822d75`, not yet in a full run.
+the RTL is fixed at `a822d75`, not yet in a full run. `.ci/run` on a clean
+clone of `b334f29` with no HOME set ended with `7 passed, 0 failed` in 12
+minutes, beside the drc run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
