@@ -46,7 +46,7 @@ route-05   global route   -11.39    --        --        --        --        5,28
 final-04   sign-off       -6.54     --        -6.54     --        -0.44     473       14, drc 3 of 4  1,255,090
 route-06   global route   -4.47     --        --        -781.85   --        2,420     --              --
 route-07   detailed route -3.14     --        --        -703.43   --        2,111     491 (stopped)   --
-final-05   sign-off       -2.27     --        -2.27     -104.9    -0.19     0         0, drc not done 1,205,300
+final-05   sign-off       -2.27     --        -2.27     -104.9    -0.19     0         0, drc 3 of 4   1,205,300
 ========== ============== ========= ========= ========= ========= ========= ========= =============== ===============
 
 The records below give the cause and the fix of each run. Where a record
@@ -882,8 +882,7 @@ slack           OPEN    52 of 63: setup -2.27 ns func and bist at slow
                         -0.17 ns fast (35 endpoints)
 electrical      OPEN    10 of 28: 281 slew and 139 capacitance misses at
                         slow
-drc             not run the deck was still running when the session
-                        closed
+drc             row     3 of 4 in its own run (4,566 s), no marker
 =============== ======= ====================================================
 
 ``make route_report`` on the routed database (extracted, propagated clocks)

@@ -35,8 +35,9 @@ Sign-off of final-05 ran as two runs, every check but drc with `--record`
 and drc alone. The first ended `SIGNOFF FAIL` only because four pending
 rows (routing, antenna, lvs, clocks) had nothing left to cover: each of
 those checks passed every other item, LVS included, and the rows are now
-removed. Open are slack and electrical. The drc run had not ended when the
-session closed. The project's own scan flush found chain 14 broken at the
+removed. Open are slack and electrical. The drc run ended after 1 h 16 min
+with no marker; its only failing item was the stale pending row, now
+removed. The project's own scan flush found chain 14 broken at the
 new TAP reset synchronizer, whose own reset took `tap_trst_n` in test mode;
 the RTL is fixed at `a822d75`, not yet in a full run. `.ci/run` on a clean
 clone of `b334f29` with no HOME set ended with `7 passed, 0 failed` in 12
@@ -61,7 +62,7 @@ minutes, beside the drc run.
 | Electrical | no slew or capacitance miss | **missed**: 281 slew and 139 capacitance misses at slow, 38 and 93 at typical, 23 and 53 at fast | `signoff` electrical, final-05 |
 | Routing | no violation | none | `signoff` routing, final-05 |
 | LVS | clean | 22 of 22 items | `signoff` lvs, final-05 (1,647 s) |
-| DRC | clean | **not judged**: the run was still going when the session closed; final-04 had only 40 off-grid pad feed edges, since rounded to the grid | `signoff --only drc` |
+| DRC | clean | no marker (3 of 4 items; the fourth was the stale pending row) | `signoff --only drc`, final-05 (4,566 s) |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
