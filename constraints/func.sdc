@@ -27,7 +27,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # With scan_en low no scan flop captures its SCD input, but the flops' Liberty times SCD against the
 # clock without a condition on SCE, so the chains would show up as paths between every pair of domains.
-set_disable_timing -from CLK -to SCD [get_lib_cells sg13g2_sdfrbpq_1]
+# Both drive strengths are named, since timing repair upsizes some scan flops (18 after placement at
+# a822d75, whose SCD inputs then read as the worst func setup endpoints).
+set_disable_timing -from CLK -to SCD [get_lib_cells {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}]
 
 # test_mode holds every domain's clock mux on its functional clock. The timer's clock network does not
 # follow that constant, so the test clock input of each mux is cut as well, or the domains show two clocks.

@@ -93,14 +93,24 @@ $(BUILD)/route.md5: $(BUILD)/route_global.odb $(FLOW)/route_detail.tcl $(FLOW)/r
 $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
 
-# Repair on the routed database's own parasitics, functional constraints first, then shift hold. Their
-# incremental routing does not converge yet (run final-05), so the final database comes from route.
-$(BUILD)/eco.md5: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+# Parasitics of a routed stage at the slow and fast corner, with its timing, in a session that saves nothing
+define extract_stage
+$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(FLOW)/extract.tcl $(SDC) $(SETUP)
+	@echo "$(1) extract: $(BUILD)/$(1)_extract.log"
+	@FLOW_STAGE=$(1) $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)_extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)_extract.log; exit 1; }
+$(1)_extract: $(BUILD)/$(1)_slow.spef
+endef
+$(foreach stage,route eco eco_shift,$(eval $(call extract_stage,$(stage))))
+.PHONY: route_extract eco_extract eco_shift_extract
+
+# Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
+# routing again only the nets it changed
+$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
 
-$(BUILD)/eco_shift.md5: $(BUILD)/eco.odb $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco_shift.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)
@@ -108,7 +118,7 @@ $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and layout
 # ----------------------------------------------------------------------------
-FINAL_FROM ?= route
+FINAL_FROM ?= eco_shift
 CORNERS    := slow typ fast
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout

@@ -763,7 +763,10 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+# Setup read 1.12 ns worse on the global route than after the tree in run final-05 (-0.05 to -1.17 ns),
+# where this repair had no margin and nothing later repaired setup before the routed database. The margin
+# takes the drivers of the long nets to their routed load here, while cells can still move.
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -skip_gate_cloning
 
 # With both corners in one session the forwarded clock's latency mixes them, which shows the pixel outputs
 # 5 ns short of hold. Their hold is set by the delay chains above and is judged one corner at a time instead.

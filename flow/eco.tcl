@@ -15,9 +15,11 @@ set block [ord::get_db_block]
 # Timing as routed
 # ----------------------------------------------------------------------------
 # Detailed routing gives long nets more wire than the global route's estimate, and the drivers that were
-# sized for that estimate (an a22oi_1 on 631 fF in run final-04) miss setup and the slew limit. Nets that
+# sized for that estimate (an a22oi_1 on 631 fF in run final-04) miss setup and the slew limit. The
+# parasitics come from flow/extract.tcl, run on the routed database in a session of its own: extraction
+# in this session would drop the router's patches before the changed nets are routed again. Nets that
 # repair changes are estimated again with the calibrated values that open_stage has set.
-read_extraction eco_route
+foreach corner {slow fast} { read_spef -corner $corner $build/route_$corner.spef }
 report_tns
 report_wns
 report_worst_slack -min
@@ -62,12 +64,12 @@ if {$old_net ne [$mux_output getNet]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 20
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -max_passes 20
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
-repair_timing -hold -hold_margin 0.05 -skip_gate_cloning
+repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
 place_changed $masters
@@ -83,12 +85,4 @@ detailed_route {*}[route_arguments eco]
 repair_routed_antennas eco
 
 save_stage eco
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-read_extraction eco
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+# Timing of the result: make eco_extract (flow/extract.tcl)

@@ -13,7 +13,8 @@ set ::clock_tree_built 1
 read_mode shift
 set block [ord::get_db_block]
 
-read_extraction eco_shift_route
+# Parasitics of the functional ECO's result, from flow/extract.tcl in a session of its own
+foreach corner {slow fast} { read_spef -corner $corner $build/eco_$corner.spef }
 report_worst_slack -min
 
 # Outside the incremental window, since a wire removed inside it makes the global router read the
@@ -30,7 +31,7 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # The reset tree that test mode drives straight from rst_n is bounded by one core period in shift alone
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 10
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -skip_gate_cloning
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
 puts "eco_shift: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
 place_changed $masters
@@ -46,9 +47,4 @@ detailed_route {*}[route_arguments eco_shift]
 repair_routed_antennas eco_shift
 
 save_stage eco_shift
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-read_extraction eco_shift
-report_worst_slack -min
+# Timing of the result: make eco_shift_extract (flow/extract.tcl)

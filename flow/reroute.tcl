@@ -60,9 +60,11 @@ proc destroy_changed_wires {before} {
   return $destroyed
 }
 
-# The router writes its off-grid access to macro and pad pins as short diagonal segments once a net has
-# been routed again in the same session (after antenna repair), and stops with DRT-1010 when it reads them
-# back. Every net on a macro or pad pin therefore loses its wire before a routed database is routed again.
+# In run final-05 the ECO's router stopped with DRT-1010 (non-orthogonal wires) on nets of macro and pad
+# pins. That session had extracted the routed database before routing it again, and extraction drops the
+# router's patches, so the segments it read back were not the routed ones; the ECO stages now take their
+# parasitics from flow/extract.tcl instead. Every net on a macro or pad pin still loses its wire before a
+# routed database is routed again, since the cause of the DRT-1010 was not proved.
 proc destroy_pin_access_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -98,12 +100,4 @@ proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   return $masters
-}
-
-# The routed database's parasitics from the kit's nominal rules. The timer sees them only through a SPEF.
-proc read_extraction {name} {
-  global build
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef $build/$name.spef
 }

@@ -68,3 +68,4 @@ report_tns
 report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 -format full_clock_expanded
