@@ -24,6 +24,7 @@
     "rtl/mpe_pixel_out.sv",
     "rtl/mpe_regfile.sv",
     "rtl/mpe_reset_sync.sv",
+    "rtl/mpe_select_copy.sv",
     "rtl/mpe_sequencer.sv",
     "rtl/mpe_spi_target.sv",
     "rtl/mpe_sram_512x64.sv",

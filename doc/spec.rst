@@ -618,6 +618,18 @@ tracks on Metal3 and Metal5 together             618
 The demand is about 37 % of the two horizontal layers, which leaves room for
 the macro pin escapes and the local wiring of the capture flops.
 
+The drain reads a word's beats 0 to 3 from its low macro (west block) and
+4 to 7 from its high one (east block). Each buffer half therefore selects
+its own 16 bits by bank and word in its channel, from a copy of the drain
+serializer's row and beat select (``mpe_select_copy``, six copies of three
+bits), and the serializer picks the half and the buffer beside its own
+registers. With one select register for all six halves, as before, the
+worst setup path of the global route at ``672fb85`` took 4.0 ns from that
+register through its buffer tree into both macro blocks before the 16-bit
+result crossed the die again to the serializer. The copies take the same
+next value on the same clock as the serializer's own row and beat
+registers, so the beat sequence is unchanged.
+
 The macros block Metal1 to Metal4, so only Metal5 crosses the macro rows,
 and it carries only east-west traffic. The budget for one block is given
 below.

@@ -110,10 +110,8 @@ module mpe_buffer_switch (
   logic [1:0]   drain_buffer;
   logic         drain_bank;
   logic [8:0]   drain_addr;
-  logic [1:0]   beat_buffer;
-  logic         beat_bank;
-  logic [2:0]   beat_index;
-  logic [15:0]  beat_data;
+  logic [6*BUFFERS-1:0]  beat_select;
+  logic [32*BUFFERS-1:0] beat_halves;
   logic         draining;
   logic         result_waits;
 
@@ -169,7 +167,6 @@ module mpe_buffer_switch (
   logic [8:0]   bank_addr       [BUFFERS][2];
   logic [127:0] bank_write_data [BUFFERS][2];
   logic [127:0] buffer_read_data [BUFFERS];
-  logic [15:0]  buffer_drain_data [BUFFERS];
   logic [BUFFERS-1:0] open_next;
 
   // --------------------------------------------------------------------------
@@ -223,10 +220,8 @@ module mpe_buffer_switch (
     .read_buffer    (drain_buffer),
     .read_bank      (drain_bank),
     .read_addr      (drain_addr),
-    .beat_buffer    (beat_buffer),
-    .beat_bank      (beat_bank),
-    .beat_index     (beat_index),
-    .beat_data      (beat_data),
+    .beat_select    (beat_select),
+    .beat_halves    (beat_halves),
     .out_full       (out_full),
     .out_push       (out_push),
     .out_beat       (out_beat),
@@ -486,7 +481,6 @@ module mpe_buffer_switch (
 
   assign src_data  = buffer_read_data[source_captured];
   assign mask_data = buffer_read_data[run_mask];
-  assign beat_data = buffer_drain_data[beat_buffer];
 
   // --------------------------------------------------------------------------
   // Tile buffers
@@ -509,9 +503,10 @@ module mpe_buffer_switch (
       .odd_addr        (bank_addr[b][1]),
       .odd_write_data  (bank_write_data[b][1]),
       .read_data       (buffer_read_data[b]),
-      .drain_bank      (beat_bank),
-      .drain_beat      (beat_index),
-      .drain_data      (buffer_drain_data[b]),
+      .drain_select_low  (beat_select[6*b +: 3]),
+      .drain_select_high (beat_select[6*b+3 +: 3]),
+      .drain_low         (beat_halves[32*b +: 16]),
+      .drain_high        (beat_halves[32*b+16 +: 16]),
       .bist_en         (bist_en[b]),
       .bist_men        (bist_men),
       .bist_wen        (bist_wen),

@@ -2,7 +2,9 @@
 // mpe_drain_serializer.sv : result queue, buffer reads, output beats
 // ============================================================================
 
-module mpe_drain_serializer (
+module mpe_drain_serializer #(
+  parameter int BUFFERS = mpe_pkg::BUFFERS
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -24,10 +26,10 @@ module mpe_drain_serializer (
   output logic        read_bank,
   output logic [8:0]  read_addr,
 
-  output logic [1:0]  beat_buffer,
-  output logic        beat_bank,
-  output logic [2:0]  beat_index,
-  input  logic [15:0] beat_data,
+  // One copy of the beat's bank and word for each half of each buffer, as
+  // {bank, word}, and that half's 16 bits of the captured word
+  output logic [6*BUFFERS-1:0]  beat_select,
+  input  logic [32*BUFFERS-1:0] beat_halves,
 
   input  logic        out_full,
   output logic        out_push,
@@ -36,6 +38,8 @@ module mpe_drain_serializer (
   output logic        draining,
   output logic        result_waits
 );
+
+  localparam int HALVES = 2 * BUFFERS;
 
   // --------------------------------------------------------------------------
   // Result queue
@@ -76,6 +80,9 @@ module mpe_drain_serializer (
   // Send side
   logic [6:0] send_row;
   logic [5:0] send_beat;
+  logic [6:0] send_row_next;
+  logic [5:0] send_beat_next;
+  logic [15:0] beat_data;
   logic       out_valid;
   logic [18:0] out_beat_q;
 
@@ -230,9 +237,38 @@ module mpe_drain_serializer (
   assign word_done = take && ((send_beat[2:0] == 3'd7) || send_eol);
   assign finish    = take && send_last;
 
-  assign beat_buffer = entry_buffer[0];
-  assign beat_bank   = send_row[0];
-  assign beat_index  = send_beat[2:0];
+  always_comb begin
+    send_row_next  = send_row;
+    send_beat_next = send_beat;
+    if (!port_rst_n) begin
+      send_row_next  = '0;
+      send_beat_next = '0;
+    end else if (take) begin
+      if (send_eol) begin
+        send_beat_next = '0;
+        send_row_next  = send_last ? '0 : send_row + 7'd1;
+      end else begin
+        send_beat_next = send_beat + 6'd1;
+      end
+    end
+  end
+
+  // Rows alternate banks, and beats 0 to 3 of a word lie in its low macro,
+  // 4 to 7 in its high one. Each half of each buffer has its own copy of the
+  // bank and word select, so that no register drives selects in both macro
+  // blocks. The copies take the same next value as send_row and send_beat
+  // on the same clock, so they always equal send_row[0] and send_beat[1:0].
+  for (genvar h = 0; h < HALVES; h++) begin : g_select
+    mpe_select_copy #(.WIDTH(3)) u_copy (
+      .clk   (serial_clk),
+      .rst_n (rst_n),
+      .next  ({send_row_next[0], send_beat_next[1:0]}),
+      .value (beat_select[3*h +: 3])
+    );
+  end
+
+  // The half of the head buffer that holds this beat
+  assign beat_data = beat_halves[16 * {entry_buffer[0], send_beat[2]} +: 16];
 
   assign out_push = out_valid && !out_full;
   assign out_beat = out_beat_q;
@@ -257,12 +293,14 @@ module mpe_drain_serializer (
       outstanding <= '0;
       ready       <= '0;
     end else if (!port_rst_n) begin
-      send_row    <= '0;
-      send_beat   <= '0;
+      send_row    <= send_row_next;
+      send_beat   <= send_beat_next;
       out_valid   <= 1'b0;
       outstanding <= '0;
       ready       <= '0;
     end else begin
+      send_row    <= send_row_next;
+      send_beat   <= send_beat_next;
       out_valid   <= out_valid_next;
       outstanding <= outstanding + {1'b0, issue} - {1'b0, word_done};
       ready       <= ready + {1'b0, read_captured} - {1'b0, word_done};
@@ -274,16 +312,6 @@ module mpe_drain_serializer (
         out_beat_q[16]   <= send_eol;
         out_beat_q[15:8] <= (send_eol && entry_width[0][0]) ? 8'h00 : beat_data[15:8];
         out_beat_q[7:0]  <= beat_data[7:0];
-        if (send_eol) begin
-          send_beat <= '0;
-          if (send_last) begin
-            send_row <= '0;
-          end else begin
-            send_row <= send_row + 7'd1;
-          end
-        end else begin
-          send_beat <= send_beat + 6'd1;
-        end
       end
     end
   end

@@ -19,9 +19,12 @@ module mpe_tile_buffer (
   input  logic [127:0] odd_write_data,
   output logic [127:0] read_data,
 
-  input  logic         drain_bank,
-  input  logic [2:0]   drain_beat,
-  output logic [15:0]  drain_data,
+  // {bank, word} of the beat for the low and the high macro, each from a
+  // register of its own beside that macro pair
+  input  logic [2:0]   drain_select_low,
+  input  logic [2:0]   drain_select_high,
+  output logic [15:0]  drain_low,
+  output logic [15:0]  drain_high,
 
   input  logic         bist_en,
   input  logic         bist_men,
@@ -55,7 +58,8 @@ module mpe_tile_buffer (
   logic              bank_captured;
   logic [127:0]      even_word;
   logic [127:0]      odd_word;
-  logic [127:0]      drain_word;
+  logic [63:0]       drain_low_word;
+  logic [63:0]       drain_high_word;
 
   // --------------------------------------------------------------------------
   // Group clock gate
@@ -166,9 +170,12 @@ module mpe_tile_buffer (
 
   assign read_data = bank_captured ? odd_word : even_word;
 
-  // Drain beat
-  assign drain_word = drain_bank ? odd_word : even_word;
-  assign drain_data = drain_word[16*drain_beat +: 16];
+  // Drain beat: beats 0 to 3 of a word lie in its low macro, 4 to 7 in its
+  // high one, and each half is selected where its macros are
+  assign drain_low_word  = drain_select_low[2]  ? capture[2] : capture[0];
+  assign drain_high_word = drain_select_high[2] ? capture[3] : capture[1];
+  assign drain_low  = drain_low_word[16*drain_select_low[1:0] +: 16];
+  assign drain_high = drain_high_word[16*drain_select_high[1:0] +: 16];
 
   // --------------------------------------------------------------------------
   // BIST compare
