@@ -266,20 +266,55 @@ proc extend_chain {buffers name} {
   return [linsert $buffers 0 $stage]
 }
 
-# A net of more loads than the limit is split by location under buffers of its own
+# A net of more loads than the limit is split by location under buffers of its own. The loads are cut in
+# two at the widest gap along the axis of their larger spread, again until each part is within the limit,
+# so that no part spans two clusters. Sorting by x alone and cutting into equal parts had put a tree
+# buffer in the west macro block into one group with the east block's macro and capture-enable flops:
+# the group's buffer drove 1.3 mm of wire, and the macro clock pin on it saw 0.39 ns of slew at the
+# typical corner (run at 672fb85, buffer 2, macro 1).
+proc load_point {load} {
+  lassign [[$load getInst] getLocation] x y
+  return [list [to_um $x] [to_um $y]]
+}
+
+proc split_by_gaps {members limit} {
+  if {[llength $members] <= $limit} { return [list $members] }
+  set xs [lmap load $members {lindex [load_point $load] 0}]
+  set ys [lmap load $members {lindex [load_point $load] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed [lsort -real -index 0 [lmap load $members {list [lindex [load_point $load] $axis] $load}]]
+  set sorted [lmap entry $keyed {lindex $entry 1}]
+  set coords [lmap entry $keyed {lindex $entry 0}]
+  # The cut keeps at least a fifth of the loads on each side, so that a chain of small gaps can't peel
+  # off one load at a time
+  set count [llength $sorted]
+  set low  [expr {max(1, $count / 5)}]
+  set high [expr {$count - $low}]
+  set best $low
+  set widest -1.0
+  for {set i $low} {$i <= $high} {incr i} {
+    set gap [expr {[lindex $coords $i] - [lindex $coords [expr {$i - 1}]]}]
+    # Gaps within a micron of each other count as equal, and the cut nearer the middle wins
+    set middle [expr {$count / 2.0}]
+    if {$gap > $widest + 1.0 || (abs($gap - $widest) <= 1.0 && abs($i - $middle) < abs($best - $middle))} {
+      set widest [expr {max($gap, $widest)}]
+      set best $i
+    }
+  }
+  return [concat [split_by_gaps [lrange $sorted 0 [expr {$best - 1}]] $limit] [split_by_gaps [lrange $sorted $best end] $limit]]
+}
+
 proc limit_fanout {net limit cell} {
-  set members [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} [loads $net]]
+  set members [loads $net]
   if {[llength $members] <= $limit} { return 0 }
-  set size [expr {int(ceil([llength $members] / double(int(ceil([llength $members] / double($limit))))))}]
   set index 0
-  for {set first 0} {$first < [llength $members]} {incr first $size} {
-    set group [lrange $members $first [expr {$first + $size - 1}]]
+  foreach group [split_by_gaps $members $limit] {
     set x 0.0
     set y 0.0
     foreach load $group {
-      lassign [[$load getInst] getLocation] load_x load_y
-      set x [expr {$x + [to_um $load_x] / [llength $group]}]
-      set y [expr {$y + [to_um $load_y] / [llength $group]}]
+      lassign [load_point $load] load_x load_y
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
     }
     build_chain $net [$net getName]_split_$index [list [list $x $y]] $cell $group
     incr index
