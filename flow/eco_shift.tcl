@@ -6,6 +6,19 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 
+# Nets with a non-default rule (the clock trunks) are routed afresh whenever a routed database is routed
+# again. Read back from run final-06's ECO database, po_clk_forward_net_0 stopped the router with DRT-0206
+# (checkConnectivity, one pin not visited) although no ECO had changed it.
+proc destroy_rule_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "wires destroyed on nets with a non-default rule: $destroyed"
+}
+
 # The shift constraints need a session of their own, as in clock_shift.tcl. Routing adds skew between the
 # trees' branches, which the scan links between two gates' trees see as hold.
 open_stage eco {slow fast}
@@ -17,9 +30,11 @@ set block [ord::get_db_block]
 foreach corner {slow fast} { read_spef -corner $corner $build/eco_$corner.spef }
 report_worst_slack -min
 
-# Outside the incremental window, since a wire removed inside it makes the global router read the
-# database back through the detailed router, which stops on those segments
-destroy_pin_access_wires
+# Nets on macro and pad pins keep their wires here. With those wires removed, as eco.tcl does, the
+# router stopped in run final-06 with DRT-0206 (checkConnectivity) on po_clk_forward_net_0, a trunk
+# net of the forwarded clock with its wide rule, after its third optimization iteration, also when
+# no wire had been removed. The trunk nets are therefore routed afresh.
+destroy_rule_wires
 
 set before  [net_signatures]
 set masters [cell_masters]
