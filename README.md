@@ -11,7 +11,7 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-05 (`FLOW_STAGE=final
+The picture shows the final database of run final-07 (`FLOW_STAGE=final
 flow/picture.tcl` and `flow/picture.py`): pads in green, SRAMs in blue with
 their Metal5 straps, standard cells in red under the signal wiring in
 blue-grey, and the TopMetal grid. `doc/layout_place.png` shows an earlier
@@ -19,50 +19,45 @@ placed design.
 
 ## Status
 
-The design is **not signed off**. The latest full pass, run final-05 in
-`runs/`, rebuilt from the floorplan with the RTL at `9717966` (TAP reset
-synchronizer), the flow at `bffb8dd` (no cells in the gaps between buffer
-groups, macro clocks ahead of their capture flops, scan links kept within
-a clock gate's tree) and the routing stage of `73fcec5` (routed again at
-`a04762d`, whose `flow/reroute.tcl` adds only procedures that this stage
-does not call), and took its final database from the routed stage
-(`FINAL_FROM = route`, `a04762d`). It reached global routing with no overflow and detailed routing
-with no violation and no antenna net in 18 minutes. The repair on the
-routed parasitics (`flow/eco.tcl`) ran, but its incremental routing did not
-converge and was stopped, so the routed database is unrepaired.
+The design is **not signed off**. The latest full pass, run final-07 in
+`runs/`, was built from synthesis with the RTL and flow of `f49af4f` (drain
+beat selected per buffer half from its own select copy; clock fanout split
+at the widest gap) and the shift ECO of `13788d6`, and its final database
+comes from the two ECO stages on the routed database (`FINAL_FROM =
+eco_shift`). The ECO stages now take their parasitics from
+`flow/extract.tcl`, a session that saves nothing, and their incremental
+routing converges: 10,001 violations to none in the functional ECO, and
+none after the shift ECO, whose router reads the clock trunk nets afresh.
 
-Sign-off of final-05 ran as two runs, every check but drc with `--record`
-and drc alone. The first ended `SIGNOFF FAIL` only because four pending
-rows (routing, antenna, lvs, clocks) had nothing left to cover: each of
-those checks passed every other item, LVS included, and the rows are now
-removed. Open are slack and electrical. The drc run ended after 1 h 16 min
-with no marker; its only failing item was the stale pending row, now
-removed. The project's own scan flush found chain 14 broken at the
-new TAP reset synchronizer, whose own reset took `tap_trst_n` in test mode;
-the RTL is fixed at `a822d75`, not yet in a full run. `.ci/run` on a clean
-clone of `b334f29` with no HOME set ended with `7 passed, 0 failed` in 12
-minutes, beside the drc run.
+Sign-off of final-07 ran as two runs at `13788d6` (RTL `e289ac8`): every
+check but drc with `--record` (`SIGNOFF FAIL`, 18 min), and drc alone
+(PASS, 3 of 3 items, 3,411 s). 25 checks passed, LVS (22 of 22), routing,
+antenna, hold in every mode and corner, power and IR among them. Open are
+slack (setup only) and electrical; clocks fails on one port-skew item (see
+below). The project's scan flush, four-state reset check and power ratios
+pass on the final-07 netlist. `.ci/run` was not run on a clean clone this
+session; the last clean-clone CI result is that of `b334f29` (7 passed).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -2.27 ns in `func` and `bist` at slow (362 endpoints); hold -0.19 ns at slow, -0.13 ns at fast (4 and 27 endpoints); `shift` hold -0.19 ns at slow, -0.17 ns at fast (6 and 35) | `signoff` slack, final-05 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -1.18 ns in `func` and `bist` at slow (49 endpoints, 21.52 ns in all), clamp prefix into the write-back registers; hold met everywhere (+0.081 ns) | `signoff` slack, final-07 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,015 in the synthesized netlist, 9,602 flops; the locked ceiling is 60,000 | `signoff` size, final-05 |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.017 to 4.679 ns at slow, skew 1.663 ns; typical 1.953 to 3.187 ns; fast 1.336 to 2.328 ns | `make route_report`, final-05 |
-| Port registers | within 0.517 ns of their mean | passes at every corner | `signoff` clocks, final-05 |
-| Idle power | <= 15 % of full load | 11.78 % (9.14 of 77.57 mW core power, typical) | `scripts/power_ratio.sh`, final-05 |
-| Partial-load power | <= 30 % of full load | 24.57 % (19.06 of 77.57 mW) | same |
-| Static IR drop | <= 1.6 % at full load | passes (2 of 2) | `signoff` ir, final-05 |
-| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-05 |
-| Scan | 16 chains, flushed at 20 MHz | **15 of 16**: chain 14 stops at `u_tap/u_tap_reset/released_reg` at both tester edges (fixed in the RTL at `a822d75`) | `scripts/scan_flush.sh`, final-05 |
-| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-05 |
-| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 29 of 30 and 14 of 20) | `signoff` coverage and mutants, final-05 |
-| Antennas | none | none | `signoff` antenna, final-05 |
-| Electrical | no slew or capacitance miss | **missed**: 281 slew and 139 capacitance misses at slow, 38 and 93 at typical, 23 and 53 at fast | `signoff` electrical, final-05 |
-| Routing | no violation | none | `signoff` routing, final-05 |
-| LVS | clean | 22 of 22 items | `signoff` lvs, final-05 (1,647 s) |
-| DRC | clean | no marker (3 of 4 items; the fourth was the stale pending row) | `signoff --only drc`, final-05 (4,566 s) |
+| Cells | about 30,000 planned | 51,459 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size, final-07 |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.017 to 4.305 ns at slow, skew 1.289 ns (0.698 ns after the tree); typical 1.971 to 2.823 ns; fast 1.378 to 1.971 ns | `make route_report`, final-07 |
+| Port registers | within 0.517 ns of their mean | **missed** for `pi_clk` at slow: 0.783 ns, the scan head latch `scan_lockup_head_13`; every other port register and corner passes | `signoff` clocks, final-07 |
+| Idle power | <= 15 % of full load | 10.80 % (8.12 of 75.13 mW core power, typical) | `scripts/power_ratio.sh`, final-07 |
+| Partial-load power | <= 30 % of full load | 23.33 % (17.53 of 75.13 mW) | same |
+| Static IR drop | <= 1.6 % at full load | passes (2 of 2) | `signoff` ir, final-07 |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-07 |
+| Scan | 16 chains, flushed at 20 MHz | 16 of 16 | `scripts/scan_flush.sh`, final-07 |
+| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-07 |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2) | `signoff` coverage and mutants, final-07 |
+| Antennas | none | none | `signoff` antenna, final-07 |
+| Electrical | no slew or capacitance miss | **missed**: 136 slew and 22 capacitance misses at slow, 50 and 5 at typical, 21 and 3 at fast | `signoff` electrical, final-07 |
+| Routing | no violation | none | `signoff` routing, final-07 |
+| LVS | clean | 22 of 22 items | `signoff` lvs, final-07 (1,095 s) |
+| DRC | clean | no marker, 3 of 3 items | `signoff --only drc`, final-07 (3,411 s) |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
