@@ -628,7 +628,12 @@ worst setup path of the global route at ``672fb85`` took 4.0 ns from that
 register through its buffer tree into both macro blocks before the 16-bit
 result crossed the die again to the serializer. The copies take the same
 next value on the same clock as the serializer's own row and beat
-registers, so the beat sequence is unchanged.
+registers, so the beat sequence is unchanged. The read data for the lanes
+takes its bank select the same way: each buffer half has its own copy of
+the captured bank bit, since with one register for both halves the worst
+path of the routed database at ``f49af4f`` (-2.17 ns at slow, extracted)
+ran from that register through the 128-bit select in both macro blocks to
+the extractor.
 
 The macros block Metal1 to Metal4, so only Metal5 crosses the macro rows,
 and it carries only east-west traffic. The budget for one block is given

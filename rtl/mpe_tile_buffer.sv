@@ -55,9 +55,8 @@ module mpe_tile_buffer (
   logic              bist_read_issued;
   logic              bist_read_captured;
   logic              bank_issued;
-  logic              bank_captured;
-  logic [127:0]      even_word;
-  logic [127:0]      odd_word;
+  logic              bank_captured_low;
+  logic              bank_captured_high;
   logic [63:0]       drain_low_word;
   logic [63:0]       drain_high_word;
 
@@ -155,20 +154,33 @@ module mpe_tile_buffer (
   // --------------------------------------------------------------------------
   // Bank select
   // --------------------------------------------------------------------------
+  // The low half of the read word comes from the west block and the high half
+  // from the east block, so each half selects its bank from a register copy
+  // of its own beside its macros.
   always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_issued   <= 1'b0;
-      bank_captured <= 1'b0;
+      bank_issued <= 1'b0;
     end else begin
-      bank_issued   <= odd_read;
-      bank_captured <= bank_issued;
+      bank_issued <= odd_read;
     end
   end
 
-  assign even_word = {capture[1], capture[0]};
-  assign odd_word  = {capture[3], capture[2]};
+  mpe_select_copy #(.WIDTH(1)) u_bank_low (
+    .clk   (group_clk),
+    .rst_n (rst_n),
+    .next  (bank_issued),
+    .value (bank_captured_low)
+  );
 
-  assign read_data = bank_captured ? odd_word : even_word;
+  mpe_select_copy #(.WIDTH(1)) u_bank_high (
+    .clk   (group_clk),
+    .rst_n (rst_n),
+    .next  (bank_issued),
+    .value (bank_captured_high)
+  );
+
+  assign read_data = {bank_captured_high ? capture[3] : capture[1],
+                      bank_captured_low  ? capture[2] : capture[0]};
 
   // Drain beat: beats 0 to 3 of a word lie in its low macro, 4 to 7 in its
   // high one, and each half is selected where its macros are
