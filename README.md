@@ -35,8 +35,16 @@ check but drc with `--record` (`SIGNOFF FAIL`, 18 min), and drc alone
 antenna, hold in every mode and corner, power and IR among them. Open are
 slack (setup only) and electrical; clocks fails on one port-skew item (see
 below). The project's scan flush, four-state reset check and power ratios
-pass on the final-07 netlist. `.ci/run` was not run on a clean clone this
-session; the last clean-clone CI result is that of `b334f29` (7 passed).
+pass on the final-07 netlist. `.ci/run` on a clean clone of `dc36a73`
+with no HOME set ended with `7 passed, 0 failed` in 8 min 20 s.
+
+`main` also carries one RTL change made after final-07: the read data's
+bank select is taken per buffer half from its own register copy
+(`mpe_select_copy`), since final-07's routed database missed setup by
+2.17 ns on that select before its ECO. Bench, coverage and mutants pass on
+it. It reached a routed database in run final-08 (-1.49 ns extracted before
+repair, against -2.17 ns), whose ECO stopped on congested route guides, so
+no sign-off has run on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
