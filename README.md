@@ -35,8 +35,9 @@ check but drc with `--record` (`SIGNOFF FAIL`, 18 min), and drc alone
 antenna, hold in every mode and corner, power and IR among them. Open are
 slack (setup only) and electrical; clocks fails on one port-skew item (see
 below). The project's scan flush, four-state reset check and power ratios
-pass on the final-07 netlist. `.ci/run` on a clean clone of `dc36a73`
-with no HOME set ended with `7 passed, 0 failed` in 8 min 20 s.
+pass on the final-07 netlist. `.ci/run` on a clean clone with no HOME set
+ended with `7 passed, 0 failed` at `dc36a73` (8 min 20 s) and at `ab1b8a1`
+(7 min 26 s).
 
 `main` also carries one RTL change made after final-07: the read data's
 bank select is taken per buffer half from its own register copy
