@@ -700,8 +700,6 @@ proc balance_port_registers {stage round} {
           [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $delayed]
   estimate_parasitics -placement
 }
-balance_port_registers $stage 0
-balance_port_registers $stage 1
 
 # ----------------------------------------------------------------------------
 # Macro clocks
@@ -783,6 +781,92 @@ proc early_macro_clocks {margin buffer_delay stage} {
   }
 }
 early_macro_clocks $macro_margin $macro_buffer_ns $stage
+
+# ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+# Delay cells only bring early port registers to the mean. A late one takes its clock from an earlier
+# point of its own branch through a buffer beside it: in run final-07 the latch at the head of scan chain
+# 13, on the west edge, hung on a local buffer 0.52 ns behind its leaf net and arrived 0.78 ns after the
+# mean of the pi_clk port registers at sign-off (at most 0.517). Each register more than a tenth of that
+# limit late moves up its branch as far as it must, and delay cells take it back to the mean.
+set late_margin 0.05
+
+proc advance_late_registers {buffer_delay stage} {
+  global root_cell delay_cell late_margin
+  set iterms [port_register_pins]
+  set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set moved 0
+  foreach iterm $iterms arrival $arrivals {
+    if {$arrival - $mean < $late_margin} continue
+    set inst [$iterm getInst]
+    set points {}
+    foreach point [branch_points $iterm] {
+      lassign $point net point_arrival
+      if {$point_arrival + $buffer_delay <= $mean && [llength [loads $net]] < 8} { lappend points $net }
+    }
+    if {![llength $points]} { error "port register [$inst getName]: no branch point early enough" }
+    lassign [$inst getLocation] x y
+    set point [list [to_um $x] [to_um $y]]
+    set name [$inst getName]_clock_early
+    build_chain [lindex $points 0] $name [list $point] $root_cell [list $iterm]
+    set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    estimate_parasitics -placement
+    set after [get_property [sink_pin $iterm] arrival_max_rise]
+    foreach net [lrange $points 1 end] {
+      if {$after <= $mean + $late_margin} break
+      $buffer_input disconnect
+      $buffer_input connect $net
+      estimate_parasitics -placement
+      set after [get_property [sink_pin $iterm] arrival_max_rise]
+    }
+    set count [expr {int(($mean - $after) / $stage)}]
+    if {$count > 0} {
+      build_chain [$buffer_input getNet] ${name}_delay [lrepeat $count $point] $delay_cell [list $buffer_input]
+      estimate_parasitics -placement
+      set after [get_property [sink_pin $iterm] arrival_max_rise]
+    }
+    puts [format "late port register %s: %.3f -> %.3f ns, mean %.3f ns" [$inst getName] $arrival $after $mean]
+    incr moved
+  }
+  puts "late port registers moved: $moved"
+}
+advance_late_registers $macro_buffer_ns $stage
+balance_port_registers $stage 0
+balance_port_registers $stage 1
+
+# ----------------------------------------------------------------------------
+# Write-back clock
+# ----------------------------------------------------------------------------
+# The write-back registers capture the clamp prefix's last stage and launch the SRAM write data. On the
+# routed, extracted database of run final-07 the prefix path from lane 15 missed setup by 1.43 ns at slow
+# after the ECO, with the write-back clock 0.67 ns before the lane clock, while the write-back registers'
+# own paths into the macros kept 4.09 ns of setup slack and took hold buffers at the macro pins, whose
+# long nets then broke the slew limit. Each write-back gate's clock therefore passes delay cells until it
+# arrives a set time later than before, measured here at slow: the macro write paths keep about 2.7 ns of
+# setup slack and gain the same time of hold. Run final-08 sized the chain by the balancing's stage figure
+# and reached 0.53 ns of the 1.2 aimed at, so the chain grows one cell at a time against the measurement.
+set writeback_delay_ns 1.4
+foreach name {u_core/u_pass_engine/u_writeback/u_even_gate/u_gate u_core/u_pass_engine/u_writeback/u_odd_gate/u_gate} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "no write-back gate $name" }
+  set pin [$gate findITerm CLK]
+  set before [get_property [sink_pin $pin] arrival_max_rise]
+  lassign [$gate getLocation] x y
+  set buffers [build_chain [$pin getNet] [$gate getName]_late [list [list [to_um $x] [to_um $y]]] $delay_cell [list $pin]]
+  set first [[[lindex $buffers 0] getFirstOutput] getInst]
+  set cells [list $first]
+  estimate_parasitics -placement
+  set after [get_property [sink_pin $pin] arrival_max_rise]
+  while {$after - $before < $writeback_delay_ns} {
+    if {[llength $cells] >= 24} { error "write-back gate $name: 24 delay cells give only [expr {$after - $before}] ns" }
+    set cells [extend_chain $cells [$gate getName]_late_more]
+    estimate_parasitics -placement
+    set after [get_property [sink_pin $pin] arrival_max_rise]
+  }
+  puts [format "write-back gate %s: %d delay cells, clock %.3f -> %.3f ns" $name [llength $cells] $before $after]
+}
 
 # ----------------------------------------------------------------------------
 # Propagated clocks

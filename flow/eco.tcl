@@ -70,6 +70,13 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -max_p
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
 repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
+
+# Hold buffers slow the edges that pass them, and in run final-07 the slew misses left after this stage
+# (93 of 206 at slow) were SRAM write-data pins behind them, on wires of 450 to 620 um. Design rules are
+# repaired once more, and hold again for what that repair took back.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
+report_check_types -max_slew -max_capacitance -max_fanout
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
 place_changed $masters

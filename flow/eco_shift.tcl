@@ -47,6 +47,9 @@ global_route -start_incremental
 # The reset tree that test mode drives straight from rst_n is bounded by one core period in shift alone
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 10
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
+# Design rules again behind the new hold buffers, then hold for what that took back (see eco.tcl)
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
 puts "eco_shift: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
 place_changed $masters
