@@ -105,12 +105,12 @@ $(foreach stage,route eco eco_shift,$(eval $(call extract_stage,$(stage))))
 
 # Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
 # routing again only the nets it changed
-$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
 
-$(BUILD)/eco_shift.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco_shift.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] eco_window.tcl]
 
 open_stage route {slow fast}
 set ::clock_tree_built 1
@@ -18,8 +19,9 @@ set block [ord::get_db_block]
 # sized for that estimate (an a22oi_1 on 631 fF in run final-04) miss setup and the slew limit. The
 # parasitics come from flow/extract.tcl, run on the routed database in a session of its own: extraction
 # in this session would drop the router's patches before the changed nets are routed again. Nets that
-# repair changes are estimated again with the calibrated values that open_stage has set.
+# repair changes are estimated from placement (flow/eco_window.tcl).
 foreach corner {slow fast} { read_spef -corner $corner $build/route_$corner.spef }
+estimate_changed_nets
 report_tns
 report_wns
 report_worst_slack -min
@@ -31,8 +33,6 @@ destroy_pin_access_wires
 
 set before  [net_signatures]
 set masters [cell_masters]
-set_reroute_layers
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Forwarded clock
@@ -79,6 +79,9 @@ repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
 report_check_types -max_slew -max_capacitance -max_fanout
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
+set_reroute_layers
+global_route -start_incremental
+touch_changed_nets $before
 place_changed $masters
 global_connect
 check_inputs
