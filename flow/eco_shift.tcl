@@ -5,7 +5,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
-source [file join [file dirname [info script]] eco_window.tcl]
+# The shift ECO keeps repair inside the incremental window, as in run final-07, and does not take
+# flow/eco_window.tcl: with repair ahead of the window in run final-09 its hold repair buffered
+# scan_en_core, the scan enable's pad net, which routed again inside the window kept 10 Metal5 shorts to
+# the supply straps over an SRAM; kept as routed, the net still took a hold buffer (ODB-0372). Shift
+# timing has a 50 ns period, so the missing wire of new nets matters to hold alone here.
 
 # Nets with a non-default rule (the clock trunks) are routed afresh whenever a routed database is routed
 # again. Read back from run final-06's ECO database, po_clk_forward_net_0 stopped the router with DRT-0206
@@ -29,8 +33,6 @@ set block [ord::get_db_block]
 
 # Parasitics of the functional ECO's result, from flow/extract.tcl in a session of its own
 foreach corner {slow fast} { read_spef -corner $corner $build/eco_$corner.spef }
-# Nets that repair changes are estimated from placement (flow/eco_window.tcl)
-estimate_changed_nets
 report_worst_slack -min
 
 # Nets on macro and pad pins keep their wires here. With those wires removed, as eco.tcl does, the
@@ -41,6 +43,8 @@ destroy_rule_wires
 
 set before  [net_signatures]
 set masters [cell_masters]
+set_reroute_layers
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -53,9 +57,6 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
 puts "eco_shift: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
-set_reroute_layers
-global_route -start_incremental
-touch_changed_nets $before
 place_changed $masters
 global_connect
 check_inputs
