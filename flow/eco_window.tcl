@@ -14,19 +14,36 @@ proc estimate_changed_nets {} {
   est::set_parasitics_src placement
 }
 
+# A net that repair created before the window opened was left with neither guides nor wire by the
+# reconnection alone (210 open nets in run final-09), so each such net is made again inside the window,
+# with its pins and its name, where the global router takes it as new.
 proc touch_changed_nets {before} {
+  set block [ord::get_db_block]
   set touched 0
+  set remade 0
   set after [net_signatures]
   dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [[ord::get_db_block] findNet $name]
+    set net [$block findNet $name]
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
+    if {![dict exists $before $name] && ![llength [$net getBTerms]]} {
+      set fresh [odb::dbNet_create $block ${name}_eco_remade]
+      $fresh setSigType [$net getSigType]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+      incr remade
+      continue
+    }
     set iterm [lindex $iterms 0]
     $iterm disconnect
     $iterm connect $net
     incr touched
   }
-  puts "changed nets reconnected inside the incremental window: $touched"
-  return $touched
+  puts "changed nets reconnected inside the incremental window: $touched, new nets made again: $remade"
+  return [expr {$touched + $remade}]
 }
