@@ -682,8 +682,9 @@ proc port_register_pins {} {
   return $iterms
 }
 
+# Registers that advance_late_registers moved keep their routing allowance and take no delay cells here
 proc balance_port_registers {stage round} {
-  global delay_cell
+  global delay_cell advanced
   set iterms [port_register_pins]
   set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -692,6 +693,7 @@ proc balance_port_registers {stage round} {
     set count [expr {int(round(($mean - $arrival) / $stage))}]
     if {$mean - $arrival < 0.05 || $count < 1} continue
     set inst [$iterm getInst]
+    if {[$inst getName] in $advanced} continue
     lassign [$inst getLocation] x y
     build_chain [$iterm getNet] [$inst getName]_clock_delay_$round [lrepeat $count [list [to_um $x] [to_um $y]]] $delay_cell [list $iterm]
     incr delayed
@@ -786,20 +788,27 @@ early_macro_clocks $macro_margin $macro_buffer_ns $stage
 # Late port registers
 # ----------------------------------------------------------------------------
 # Delay cells only bring early port registers to the mean. A late one takes its clock from an earlier
-# point of its own branch through a buffer beside it: in run final-07 the latch at the head of scan chain
+# point of its own branch through a buffer of its own: in run final-07 the latch at the head of scan chain
 # 13, on the west edge, hung on a local buffer 0.52 ns behind its leaf net and arrived 0.78 ns after the
 # mean of the pi_clk port registers at sign-off (at most 0.517). Each register more than a tenth of that
-# limit late moves up its branch as far as it must, and delay cells take it back to the mean.
+# limit late moves up its branch as far as it must, and delay cells take it back to the mean. In run
+# final-09 the buffer stood beside the register, so that the branch net took the long wire to it: the
+# latch at the head of chain 14 read 0.02 ns late here and 0.675 ns late at sign-off. The buffer now
+# stands at the branch point's driver and drives that wire itself, and the register aims a routing
+# allowance before the mean.
 set late_margin 0.05
+set late_allowance 0.15
 
 proc advance_late_registers {buffer_delay stage} {
-  global root_cell delay_cell late_margin
+  global root_cell delay_cell late_margin late_allowance advanced
   set iterms [port_register_pins]
   set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [expr {$average - $late_allowance}]
   set moved 0
   foreach iterm $iterms arrival $arrivals {
-    if {$arrival - $mean < $late_margin} continue
+    if {$arrival - $average < $late_margin} continue
+    lappend advanced [[$iterm getInst] getName]
     set inst [$iterm getInst]
     set points {}
     foreach point [branch_points $iterm] {
@@ -807,7 +816,7 @@ proc advance_late_registers {buffer_delay stage} {
       if {$point_arrival + $buffer_delay <= $mean && [llength [loads $net]] < 8} { lappend points $net }
     }
     if {![llength $points]} { error "port register [$inst getName]: no branch point early enough" }
-    lassign [$inst getLocation] x y
+    lassign [[[[lindex $points 0] getFirstOutput] getInst] getLocation] x y
     set point [list [to_um $x] [to_um $y]]
     set name [$inst getName]_clock_early
     build_chain [lindex $points 0] $name [list $point] $root_cell [list $iterm]
@@ -832,6 +841,7 @@ proc advance_late_registers {buffer_delay stage} {
   }
   puts "late port registers moved: $moved"
 }
+set advanced {}
 advance_late_registers $macro_buffer_ns $stage
 balance_port_registers $stage 0
 balance_port_registers $stage 1
@@ -847,7 +857,10 @@ balance_port_registers $stage 1
 # arrives a set time later than before, measured here at slow: the macro write paths keep about 2.7 ns of
 # setup slack and gain the same time of hold. Run final-08 sized the chain by the balancing's stage figure
 # and reached 0.53 ns of the 1.2 aimed at, so the chain grows one cell at a time against the measurement.
-set writeback_delay_ns 1.4
+# In shift mode every register counts as a port register of clk, within 1.5 ns of their mean: with
+# 1.4 ns here, run final-09's write-back registers arrived at 5.588 ns at slow against a mean of 3.721
+# (1.87 ns), so the delay is held to 1.0 ns.
+set writeback_delay_ns 1.0
 foreach name {u_core/u_pass_engine/u_writeback/u_even_gate/u_gate u_core/u_pass_engine/u_writeback/u_odd_gate/u_gate} {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} { error "no write-back gate $name" }
