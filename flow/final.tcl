@@ -37,6 +37,23 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 puts "final renamed $renamed"
 
 # ----------------------------------------------------------------------------
+# Unrouted nets
+# ----------------------------------------------------------------------------
+# The router counts no violation on a net that has no guides, so a net left unrouted by an ECO passed
+# detailed routing unseen (210 nets in run final-09, found by sign-off's routing and LVS checks). Any
+# net of two pins or more without wire stops the stage.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
+  lappend unrouted [$net getName]
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets with pins and no wire, [lrange $unrouted 0 4] among them"
+}
+puts "nets with pins and no wire: 0"
+
+# ----------------------------------------------------------------------------
 # Database and layout
 # ----------------------------------------------------------------------------
 check_inputs
