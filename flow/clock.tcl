@@ -682,9 +682,8 @@ proc port_register_pins {} {
   return $iterms
 }
 
-# Registers that advance_late_registers moved keep their routing allowance and take no delay cells here
 proc balance_port_registers {stage round} {
-  global delay_cell advanced
+  global delay_cell
   set iterms [port_register_pins]
   set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -693,7 +692,6 @@ proc balance_port_registers {stage round} {
     set count [expr {int(round(($mean - $arrival) / $stage))}]
     if {$mean - $arrival < 0.05 || $count < 1} continue
     set inst [$iterm getInst]
-    if {[$inst getName] in $advanced} continue
     lassign [$inst getLocation] x y
     build_chain [$iterm getNet] [$inst getName]_clock_delay_$round [lrepeat $count [list [to_um $x] [to_um $y]]] $delay_cell [list $iterm]
     incr delayed
@@ -788,27 +786,24 @@ early_macro_clocks $macro_margin $macro_buffer_ns $stage
 # Late port registers
 # ----------------------------------------------------------------------------
 # Delay cells only bring early port registers to the mean. A late one takes its clock from an earlier
-# point of its own branch through a buffer of its own: in run final-07 the latch at the head of scan chain
+# point of its own branch through a buffer beside it: in run final-07 the latch at the head of scan chain
 # 13, on the west edge, hung on a local buffer 0.52 ns behind its leaf net and arrived 0.78 ns after the
 # mean of the pi_clk port registers at sign-off (at most 0.517). Each register more than a tenth of that
-# limit late moves up its branch as far as it must, and delay cells take it back to the mean. In run
-# final-09 the buffer stood beside the register, so that the branch net took the long wire to it: the
-# latch at the head of chain 14 read 0.02 ns late here and 0.675 ns late at sign-off. The buffer now
-# stands at the branch point's driver and drives that wire itself, and the register aims a routing
-# allowance before the mean.
+# limit late moves up its branch as far as it must, and delay cells take it back to the mean. This has
+# not met the limit: in run final-09 the latch at the head of chain 14 read 0.02 ns late here and
+# 0.716 ns late at sign-off. Run final-10 put the buffer at the branch point's driver and aimed 0.15 ns
+# early; the latch at the head of chain 13 was still 0.655 ns late, and the moved buffers' long wires
+# broke the clock slew limit at typical (348.5 ps at u_pixel_in/data_q[12]_reg), so this form is kept.
 set late_margin 0.05
-set late_allowance 0.15
 
 proc advance_late_registers {buffer_delay stage} {
-  global root_cell delay_cell late_margin late_allowance advanced
+  global root_cell delay_cell late_margin
   set iterms [port_register_pins]
   set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
-  set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set mean [expr {$average - $late_allowance}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set moved 0
   foreach iterm $iterms arrival $arrivals {
-    if {$arrival - $average < $late_margin} continue
-    lappend advanced [[$iterm getInst] getName]
+    if {$arrival - $mean < $late_margin} continue
     set inst [$iterm getInst]
     set points {}
     foreach point [branch_points $iterm] {
@@ -816,7 +811,7 @@ proc advance_late_registers {buffer_delay stage} {
       if {$point_arrival + $buffer_delay <= $mean && [llength [loads $net]] < 8} { lappend points $net }
     }
     if {![llength $points]} { error "port register [$inst getName]: no branch point early enough" }
-    lassign [[[[lindex $points 0] getFirstOutput] getInst] getLocation] x y
+    lassign [$inst getLocation] x y
     set point [list [to_um $x] [to_um $y]]
     set name [$inst getName]_clock_early
     build_chain [lindex $points 0] $name [list $point] $root_cell [list $iterm]
@@ -841,7 +836,6 @@ proc advance_late_registers {buffer_delay stage} {
   }
   puts "late port registers moved: $moved"
 }
-set advanced {}
 advance_late_registers $macro_buffer_ns $stage
 balance_port_registers $stage 0
 balance_port_registers $stage 1
@@ -858,9 +852,9 @@ balance_port_registers $stage 1
 # setup slack and gain the same time of hold. Run final-08 sized the chain by the balancing's stage figure
 # and reached 0.53 ns of the 1.2 aimed at, so the chain grows one cell at a time against the measurement.
 # In shift mode every register counts as a port register of clk, within 1.5 ns of their mean: with
-# 1.4 ns here, run final-09's write-back registers arrived at 5.588 ns at slow against a mean of 3.721
-# (1.87 ns), so the delay is held to 1.0 ns.
-set writeback_delay_ns 1.0
+# 1.4 ns here the write-back registers arrived 1.859 ns after the mean at slow in run final-09, and with
+# 1.0 ns 1.5001 ns after it in run final-10, so the delay is 0.9 ns (not yet run).
+set writeback_delay_ns 0.9
 foreach name {u_core/u_pass_engine/u_writeback/u_even_gate/u_gate u_core/u_pass_engine/u_writeback/u_odd_gate/u_gate} {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} { error "no write-back gate $name" }

@@ -11,7 +11,7 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-07 (`FLOW_STAGE=final
+The picture shows the final database of run final-10 (`FLOW_STAGE=final
 flow/picture.tcl` and `flow/picture.py`): pads in green, SRAMs in blue with
 their Metal5 straps, standard cells in red under the signal wiring in
 blue-grey, and the TopMetal grid. `doc/layout_place.png` shows an earlier
@@ -19,53 +19,54 @@ placed design.
 
 ## Status
 
-The design is **not signed off**. The latest full pass, run final-07 in
-`runs/`, was built from synthesis with the RTL and flow of `f49af4f` (drain
-beat selected per buffer half from its own select copy; clock fanout split
-at the widest gap) and the shift ECO of `13788d6`, and its final database
-comes from the two ECO stages on the routed database (`FINAL_FROM =
-eco_shift`). The ECO stages now take their parasitics from
-`flow/extract.tcl`, a session that saves nothing, and their incremental
-routing converges: 10,001 violations to none in the functional ECO, and
-none after the shift ECO, whose router reads the clock trunk nets afresh.
+The design is **not signed off**. Three routed runs have had a sign-off;
+`runs/runs.rst` has the record of each, and `signoff/pending` lists what is
+open with the figures of the latest.
 
-Sign-off of final-07 ran as two runs at `13788d6` (RTL `e289ac8`): every
-check but drc with `--record` (`SIGNOFF FAIL`, 18 min), and drc alone
-(PASS, 3 of 3 items, 3,411 s). 25 checks passed, LVS (22 of 22), routing,
-antenna, hold in every mode and corner, power and IR among them. Open are
-slack (setup only) and electrical; clocks fails on one port-skew item (see
-below). The project's scan flush, four-state reset check and power ratios
-pass on the final-07 netlist. `.ci/run` on a clean clone with no HOME set
-ended with `7 passed, 0 failed` at `dc36a73` (8 min 20 s) and at `ab1b8a1`
-(7 min 26 s).
+- final-07 (flow `13788d6`, RTL `e289ac8`) is the last run with every check,
+  drc included: 25 checks passed, LVS (22 of 22) and drc (3 of 3) among
+  them; open were setup (-1.18 ns), electrical and one `pi_clk` port-skew
+  item.
+- final-09 (RTL `041b53c`, flow `fdf3a14`) has the best setup so far:
+  -0.168 ns at slow in `func` and `bist` on 4 endpoints, hold met
+  everywhere (+0.084 ns). Its functional ECO now repairs with placement
+  estimates on the nets it makes and reroutes them incrementally
+  (`flow/eco_window.tcl`), which took the routed database from -0.984 to
+  -0.376 ns extracted, but it left 210 of those nets unrouted, so routing,
+  LVS and parasitics failed. The write-back registers' clock was 1.4 ns
+  late, which broke the `shift` port-skew limit (1.859 ns against 1.5).
+- final-10 (flow `b42734d`, branch run beside final-09) made those nets again
+  inside the incremental window and routed every net (routing passed), but
+  its ECO put an `sg13g2_buf_1` on 344 fF in the BIST compare path, and
+  setup read -2.281 ns; its clocks failed on `pi_clk` port skew (0.655 ns),
+  `shift` port skew (1.5001 ns) and clock slew at typical (348.5 ps).
 
-`main` also carries one RTL change made after final-07: the read data's
-bank select is taken per buffer half from its own register copy
-(`mpe_select_copy`), since final-07's routed database missed setup by
-2.17 ns on that select before its ECO. Bench, coverage and mutants pass on
-it. It reached a routed database in run final-08 (-1.49 ns extracted before
-repair, against -2.17 ns), whose ECO stopped on congested route guides, so
-no sign-off has run on it.
+`main` at the commit of this README holds final-10's ECO and the final
+stage's check for nets without wire (`48db01c`), the write-back delay at
+0.9 ns and final-09's late-register handling; that flow has not run yet.
+`.ci/run` on a clean clone with no HOME set ended with `7 passed, 0 failed`
+at `dc36a73` (8 min 20 s) and at `ab1b8a1` (7 min 26 s); it was not run
+after those commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -1.18 ns in `func` and `bist` at slow (49 endpoints, 21.52 ns in all), clamp prefix into the write-back registers; hold met everywhere (+0.081 ns) | `signoff` slack, final-07 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -2.281 ns in `func` and `bist` at slow in final-10 (23 endpoints, BIST compare path through an ECO buffer); final-09 -0.168 ns (4 endpoints, clamp prefix); hold met everywhere (+0.068 ns final-10, +0.084 ns final-09) | `signoff` slack, final-10 and final-09 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,459 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size, final-07 |
+| Cells | about 30,000 planned | 51,438 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size, final-10 |
 | Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.017 to 4.305 ns at slow, skew 1.289 ns (0.698 ns after the tree); typical 1.971 to 2.823 ns; fast 1.378 to 1.971 ns | `make route_report`, final-07 |
-| Port registers | within 0.517 ns of their mean | **missed** for `pi_clk` at slow: 0.783 ns, the scan head latch `scan_lockup_head_13`; every other port register and corner passes | `signoff` clocks, final-07 |
+| Port registers | within 0.517 ns of their mean (`pi_clk`), 1.5 ns in `shift` | **missed**: `pi_clk` 0.655 ns at slow (`scan_lockup_head_13`), `shift` 1.5001 ns (write-back registers); final-09: 0.716 and 1.859 ns | `signoff` clocks, final-10 |
 | Idle power | <= 15 % of full load | 10.80 % (8.12 of 75.13 mW core power, typical) | `scripts/power_ratio.sh`, final-07 |
 | Partial-load power | <= 30 % of full load | 23.33 % (17.53 of 75.13 mW) | same |
-| Static IR drop | <= 1.6 % at full load | passes (2 of 2) | `signoff` ir, final-07 |
-| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-07 |
-| Scan | 16 chains, flushed at 20 MHz | 16 of 16 | `scripts/scan_flush.sh`, final-07 |
-| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-07 |
-| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2) | `signoff` coverage and mutants, final-07 |
-| Antennas | none | none | `signoff` antenna, final-07 |
-| Electrical | no slew or capacitance miss | **missed**: 136 slew and 22 capacitance misses at slow, 50 and 5 at typical, 21 and 3 at fast | `signoff` electrical, final-07 |
-| Routing | no violation | none | `signoff` routing, final-07 |
-| LVS | clean | 22 of 22 items | `signoff` lvs, final-07 (1,095 s) |
+| Static IR drop | <= 1.6 % at full load | 0.566 % at the pads (2 of 2) | `signoff` ir, final-10 |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-10 |
+| Scan | 16 chains, flushed at 20 MHz | 16 of 16 | `scripts/scan_flush.sh`, final-10 |
+| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-10 |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2) | `signoff` coverage and mutants, final-10 |
+| Antennas | none | none | `signoff` antenna, final-10 |
+| Electrical | no slew or capacitance miss | **missed**: 104 slew and 22 capacitance misses at slow, 38 and 1 at typical, 23 slew at fast; clock slew 348.5 ps at typical on 11 clock pins (at most 150) | `signoff` electrical and clocks, final-10 |
+| Routing | no violation, no open | none in final-10; final-09 had 210 open nets | `signoff` routing, final-10 |
+| LVS | clean | 22 of 22 items | `signoff` lvs, final-10 (1,842 s) |
 | DRC | clean | no marker, 3 of 3 items | `signoff --only drc`, final-07 (3,411 s) |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
