@@ -114,6 +114,16 @@ R18). The bench does not shift the scan chains, so the synchronizer's
 test-mode reset fault of `9717966` passed bench, gatesim and mutants and
 was found only by the scan flush on the final netlist.
 
+The flow's weaknesses, from the run records: the functional ECO sizes the
+buffers that its design-rule repair makes against placement estimates,
+and routed they can carry twice that load (final-10's worst path); the
+shift session's hold repair, with a 50 ns period, places delay cells on
+functional paths that the functional session then cannot use; and the
+hand-off IR report of final-07 (pads as sources, pad power on the core
+rails) gave a VDD drop of 3.51 % at full load, three times VSS's and over
+the specification's 2 %, while sign-off's ir check passed at 0.60 %; the
+cause of the VDD figure was not found.
+
 ## Test command
 
 ```
