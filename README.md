@@ -45,8 +45,8 @@ open with the figures of the latest.
 stage's check for nets without wire (`48db01c`), the write-back delay at
 0.9 ns and final-09's late-register handling; that flow has not run yet.
 `.ci/run` on a clean clone with no HOME set ended with `7 passed, 0 failed`
-at `dc36a73` (8 min 20 s) and at `ab1b8a1` (7 min 26 s); it was not run
-after those commits.
+at `957b2fe` (about 13 minutes, beside a drc run), as it had at `dc36a73`
+and `ab1b8a1`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
