@@ -36,7 +36,8 @@ open with the figures of the latest.
   LVS and parasitics failed. The write-back registers' clock was 1.4 ns
   late, which broke the `shift` port-skew limit (1.859 ns against 1.5).
 - final-10 (flow `b42734d`, branch run beside final-09) made those nets again
-  inside the incremental window and routed every net (routing passed), but
+  inside the incremental window and routed every net: routing, LVS (22 of
+  22) and drc (3 of 3, in its own run) passed with 23 other checks, but
   its ECO put an `sg13g2_buf_1` on 344 fF in the BIST compare path, and
   setup read -2.281 ns; its clocks failed on `pi_clk` port skew (0.655 ns),
   `shift` port skew (1.5001 ns) and clock slew at typical (348.5 ps).
@@ -67,7 +68,7 @@ and `ab1b8a1`.
 | Electrical | no slew or capacitance miss | **missed**: 104 slew and 22 capacitance misses at slow, 38 and 1 at typical, 23 slew at fast; clock slew 348.5 ps at typical on 11 clock pins (at most 150) | `signoff` electrical and clocks, final-10 |
 | Routing | no violation, no open | none in final-10; final-09 had 210 open nets | `signoff` routing, final-10 |
 | LVS | clean | 22 of 22 items | `signoff` lvs, final-10 (1,842 s) |
-| DRC | clean | no marker, 3 of 3 items | `signoff --only drc`, final-07 (3,411 s) |
+| DRC | clean | no marker, 3 of 3 items | `signoff --only drc`, final-10 (4,471 s) |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
