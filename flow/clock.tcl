@@ -151,6 +151,7 @@ proc place_cell {cell name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  if {$inst eq "NULL"} { error "cell $name could not be made: the name is taken" }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   return $inst
@@ -625,11 +626,14 @@ check_inputs
 # In a compact tree the builder puts up to 16 leaf buffers on the root, twice the Liberty fanout limit.
 # Where sinks are sparse it also hangs a few registers on upper nets, up to 2 mm from their driver,
 # which gives them a slow clock edge.
+# A net below a clock mux is reached from the functional and from the test clock's root, and is taken once.
 set split 0
 set local 0
+set visited [dict create]
 foreach clock_root $clock_roots {
   foreach net [clock_nets $clock_root] {
-    if {[$net getName] in $trunk_names} continue
+    if {[$net getName] in $trunk_names || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
     incr split [limit_fanout $net $cluster_size $root_cell]
     incr local [shorten_leaves $net $sink_reach $root_cell]
   }
