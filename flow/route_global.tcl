@@ -36,7 +36,12 @@ report_worst_slack -min
 # Setup is not repaired on the routed estimate. With the calibrated wire values 802 endpoints missed after
 # the design repair (-1.5 ns), and repair_timing on that estimate had not finished its first pass after
 # 30 minutes, so setup is left to the repair on extracted parasitics of eco.tcl.
+# The test inputs are free here, as in placement (flow/global.tcl): with test_mode held by case analysis the
+# repair left its pad output alone, and after the scan stitch had added the chains' selects to that net it
+# broke the slew limit at sign-off (1.711 ns at slow, run final-10)
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -global_routing
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
