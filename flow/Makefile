@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco_shift final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -100,8 +100,8 @@ $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(FLOW)/ext
 	@FLOW_STAGE=$(1) $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)_extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)_extract.log; exit 1; }
 $(1)_extract: $(BUILD)/$(1)_slow.spef
 endef
-$(foreach stage,route eco eco_shift,$(eval $(call extract_stage,$(stage))))
-.PHONY: route_extract eco_extract eco_shift_extract
+$(foreach stage,route eco eco2 eco_shift,$(eval $(call extract_stage,$(stage))))
+.PHONY: route_extract eco_extract eco2_extract eco_shift_extract
 
 # Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
 # routing again only the nets it changed
@@ -110,7 +110,15 @@ $(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fas
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
 
-$(BUILD)/eco_shift.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+# A second functional pass on the first one's routed and extracted result (see eco.tcl)
+$(BUILD)/eco2.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/eco2.odb: export FLOW_ECO_FROM = eco
+$(BUILD)/eco2.odb: export FLOW_ECO_TO = eco2
+$(BUILD)/eco2.odb: $(BUILD)/eco2.md5
+	$(call run_openroad,eco2,$(FLOW)/eco.tcl)
+
+$(BUILD)/eco_shift.md5: $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef $(BUILD)/eco2_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)
@@ -194,6 +202,7 @@ clock:     $(BUILD)/clock.odb
 route_global: $(BUILD)/route_global.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
+eco2:      $(BUILD)/eco2.odb
 eco_shift: $(BUILD)/eco_shift.odb
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,13 @@ source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] eco_window.tcl]
 
-open_stage route {slow fast}
+# Two passes: eco from the routed database, eco2 from the first pass's routed result. The first pass
+# estimates the nets that it makes from placement; in runs final-09 and final-10 its design-rule repair put
+# an sg13g2_buf_1 on a net that routed to 287 fF and 344 fF (1.41 and 1.68 ns at slow, the worst setup
+# path of final-10). The second pass reads those nets as routed and extracted.
+set from [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "route"}]
+set to   [expr {[info exists ::env(FLOW_ECO_TO)]   ? $::env(FLOW_ECO_TO)   : "eco"}]
+open_stage $from {slow fast}
 set ::clock_tree_built 1
 read_mode func
 set block [ord::get_db_block]
@@ -20,7 +26,7 @@ set block [ord::get_db_block]
 # parasitics come from flow/extract.tcl, run on the routed database in a session of its own: extraction
 # in this session would drop the router's patches before the changed nets are routed again. Nets that
 # repair changes are estimated from placement (flow/eco_window.tcl).
-foreach corner {slow fast} { read_spef -corner $corner $build/route_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build/${from}_$corner.spef }
 estimate_changed_nets
 report_tns
 report_wns
@@ -64,6 +70,9 @@ if {$old_net ne [$mux_output getNet]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The weakest buffer is kept out of this repair: the placement estimate of a net made here can lie far
+# below its routed load (the sg13g2_buf_1 cases above)
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -max_passes 20
 
@@ -91,8 +100,8 @@ check_inputs
 # ----------------------------------------------------------------------------
 destroy_changed_wires $before
 global_route -end_incremental -allow_congestion
-detailed_route {*}[route_arguments eco]
-repair_routed_antennas eco
+detailed_route {*}[route_arguments $to]
+repair_routed_antennas $to
 
-save_stage eco
-# Timing of the result: make eco_extract (flow/extract.tcl)
+save_stage $to
+# Timing of the result: make ${to}_extract (flow/extract.tcl)

@@ -26,13 +26,13 @@ proc destroy_rule_wires {} {
 
 # The shift constraints need a session of their own, as in clock_shift.tcl. Routing adds skew between the
 # trees' branches, which the scan links between two gates' trees see as hold.
-open_stage eco {slow fast}
+open_stage eco2 {slow fast}
 set ::clock_tree_built 1
 read_mode shift
 set block [ord::get_db_block]
 
-# Parasitics of the functional ECO's result, from flow/extract.tcl in a session of its own
-foreach corner {slow fast} { read_spef -corner $corner $build/eco_$corner.spef }
+# Parasitics of the second functional ECO's result, from flow/extract.tcl in a session of its own
+foreach corner {slow fast} { read_spef -corner $corner $build/eco2_$corner.spef }
 report_worst_slack -min
 
 # Nets on macro and pad pins keep their wires here. With those wires removed, as eco.tcl does, the
