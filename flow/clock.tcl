@@ -814,7 +814,11 @@ proc advance_late_registers {buffer_delay stage} {
       lassign $point net point_arrival
       if {$point_arrival + $buffer_delay <= $mean && [llength [loads $net]] < 8} { lappend points $net }
     }
-    if {![llength $points]} { error "port register [$inst getName]: no branch point early enough" }
+    # A register that its branch cannot bring earlier stays where it is, and is reported
+    if {![llength $points]} {
+      puts [format "late port register %s: %.3f ns, mean %.3f ns, no branch point early enough" [$inst getName] $arrival $mean]
+      continue
+    }
     lassign [$inst getLocation] x y
     set point [list [to_um $x] [to_um $y]]
     set name [$inst getName]_clock_early
