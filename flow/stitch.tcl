@@ -154,7 +154,7 @@ proc pixel_clock_net {} {
   error "no clock mux on pi_clk"
 }
 
-# An instance's centre pulled just inside the core, where rows are
+# A pad's centre pulled just inside the core, where rows are
 proc place_inside {inst iterm} {
   global core dbu
   lassign [centre [$iterm getInst]] x y
@@ -162,23 +162,6 @@ proc place_inside {inst iterm} {
   $inst setLocation [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
                     [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
   $inst setPlacementStatus PLACED
-}
-
-# The register that a pad's input feeds, or the pad's own pin where none is found
-proc pad_register {pad_iterm} {
-  set nets [list [$pad_iterm getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} { return $iterm }
-      # Through the buffers that placement repair put on the pad's net
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm X] getNet] }
-    }
-  }
-  puts "pad [[$pad_iterm getInst] getName]: no register on its input net"
-  return $pad_iterm
 }
 
 proc place_near {inst iterm} {
@@ -286,12 +269,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # changes when the tester drives early in the cycle, and a cycle later when it drives late, so the chain's
   # length would depend on the tester's edge. A latch open while the clock is low holds the bit through the
   # high phase: the head then takes the bit driven anywhere in the previous cycle, as a rising-edge flop would.
-  # The latch is on the pixel clock, so that in func mode it is one more pi_clk port register rather than
-  # a crossing into the SPI or TAP clock. Port registers must arrive within 0.517 ns of their mean. At the
-  # pi_data pad, on the west edge, the head latches of chains 13 and 14 were the only pi_clk sinks within
-  # reach of their branch, read on time here and 0.66 to 0.78 ns late at sign-off (runs final-07, final-09,
-  # final-10), so the latch stands beside the register that its pad feeds in func mode, in the cluster of
-  # the other port registers.
+  # The latch sits at the pi_data pad on the pixel clock, so that in func mode it is one more pi_clk port
+  # register rather than a crossing into the SPI or TAP clock.
   set first [lindex $order 0]
   if {[lindex [clock_root $first] 1] % 2} {
     set latch [odb::dbInst_create $block $lockup_master "scan_lockup_head_$chain"]
@@ -303,9 +282,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$latch findITerm D] connect $previous
     set previous [new_net "scan_lockup_head_q_$chain"]
     [$latch findITerm Q] connect $previous
-    set partner [pad_register [pad_pin $scan_in p2c]]
-    place_inside $latch $partner
-    place_inside $tie $partner
+    place_inside $latch [pad_pin $scan_in p2c]
+    place_inside $tie [pad_pin $scan_in p2c]
     lappend elements [list [$latch getName] lockup]
     incr lockups
     incr chain_lockups
