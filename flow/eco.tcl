@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] eco_window.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
 
 # Two passes: eco from the routed database, eco2 from the first pass's routed result. The first pass
 # estimates the nets that it makes from placement; in runs final-09 and final-10 its design-rule repair put
@@ -66,6 +67,11 @@ if {$old_net ne [$mux_output getNet]} {
   }
   puts "forwarded clock driven from the mux again, $removed buffers removed"
 }
+
+# ----------------------------------------------------------------------------
+# Pixel port registers (flow/eco_ports.tcl)
+# ----------------------------------------------------------------------------
+eco_balance_ports 0.517 0.2 sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Repair
