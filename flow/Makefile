@@ -113,10 +113,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.md5
 # A second functional pass on the first one's routed and extracted result (see eco.tcl)
 $(BUILD)/eco2.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
-$(BUILD)/eco2.odb: export FLOW_ECO_FROM = eco
-$(BUILD)/eco2.odb: export FLOW_ECO_TO = eco2
+# The stages are named on the command line: a target-specific export would reach eco.odb's recipe too
 $(BUILD)/eco2.odb: $(BUILD)/eco2.md5
-	$(call run_openroad,eco2,$(FLOW)/eco.tcl)
+	@echo "eco2: $(BUILD)/eco2.log"
+	@FLOW_ECO_FROM=eco FLOW_ECO_TO=eco2 $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/eco2.log 2>&1 || { tail -n 30 $(BUILD)/eco2.log; exit 1; }
 
 $(BUILD)/eco_shift.md5: $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef $(BUILD)/eco2_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
