@@ -218,9 +218,10 @@ raise no interrupt. Results leave in the order of the tiles, and
 
 Scan uses the pixel pads. With ``test_mode`` at 1 every scanned flop is
 clocked from the ``clk`` pad through the test clock multiplexer of its
-domain, and every reset follows ``rst_n``. The 9,602 scanned flops form 16
-chains, chains 0 and 1 of 601 flops and the others of 600, chain i running
-from ``pi_data[i]`` to ``po_data[i]``.
+domain, and every reset follows ``rst_n``. The 9,623 scanned flops form 16
+chains, chains 0 to 6 of 602 flops and chains 7 to 15 of 601 (run final-11,
+``build/dumai_mpe/scan_chains.txt``), chain i running from ``pi_data[i]`` to
+``po_data[i]``.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. The macros are
 not in the chains, and BIST covers them.
 
@@ -243,7 +244,7 @@ A test is run as follows:
 
 1. Set ``test_mode`` to 1, pulse ``rst_n`` low with ``clk`` stopped, and set
    ``scan_en`` to 1.
-2. Shift 601 cycles, loading ``pi_data[i]`` and unloading ``po_data[i]``.
+2. Shift 602 cycles, loading ``pi_data[i]`` and unloading ``po_data[i]``.
 3. Set ``scan_en`` to 0 and apply the capture cycles.
 4. Set ``scan_en`` to 1 and shift the response out while the next pattern
    shifts in.
@@ -253,8 +254,8 @@ A chain that passes from a ``pi_clk``, ``spi_sclk`` or ``tap_tck`` flop to a
 chain whose first flop takes the falling edge has a lockup latch ahead of
 it, open while the clock is low, so that the first flop takes the bit driven
 anywhere in the previous cycle, as a rising-edge flop would. Every chain is
-therefore 600 shift cycles long, whenever the tester changes ``pi_data``
-within the cycle. The stitch stage lists each chain, its lockup latches and
+therefore as many shift cycles long as it has flops, 602 or 601, whenever the
+tester changes ``pi_data`` within the cycle. The stitch stage lists each chain, its lockup latches and
 its order in ``build/dumai_mpe/scan_chains.txt``, and ``make signoff`` flushes
 every chain on the final netlist with ``scripts/scan_flush.sh``.
 
@@ -383,26 +384,36 @@ macros is an estimate.
 8.3 Recorded figures
 --------------------
 
-The abstract, netlists, mode constraints and pad map of section 8.1 and the
-reports of section 8.2 were added after the latest final database was built,
-so their figures are open until ``make signoff`` and ``make handoff`` run on
-a new one. The latest recorded runs in ``runs/runs.rst`` gave the figures
-below.
+The figures below come from run final-11, the release run of version 1.0
+(flow and RTL at ``1121370``, built from an empty ``build/``, record in
+``runs/runs.rst``): ``make signoff`` for the sign-off column, ``make
+handoff`` for the reports of section 8.2, and ``make route_report`` for the
+routed clock figures. The views of section 8.1 were written by ``make
+views`` from the same final database.
 
-=============================== ================================================ ============
-Figure                          Value                                            Run
-=============================== ================================================ ============
-Setup, ``func`` and ``bist``    -4.10 ns at slow, 611 endpoints                  final-03
-Setup and hold, ``shift``       -0.43 ns (2 endpoints), -0.44 ns at slow         final-03
-Hold, ``func`` and ``bist``     met                                              final-03
-``clk`` insertion, slow         2.745 to 4.926 ns, skew 2.181 ns                 final-03
-``clk`` insertion, typical      1.835 to 3.327 ns                                final-03
-``clk`` insertion, fast         1.309 to 2.420 ns                                final-03
-Core power, full load           79.65 mW, typical                                final-03
-Idle and partial load           12.12 % and 24.82 % of full load                 final-03
-Static IR drop                  0.42 % (5.07 mV) at 88.27 mW total, full load    final-01b
-Hand-off reports                open                                             --
-=============================== ================================================ ============
+=============================== ================================================ ====================
+Figure                          Value                                            Source
+=============================== ================================================ ====================
+Setup, ``func`` and ``bist``    -0.097 ns at slow, 1 endpoint (clamp prefix      ``signoff`` slack
+                                into lane 15); met at typical and fast
+Setup, ``shift``                +0.501 ns at slow                                ``signoff`` slack
+Hold, every mode                met, worst +0.052 ns (``shift``, slow)           ``signoff`` slack
+Setup, hand-off report          -0.338 ns at slow in ``func`` and ``bist``       ``handoff_timing.txt``
+                                (44 endpoints, TNS -4.53 ns); ``shift`` +0.239
+``clk`` insertion, slow         3.180 to 5.080 ns, skew 1.900 ns                 ``handoff_timing.txt``
+``clk`` insertion, typical      2.004 to 3.175 ns, skew 1.172 ns                 ``handoff_timing.txt``
+``clk`` insertion, fast         1.341 to 2.105 ns, skew 0.764 ns                 ``handoff_timing.txt``
+``pi_clk`` port registers       0.667 ns from the mean of ``pi_clk``'s sinks     ``signoff`` clocks
+                                at slow (limit 0.517)
+Core power, full load           76.73 mW at typical (cells 33.88, clock 21.99,   ``handoff_power.txt``
+                                SRAMs 20.86), pads 13.78 mW
+Idle and partial load           11.17 % and 23.77 % of full load                 ``handoff_power.txt``
+Static IR drop, pads as sources VDD 31.5 mV (2.63 %) at full load, 39.4 mV at    ``handoff_ir.txt``
+                                1.25 times; VSS 24.4 and 30.4 mV (limit 24 mV)
+Static IR drop, sign-off        VDD 7.39 mV (0.62 %), VSS 7.13 mV (0.59 %),      ``signoff`` ir
+                                pads' own current left out (limit 1.6 %)
+Pad map                         matches ``doc/pad_map.txt``                      ``make views``
+=============================== ================================================ ====================
 
 The chip is not signed off. The open items are listed in ``signoff/pending``.
 
@@ -411,14 +422,14 @@ The chip is not signed off. The open items are listed in ``signoff/pending``.
 
 The following has not been checked for this hand-off:
 
-* the views and reports of section 8 on a routed final database, since none
-  was built after they were added;
-* the scan flush with a lockup latch ahead of a falling-edge first flop,
-  since final-03 was stitched before it;
 * the order of the core and I/O supplies at power-up;
 * simultaneous switching of the 20 outputs of the east edge on one IOVDD and
   IOVSS pair, and the package's inductance;
 * ESD, latch-up and the pad ring's own rules beyond the kit's DRC deck;
 * the resistance inside the pad cells in the IR report, and any dynamic
   drop;
-* DRC of the final-03 GDS, which was not run.
+* the hand-off IR report's drop over the specification's 24 mV: its worst
+  pins stand beside the central clock tap, and the density of clock buffers
+  there was not counted;
+* the Liberty views of section 8.1 against the flat timing of the final
+  database; they were written and not compared.

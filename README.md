@@ -11,64 +11,64 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-10 (`FLOW_STAGE=final
-flow/picture.tcl` and `flow/picture.py`): pads in green, SRAMs in blue with
-their Metal5 straps, standard cells in red under the signal wiring in
-blue-grey, and the TopMetal grid. `doc/layout_place.png` shows an earlier
-placed design.
+The picture shows the final database of run final-11, the release run
+(`FLOW_STAGE=final flow/picture.tcl` and `flow/picture.py`): pads in green,
+SRAMs in blue with their Metal5 straps, standard cells in red under the
+signal wiring in blue-grey, and the TopMetal grid. `doc/layout_place.png`
+shows an earlier placed design.
 
 ## Status
 
-The design is **not signed off**. Three routed runs have had a sign-off;
-`runs/runs.rst` has the record of each, and `signoff/pending` lists what is
-open with the figures of the latest.
+**Version 1.0, released from run final-11 at commit `1121370`, 2026-12-24.
+The design is not signed off**: `make signoff` on that run gave
+`SIGNOFF FAIL` with 26 checks passed, three open and one failed. What `signoff/pending` lists as open:
 
-- final-07 (flow `13788d6`, RTL `e289ac8`) is the last run with every check,
-  drc included: 25 checks passed, LVS (22 of 22) and drc (3 of 3) among
-  them; open were setup (-1.18 ns), electrical and one `pi_clk` port-skew
-  item.
-- final-09 (RTL `041b53c`, flow `fdf3a14`) has the best setup so far:
-  -0.168 ns at slow in `func` and `bist` on 4 endpoints, hold met
-  everywhere (+0.084 ns). Its functional ECO now repairs with placement
-  estimates on the nets it makes and reroutes them incrementally
-  (`flow/eco_window.tcl`), which took the routed database from -0.984 to
-  -0.376 ns extracted, but it left 210 of those nets unrouted, so routing,
-  LVS and parasitics failed. The write-back registers' clock was 1.4 ns
-  late, which broke the `shift` port-skew limit (1.859 ns against 1.5).
-- final-10 (flow `b42734d`, branch run beside final-09) made those nets again
-  inside the incremental window and routed every net: routing, LVS (22 of
-  22) and drc (3 of 3, in its own run) passed with 23 other checks, but
-  its ECO put an `sg13g2_buf_1` on 344 fF in the BIST compare path, and
-  setup read -2.281 ns; its clocks failed on `pi_clk` port skew (0.655 ns),
-  `shift` port skew (1.5001 ns) and clock slew at typical (348.5 ps).
+- `dumai_mpe:slack`: setup -0.097 ns in `func` and `bist` at slow, one
+  endpoint (the clamp prefix into lane 15's `changed_reg`); hold is met
+  in every mode at every corner (+0.052 ns).
+- `dumai_mpe:electrical`: 110 slew and 15 capacitance misses at slow (49
+  and 1 at typical, 30 slew at fast), worst at SRAM write-data pins behind
+  a weak buffer that the shift ECO made.
+- `dumai_mpe:clocks`: `pi_clk` port skew 0.667 ns at slow (at most 0.517),
+  the head latch of scan chain 14 against the mean of every `pi_clk` sink.
+- The project's own targets: `clk` insertion 4.931 ns and skew 1.844 ns at
+  slow (3.5 and 0.7 ns), 2,875 hold buffers (500), and the hand-off IR drop
+  of 39.4 mV on VDD at 1.25 times full load (24 mV).
 
-`main` at the commit of this README holds final-10's ECO and the final
-stage's check for nets without wire (`48db01c`), the write-back delay at
-0.9 ns and final-09's late-register handling; that flow has not run yet.
-`.ci/run` on a clean clone with no HOME set ended with `7 passed, 0 failed`
-at `957b2fe` (about 13 minutes, beside a drc run), as it had at `dc36a73`
-and `ab1b8a1`.
+The other 26 checks passed, LVS (22 of 22), drc (3 of 3), routing, antenna, parasitics, gatesim (24 of 24), power, ir, crossings, equivalence, bench, coverage and mutants among them. The `record` check failed, since `runs/signoff.csv` still holds final-10's figures and the run was not made with `--record`. The scan flush,
+the four-state reset check and the power ratios ran on its final netlist
+(all three PASS). `runs/runs.rst` has the run's record and the causes left
+for the next run; `doc/integration.rst` has the hand-off figures.
+
+Run final-11 was built on a new machine from an empty `build/`, stage by
+stage in the working copy with `make gds` and then `make signoff` (8
+threads), with `make views`, `make route_report` and `make handoff` beside
+it. Flow files were changed and committed between stages, before the
+stages that read them ran; every stage's inputs at the time it ran are the
+committed files of `1121370`, as make's content stamps show. It is not a `make signoff` from a
+fresh clone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -2.281 ns in `func` and `bist` at slow in final-10 (23 endpoints, BIST compare path through an ECO buffer); final-09 -0.168 ns (4 endpoints, clamp prefix); hold met everywhere (+0.068 ns final-10, +0.084 ns final-09) | `signoff` slack, final-10 and final-09 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -0.097 ns in `func` and `bist` at slow (1 endpoint); `shift` +0.501 ns; hold met everywhere (+0.052 ns) | `signoff` slack, final-11 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,438 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size, final-10 |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.017 to 4.305 ns at slow, skew 1.289 ns (0.698 ns after the tree); typical 1.971 to 2.823 ns; fast 1.378 to 1.971 ns | `make route_report`, final-07 |
-| Port registers | within 0.517 ns of their mean (`pi_clk`), 1.5 ns in `shift` | **missed**: `pi_clk` 0.655 ns at slow (`scan_lockup_head_13`), `shift` 1.5001 ns (write-back registers); final-09: 0.716 and 1.859 ns | `signoff` clocks, final-10 |
-| Idle power | <= 15 % of full load | 10.80 % (8.12 of 75.13 mW core power, typical) | `scripts/power_ratio.sh`, final-07 |
-| Partial-load power | <= 30 % of full load | 23.33 % (17.53 of 75.13 mW) | same |
-| Static IR drop | <= 1.6 % at full load | 0.566 % at the pads (2 of 2) | `signoff` ir, final-10 |
-| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-10 |
-| Scan | 16 chains, flushed at 20 MHz | 16 of 16 | `scripts/scan_flush.sh`, final-10 |
-| Four-state reset | no control output unknown after reset | none over 822 samples, final netlist | `scripts/reset_xcheck.sh`, final-10 |
-| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2) | `signoff` coverage and mutants, final-10 |
-| Antennas | none | none | `signoff` antenna, final-10 |
-| Electrical | no slew or capacitance miss | **missed**: 104 slew and 22 capacitance misses at slow, 38 and 1 at typical, 23 slew at fast; clock slew 348.5 ps at typical on 11 clock pins (at most 150) | `signoff` electrical and clocks, final-10 |
-| Routing | no violation, no open | none in final-10; final-09 had 210 open nets | `signoff` routing, final-10 |
-| LVS | clean | 22 of 22 items | `signoff` lvs, final-10 (1,842 s) |
-| DRC | clean | no marker, 3 of 3 items | `signoff --only drc`, final-10 (4,471 s) |
+| Cells | about 30,000 planned | 51,438 in the synthesized netlist; 71,716 placed cells (1,220,324 um2) in the final database; the locked ceiling is 60,000 synthesized | `signoff` size; final database, final-11 |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.087 to 4.931 ns at slow, skew 1.844 ns; typical 2.004 to 3.175 ns (1.172); fast 1.388 to 2.174 ns (0.787) | `make route_report`, final-11 |
+| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | **missed** for `pi_clk`: 0.667 ns at slow (`scan_lockup_head_14`); `shift` passes | `signoff` clocks, final-11 |
+| Idle power | <= 15 % of full load | 11.17 % (8.57 of 76.73 mW core power, typical) | `make handoff`, final-11 |
+| Partial-load power | <= 30 % of full load | 23.77 % (18.24 of 76.73 mW) | same |
+| Static IR drop | <= 1.6 % at full load | 0.62 % VDD, 0.59 % VSS at the pads | `signoff` ir, final-11 |
+| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | **missed**: VDD 39.4 mV, VSS 30.4 mV (core supply pads as sources) | `make handoff`, final-11 |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-11 |
+| Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains at 5 and 40 ns tester drive | `scripts/scan_flush.sh`, final-11 |
+| Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh`, final-11 |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2) | `signoff` coverage and mutants, final-11 |
+| Antennas | none | none | `signoff` antenna, final-11 |
+| Electrical | no slew or capacitance miss | **missed**: 110 slew and 15 capacitance misses at slow, 49 and 1 at typical, 30 slew at fast | `signoff` electrical, final-11 |
+| Routing | no violation, no open | none | `signoff` routing, final-11 |
+| LVS | clean | 22 of 22 items | `signoff` lvs, final-11 (1,918 s) |
+| DRC | clean | no marker, 3 of 3 items (4,756 s) | `signoff` drc, final-11 |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
@@ -115,15 +115,18 @@ R18). The bench does not shift the scan chains, so the synchronizer's
 test-mode reset fault of `9717966` passed bench, gatesim and mutants and
 was found only by the scan flush on the final netlist.
 
-The flow's weaknesses, from the run records: the functional ECO sizes the
-buffers that its design-rule repair makes against placement estimates,
-and routed they can carry twice that load (final-10's worst path); the
-shift session's hold repair, with a 50 ns period, places delay cells on
-functional paths that the functional session then cannot use; and the
-hand-off IR report of final-07 (pads as sources, pad power on the core
-rails) gave a VDD drop of 3.51 % at full load, three times VSS's and over
-the specification's 2 %, while sign-off's ir check passed at 0.60 %; the
-cause of the VDD figure was not found.
+The flow's weaknesses, from the run records (final-11 unless named): the
+shift ECO's design-rule repair still allows `sg13g2_buf_1` and estimates
+its new nets blind, and one such buffer on 225 fF is the worst slew miss;
+the clock stage and the functional ECO balance the `pi_clk` port registers
+to their own mean, while sign-off judges them against the mean of every
+`pi_clk` sink; the shift session's hold repair, with a 50 ns period, places
+delay cells on functional paths that the functional session then cannot
+use; the hand-off IR report's worst pins on both rails stand beside the
+central clock tap, with a mean drop under 3 mV, and the density of cells
+there was not counted; and moving the scan head latches next to the pixel
+input registers made this machine's OpenROAD tree builder skip the pixel
+clock mux's output as a net of one sink (CTS-0041), a cause not found.
 
 ## Test command
 
