@@ -48,6 +48,10 @@ stages that read them ran; every stage's inputs at the time it ran are the
 committed files of `1121370`, as make's content stamps show. It is not a `make signoff` from a
 fresh clone.
 
+`.ci/run` on a clean clone of `58288cf` (the release commit, tag `v1.0`)
+with no HOME set ended with `7 passed, 0 failed` in 9 min 41 s, beside a
+sign-off run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -0.097 ns in `func` and `bist` at slow (1 endpoint); `shift` +0.501 ns; hold met everywhere (+0.052 ns) | `signoff` slack, final-11 |
