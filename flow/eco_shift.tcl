@@ -49,6 +49,10 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The weakest buffer is kept out, as in eco.tcl: this repair estimates the nets it makes blind, and in run
+# final-11 its design-rule repair put an sg13g2_buf_1 on 225 fF (wire38193) ahead of an SRAM write-data
+# pin, the worst slew miss at sign-off (1.908 ns against 0.595)
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 # The reset tree that test mode drives straight from rst_n is bounded by one core period in shift alone
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 10
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
