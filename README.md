@@ -52,6 +52,20 @@ fresh clone.
 with no HOME set ended with `7 passed, 0 failed` in 9 min 41 s, beside a
 sign-off run.
 
+### After 1.0
+
+`main` after the release holds the ECO change of `0afdce1` (branch commit
+`9a221eb`): the `pi_clk` port registers balanced against the mean of
+every `pi_clk` sink, as sign-off judges them, and no `sg13g2_buf_1` in the
+shift ECO. Run final-12 took final-11's routed database through the new
+ECO stages and a sign-off run with `--record`. In the checks that had
+ended when this was written, `clocks` passed every item (the `pi_clk`
+port skew closed; its pending row is dropped), setup is -0.062 ns on one
+endpoint with hold met (+0.057 ns), and `electrical` stays open with 114
+slew and 18 capacitance misses at slow, at SRAM write-data pins whose
+drivers stand on the far side of their macro. Its LVS, drc and the project's scripts on its netlist had not ended when this was written. `runs/runs.rst`
+has its record. The table below gives the release run's figures.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -0.097 ns in `func` and `bist` at slow (1 endpoint); `shift` +0.501 ns; hold met everywhere (+0.052 ns) | `signoff` slack, final-11 |
