@@ -63,7 +63,7 @@ ended when this was written, `clocks` passed every item (the `pi_clk`
 port skew closed; its pending row is dropped), setup is -0.062 ns on one
 endpoint with hold met (+0.057 ns), and `electrical` stays open with 114
 slew and 18 capacitance misses at slow, at SRAM write-data pins whose
-drivers stand on the far side of their macro. LVS (22 of 22), drc (3 of 3), routing and ir passed with 22 other checks; the verdict was `SIGNOFF FAIL` on slack, electrical and the stale `clocks` pending row, and `runs/signoff.csv` now holds final-12's figures (`--record`). The project's scripts on its netlist had not ended when this was written. `runs/runs.rst`
+drivers stand on the far side of their macro. LVS (22 of 22), drc (3 of 3), routing and ir passed with 22 other checks; the verdict was `SIGNOFF FAIL` on slack, electrical and the stale `clocks` pending row, and `runs/signoff.csv` now holds final-12's figures (`--record`). On its netlist the scan flush (16 of 16), the four-state reset check and the power ratios (11.23 %, 23.84 %) pass. `runs/runs.rst`
 has its record. The table below gives the release run's figures.
 
 | Target | Specification | Measured | Run |
