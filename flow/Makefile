@@ -105,13 +105,13 @@ $(foreach stage,route eco eco2 eco_shift,$(eval $(call extract_stage,$(stage))))
 
 # Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
 # routing again only the nets it changed
-$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/eco_rules.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
 
 # A second functional pass on the first one's routed and extracted result (see eco.tcl)
-$(BUILD)/eco2.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco2.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/eco_rules.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 # The stages are named on the command line: a target-specific export would reach eco.odb's recipe too
 $(BUILD)/eco2.odb: $(BUILD)/eco2.md5

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] eco_window.tcl]
 source [file join [file dirname [info script]] eco_ports.tcl]
+source [file join [file dirname [info script]] eco_rules.tcl]
 
 # Two passes: eco from the routed database, eco2 from the first pass's routed result. The first pass
 # estimates the nets that it makes from placement; in runs final-09 and final-10 its design-rule repair put
@@ -72,6 +73,22 @@ if {$old_net ne [$mux_output getNet]} {
 # Pixel port registers (flow/eco_ports.tcl)
 # ----------------------------------------------------------------------------
 eco_balance_ports 0.517 0.2 sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Rules and paths as routed (flow/eco_rules.tcl)
+# ----------------------------------------------------------------------------
+# Measured on the extracted parasitics, ahead of the resizer, which plans on its own estimate. Series
+# buffers go first, in rounds, since each removal brings the next failing path into view. The SRAM pins'
+# thresholds keep 16 % (slew, 0.50 of 0.5952 ns) and 9 % (read-data load, 0.058 of 0.064 pF) for the
+# difference between this extraction and sign-off's; other drivers keep 10 % of their limit.
+for {set round 0} {$round < 4} {incr round} {
+  if {![eco_series_buffers 0.0 300 15 0.15]} break
+}
+eco_macro_input_buffers 0.50 sg13g2_buf_2 ${to}_pin
+eco_macro_output_buffers 0.058 sg13g2_buf_4 ${to}_pin
+eco_capacitance_repair 0.9 400 sg13g2_buf_4 ${to}_load
+report_tns
+report_wns
 
 # ----------------------------------------------------------------------------
 # Repair
