@@ -81,14 +81,18 @@ eco_balance_ports 0.517 0.2 sg13g2_buf_4
 # buffers go first, in rounds, since each removal brings the next failing path into view. The SRAM pins'
 # thresholds keep 16 % (slew, 0.50 of 0.5952 ns) and 9 % (read-data load, 0.058 of 0.064 pF) for the
 # difference between this extraction and sign-off's; other drivers keep 10 % of their limit.
+eco_checkpoint "before the rules"
 for {set round 0} {$round < 4} {incr round} {
-  if {![eco_series_buffers 0.0 300 15 0.15]} break
+  set removed [eco_series_buffers 0.0 300 15 0.15]
+  eco_checkpoint "series buffers, round $round"
+  if {!$removed} break
 }
 eco_macro_input_buffers 0.50 sg13g2_buf_2 ${to}_pin
+eco_checkpoint "macro input buffers"
 eco_macro_output_buffers 0.058 sg13g2_buf_4 ${to}_pin
+eco_checkpoint "macro output buffers"
 eco_capacitance_repair 0.9 400 sg13g2_buf_4 ${to}_load
-report_tns
-report_wns
+eco_checkpoint "capacitance repair"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -141,7 +141,8 @@ proc eco_series_buffers {slack_limit paths span hold_floor} {
       -slack_max $slack_limit] {
     foreach pin [[$path_end path] pins] {
       if {[string match */CLK [get_full_name $pin]]} break
-      if {[catch {get_full_name [get_cells -of_objects $pin]} inst_name]} continue
+      if {[$pin is_top_level_port]} continue
+      set inst_name [get_full_name [$pin instance]]
       if {$inst_name ni $on_paths} { lappend on_paths $inst_name }
     }
   }
@@ -176,4 +177,25 @@ proc eco_series_buffers {slack_limit paths span hold_floor} {
   }
   if {[llength $instances]} { remove_buffers {*}$instances }
   return [llength $names]
+}
+
+# Worst slack and total negative slack after a step, with the worst path found again by search. In a
+# scratch session on final-11's routed database the timer reported a worst slack of -19.42 ns and a total
+# of -1,879 ns after this file's edits, while the worst path it could find was -0.72 ns; querying the
+# slack between the steps gave the true figures. Each step is followed by this checkpoint, and a
+# disagreement stops the stage rather than let the repair below chase a slack that no path has.
+proc eco_checkpoint {label} {
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "eco_checkpoint $label: no timing path found" }
+  puts [format "%s: worst slack %.3f ns, worst path %.3f ns, total negative slack %.2f ns" \
+    $label [expr {$wns * 1e9}] [expr {$worst * 1e9}] [expr {$tns * 1e9}]]
+  if {abs($wns - $worst) > 0.02e-9} {
+    error "eco_checkpoint $label: worst slack [expr {$wns * 1e9}] ns has no path (worst path [expr {$worst * 1e9}] ns)"
+  }
 }
