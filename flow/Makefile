@@ -95,7 +95,7 @@ $(BUILD)/route.odb: $(BUILD)/route.md5
 
 # Parasitics of a routed stage at the slow and fast corner, with its timing, in a session that saves nothing
 define extract_stage
-$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(FLOW)/extract.tcl $(SDC) $(SETUP)
+$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(FLOW)/extract.tcl $(FLOW)/names.tcl $(SDC) $(SETUP)
 	@echo "$(1) extract: $(BUILD)/$(1)_extract.log"
 	@FLOW_STAGE=$(1) $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)_extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)_extract.log; exit 1; }
 $(1)_extract: $(BUILD)/$(1)_slow.spef
@@ -105,20 +105,20 @@ $(foreach stage,route eco eco2 eco_shift,$(eval $(call extract_stage,$(stage))))
 
 # Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
 # routing again only the nets it changed
-$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/eco_rules.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco.md5: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/eco_rules.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call run_openroad,eco,$(FLOW)/eco.tcl)
 
 # A second functional pass on the first one's routed and extracted result (see eco.tcl)
-$(BUILD)/eco2.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/eco_rules.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco2.md5: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW)/eco.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/eco_ports.tcl $(FLOW)/eco_rules.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 # The stages are named on the command line: a target-specific export would reach eco.odb's recipe too
 $(BUILD)/eco2.odb: $(BUILD)/eco2.md5
 	@echo "eco2: $(BUILD)/eco2.log"
 	@FLOW_ECO_FROM=eco FLOW_ECO_TO=eco2 $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/eco2.log 2>&1 || { tail -n 30 $(BUILD)/eco2.log; exit 1; }
 
-$(BUILD)/eco_shift.md5: $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef $(BUILD)/eco2_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco_shift.md5: $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef $(BUILD)/eco2_fast.spef $(FLOW)/eco_shift.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_window.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)
@@ -140,7 +140,7 @@ define run_tool
 	@$(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; rm -f $@; exit 1; }
 endef
 
-$(BUILD)/final.md5: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/final.md5: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/final.odb: export FLOW_FINAL_FROM = $(FINAL_FROM)
 $(BUILD)/final.odb: $(BUILD)/final.md5

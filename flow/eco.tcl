@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] eco_window.tcl]
 source [file join [file dirname [info script]] eco_ports.tcl]
 source [file join [file dirname [info script]] eco_rules.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 # Two passes: eco from the routed database, eco2 from the first pass's routed result. The first pass
 # estimates the nets that it makes from placement; in runs final-09 and final-10 its design-rule repair put
@@ -28,6 +29,7 @@ set block [ord::get_db_block]
 # parasitics come from flow/extract.tcl, run on the routed database in a session of its own: extraction
 # in this session would drop the router's patches before the changed nets are routed again. Nets that
 # repair changes are estimated from placement (flow/eco_window.tcl).
+flatten_tool_names
 foreach corner {slow fast} { read_spef -corner $corner $build/${from}_$corner.spef }
 estimate_changed_nets
 report_tns

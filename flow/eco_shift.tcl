@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] names.tcl]
 # The shift ECO keeps repair inside the incremental window, as in run final-07, and does not take
 # flow/eco_window.tcl: with repair ahead of the window in run final-09 its hold repair buffered
 # scan_en_core, the scan enable's pad net, which routed again inside the window kept 10 Metal5 shorts to
@@ -32,6 +33,7 @@ read_mode shift
 set block [ord::get_db_block]
 
 # Parasitics of the second functional ECO's result, from flow/extract.tcl in a session of its own
+flatten_tool_names
 foreach corner {slow fast} { read_spef -corner $corner $build/eco2_$corner.spef }
 report_worst_slack -min
 

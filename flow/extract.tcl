@@ -6,12 +6,14 @@
 # that are not the ones routed; the ECO stages read these files instead.
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 set stage $::env(FLOW_STAGE)
 set mode  [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 open_stage $stage {slow fast}
 set ::clock_tree_built 1
 read_mode $mode
+flatten_tool_names
 
 # The kit's rules are nominal. Sign-off's slow corner takes maximum and its fast corner minimum resistance
 # and capacitance, about 11 % from nominal for this kit, so each corner's file is scaled by that much.

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 
 set start_stage [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}]
@@ -23,18 +24,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Names
 # ----------------------------------------------------------------------------
-# The tree and repair name their cells and nets after the nets they buffer, with the hierarchy's
-# slashes and escaped brackets inside. A SPEF written from the database then names 764 nets in a way
-# that the timer can't find again, so those names are flattened. Registers keep their names.
-proc flat_name {name} { return [string map {"\\/" "_" "\\\[" "_" "\\\]" "_" "/" "_" "\[" "_" "\]" "_"} $name] }
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[string match "u_*" $name] || [string first "/" $name] < 0} continue
-  $object rename [flat_name $name]
-  incr renamed
-}
-puts "final renamed $renamed"
+# Names with the hierarchy's slashes inside are flattened (flow/names.tcl); the ECO stages have done so
+# already, and this catches any name made since.
+flatten_tool_names
 
 # ----------------------------------------------------------------------------
 # Unrouted nets
