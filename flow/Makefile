@@ -94,8 +94,11 @@ $(BUILD)/route.odb: $(BUILD)/route.md5
 	$(call run_openroad,route_detail,$(FLOW)/route_detail.tcl)
 
 # Parasitics of a routed stage at the slow and fast corner, with its timing, in a session that saves nothing
+# Stamped like the stages, so that an extraction reruns when its script's content changes, not its date
 define extract_stage
-$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(FLOW)/extract.tcl $(FLOW)/names.tcl $(SDC) $(SETUP)
+$(BUILD)/$(1)_extract.md5: $(BUILD)/$(1).odb $(FLOW)/extract.tcl $(FLOW)/names.tcl $(SDC) $(SETUP) FORCE
+	$$(stamp)
+$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1)_extract.md5
 	@echo "$(1) extract: $(BUILD)/$(1)_extract.log"
 	@FLOW_STAGE=$(1) $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)_extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)_extract.log; exit 1; }
 $(1)_extract: $(BUILD)/$(1)_slow.spef
