@@ -105,6 +105,18 @@ set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -max_passes 20
 
+# The repair strings buffers in series on the paths that it fails to close: in run final-13's first pass,
+# seven sg13g2_buf_2 within a few microns of each other on the clamp prefix's worst path (0.8 ns of its
+# -0.611 ns as extracted). They go again, and a repair by sizing and pin swaps alone takes what their
+# removal gives.
+for {set round 0} {$round < 4} {incr round} {
+  set removed [eco_series_buffers 0.0 300 15 0.15]
+  eco_checkpoint "series buffers after repair, round $round"
+  if {!$removed} break
+}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
+eco_checkpoint "repair by sizing"
+
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
 repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
