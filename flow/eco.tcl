@@ -102,8 +102,15 @@ eco_checkpoint "capacitance repair"
 # The weakest buffer is kept out of this repair: the placement estimate of a net made here can lie far
 # below its routed load (the sg13g2_buf_1 cases above)
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -max_passes 20
+# The second pass is the last one that is extracted before sign-off, so it makes no net that only the
+# estimate has seen: in run final-13 its design-rule repair put an sg13g2_buf_2 on a fanout net of the
+# BIST compare bit that routed to 373 fF (1.10 ns), and the pass ended at -0.969 ns as extracted against
+# -0.611 ns before it. It repairs by sizing and pin swaps, on top of the measured repairs above.
+set last_pass [expr {$to eq "eco2"}]
+if {!$last_pass} {
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -max_passes 20
+}
 
 # The repair strings buffers in series on the paths that it fails to close: in run final-13's first pass,
 # seven sg13g2_buf_2 within a few microns of each other on the clamp prefix's worst path (0.8 ns of its
@@ -124,8 +131,10 @@ repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
 # Hold buffers slow the edges that pass them, and in run final-07 the slew misses left after this stage
 # (93 of 206 at slow) were SRAM write-data pins behind them, on wires of 450 to 620 um. Design rules are
 # repaired once more, and hold again for what that repair took back.
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
+if {!$last_pass} {
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
+}
 report_check_types -max_slew -max_capacitance -max_fanout
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 

@@ -58,8 +58,13 @@ set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 # The reset tree that test mode drives straight from rst_n is bounded by one core period in shift alone
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 10
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
-# Design rules again behind the new hold buffers, then hold for what that took back (see eco.tcl)
+# Design rules again behind the new hold buffers, then hold for what that took back (see eco.tcl). Its
+# nets are never extracted before sign-off, so the design-rule repair uses buffers of four times the
+# minimum drive and up: in run final-13 an sg13g2_buf_2 that a functional pass's design-rule repair
+# made on its estimate routed to 373 fF.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
 repair_design -slew_margin 15 -cap_margin 15
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
 puts "eco_shift: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
