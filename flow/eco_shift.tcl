@@ -62,7 +62,10 @@ repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
 # nets are never extracted before sign-off, so the design-rule repair uses buffers of four times the
 # minimum drive and up: in run final-13 an sg13g2_buf_2 that a functional pass's design-rule repair
 # made on its estimate routed to 373 fF.
-set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
+# The delay cells are kept out too: with the two weakest buffers barred, run final-14's repair took an
+# sg13g2_dlygate4sd3_1 as the fanout buffer of the BIST compare bit (fanout38390, 314 fF, 2.14 ns),
+# and the functional setup slack fell to -1.56 ns
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
 repair_design -slew_margin 15 -cap_margin 15
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -skip_gate_cloning
