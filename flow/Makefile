@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift eco_skew final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -126,10 +126,16 @@ $(BUILD)/eco_shift.md5: $(BUILD)/eco2.odb $(BUILD)/eco2_slow.spef $(BUILD)/eco2_
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)
 
+# Useful skew at the clock gates on the shift ECO's routed and extracted result (see eco_skew.tcl)
+$(BUILD)/eco_skew.md5: $(BUILD)/eco_shift.odb $(BUILD)/eco_shift_slow.spef $(BUILD)/eco_shift_fast.spef $(FLOW)/eco_skew.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_rules.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/eco_skew.odb: $(BUILD)/eco_skew.md5
+	$(call run_openroad,eco_skew,$(FLOW)/eco_skew.tcl)
+
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and layout
 # ----------------------------------------------------------------------------
-FINAL_FROM ?= eco_shift
+FINAL_FROM ?= eco_skew
 CORNERS    := slow typ fast
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
@@ -207,6 +213,7 @@ route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
 eco2:      $(BUILD)/eco2.odb
 eco_shift: $(BUILD)/eco_shift.odb
+eco_skew:  $(BUILD)/eco_skew.odb
 
 # ----------------------------------------------------------------------------
 # Reports
