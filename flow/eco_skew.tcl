@@ -52,7 +52,10 @@ proc eco_gate_skew {cell delay hold_delay margin prefix} {
   set gates [dict create]
   foreach reg [dict keys $candidates] {
     set inst [sta::sta_to_db_inst [sta::find_instance $reg]]
-    set net [[$inst findITerm CLK] getNet]
+    # Endpoints at macros, latches and ports have no CLK pin and no gate of their own here
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
     for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
