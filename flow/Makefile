@@ -127,7 +127,7 @@ $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.md5
 	$(call run_openroad,eco_shift,$(FLOW)/eco_shift.tcl)
 
 # Useful skew at the clock gates on the shift ECO's routed and extracted result (see eco_skew.tcl)
-$(BUILD)/eco_skew.md5: $(BUILD)/eco_shift.odb $(BUILD)/eco_shift_slow.spef $(BUILD)/eco_shift_fast.spef $(FLOW)/eco_skew.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_rules.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/eco_skew.md5: $(BUILD)/eco_shift.odb $(BUILD)/eco_shift_slow.spef $(BUILD)/eco_shift_fast.spef $(FLOW)/eco_skew.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_rules.tcl $(FLOW)/eco_ports.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/eco_skew.odb: $(BUILD)/eco_skew.md5
 	$(call run_openroad,eco_skew,$(FLOW)/eco_skew.tcl)

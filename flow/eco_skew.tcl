@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_skew.tcl : useful skew at the clock gates, on the routed and extracted shift ECO
+# eco_skew.tcl : last functional repair on the routed and extracted shift ECO
 # ============================================================================
 # The clock stage sets the clock gates' delay chains from placement; routing and the ECO passes move the
 # paths, and the last setup misses of the routed design are registers below a gate whose other paths have
@@ -8,12 +8,25 @@
 # report had lane 15's changed_reg as its worst endpoint (-0.100 ns), below such a gate, with 4.5 ns of
 # launch slack and 0.19 ns of hold slack at those registers. This stage moves such gates by one buffer and
 # routes only the nets that it changed, as the shift ECO does.
+#
+# It is also the last stage that sees every net extracted, and run final-15's sign-off found three misses
+# that the passes before it had seen only on estimates: setup -0.188 ns on the BIST compare bit's fanout
+# (sized on the second pass's estimate), the pi_clk port skew 5 ps over its limit (balanced in the first
+# pass with the clock nets as estimated), and one shift-mode driver 6 fF over its capacitance limit (the
+# scan enable's repair, whose nets the functional mode holds constant). The stage balances the port
+# registers again, sizes (no new buffer on a long net), repairs hold, and repairs capacitance with the
+# test inputs free.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] names.tcl]
 source [file join [file dirname [info script]] eco_rules.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
+# The first ECO pass has already named delay cells after the gates and registers that it delayed, so the
+# cells made here take a suffix of their own
+rename eco_delay_pin eco_delay_pin_first
+proc eco_delay_pin {iterm need cell prefix} { return [eco_delay_pin_first $iterm $need $cell ${prefix}_late] }
 
 # Registers clocked from a clock gate: the sequential cells below its output, through the clock buffers
 proc eco_gate_registers {gate_inst} {
@@ -121,8 +134,9 @@ set ::clock_tree_built 1
 read_mode func
 set block [ord::get_db_block]
 flatten_tool_names
+# The extraction alone: repair inside the incremental window stops on the placement estimate (GRT-0703,
+# flow/eco_window.tcl); the few nets made here are short
 foreach corner {slow fast} { read_spef -corner $corner $build/eco_shift_$corner.spef }
-est::set_parasitics_src placement
 eco_checkpoint "shift ECO as extracted"
 report_worst_slack -min
 
@@ -132,11 +146,30 @@ set masters [cell_masters]
 set_reroute_layers
 global_route -start_incremental
 
+# pi_clk port registers against the mean of every pi_clk sink, on the extraction (flow/eco_ports.tcl)
+eco_balance_ports 0.517 0.2 sg13g2_buf_4
+
 # One sg13g2_buf_4 (about 0.13 ns at slow, 0.06 ns at fast) in front of a gate; 0.15 and 0.10 ns are
 # allowed for it, with 0.05 ns of margin beyond
 eco_gate_skew sg13g2_buf_4 0.15 0.10 0.05 eco_skew
 eco_checkpoint "after the gate skew"
+
+# Sizing and pin swaps alone, on the extracted nets
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
+eco_checkpoint "after sizing"
+
+# Hold for what the port balancing and the gate skew took, judged as in flow/eco.tcl
+set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
+repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
 report_worst_slack -min
+
+# Capacitance with the test inputs free, so that nets which the functional mode holds constant are
+# judged too (as flow/route_global.tcl does for its design-rule repair)
+unset_case_analysis [get_ports {test_mode scan_en}]
+eco_capacitance_repair 0.9 400 sg13g2_buf_4 eco_skew_load
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+eco_checkpoint "after the capacitance repair"
 puts "eco_skew: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
 place_changed $masters
