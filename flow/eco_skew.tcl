@@ -129,6 +129,16 @@ proc destroy_rule_wires {} {
   puts "wires destroyed on nets with a non-default rule: $destroyed"
 }
 
+# The timer's incremental worst slack goes wrong after a run of buffer insertions: the first start of this
+# stage read -19.41 ns (total -692 ns) after the gate skew while the worst path it could find was -0.296
+# ns, as a scratch session on final-11's routed database had shown after the ECO's measured repairs. Each
+# checkpoint here first invalidates every arrival, so that the timer computes them afresh, and still
+# stops the stage if the two figures disagree.
+proc eco_fresh_checkpoint {label} {
+  sta::arrivals_invalid
+  eco_checkpoint $label
+}
+
 open_stage eco_shift {slow fast}
 set ::clock_tree_built 1
 read_mode func
@@ -152,12 +162,12 @@ eco_balance_ports 0.517 0.2 sg13g2_buf_4
 # One sg13g2_buf_4 (about 0.13 ns at slow, 0.06 ns at fast) in front of a gate; 0.15 and 0.10 ns are
 # allowed for it, with 0.05 ns of margin beyond
 eco_gate_skew sg13g2_buf_4 0.15 0.10 0.05 eco_skew
-eco_checkpoint "after the gate skew"
+eco_fresh_checkpoint "after the gate skew"
 
 # Sizing and pin swaps alone, on the extracted nets
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
-eco_checkpoint "after sizing"
+eco_fresh_checkpoint "after sizing"
 
 # Hold for what the port balancing and the gate skew took, judged as in flow/eco.tcl
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
@@ -169,7 +179,7 @@ report_worst_slack -min
 unset_case_analysis [get_ports {test_mode scan_en}]
 eco_capacitance_repair 0.9 400 sg13g2_buf_4 eco_skew_load
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-eco_checkpoint "after the capacitance repair"
+eco_fresh_checkpoint "after the capacitance repair"
 puts "eco_skew: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 
 place_changed $masters
