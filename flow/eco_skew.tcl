@@ -156,8 +156,11 @@ set masters [cell_masters]
 set_reroute_layers
 global_route -start_incremental
 
-# pi_clk port registers against the mean of every pi_clk sink, on the extraction (flow/eco_ports.tcl)
-eco_balance_ports 0.517 0.2 sg13g2_buf_4
+# pi_clk port registers against the mean of every pi_clk sink, on the extraction (flow/eco_ports.tcl). The
+# margin is 0.3 ns here: on final-15's shift ECO this session read a mean of 4.496 ns and the latest port
+# register at 4.759 ns, while sign-off read 4.231 and 4.754 ns (0.522 ns, 5 ps over the limit); the cause
+# of the 0.265 ns between the two means was not found.
+eco_balance_ports 0.517 0.3 sg13g2_buf_4
 
 # One sg13g2_buf_4 (about 0.13 ns at slow, 0.06 ns at fast) in front of a gate; 0.15 and 0.10 ns are
 # allowed for it, with 0.05 ns of margin beyond
