@@ -54,17 +54,24 @@ sign-off run.
 
 ### After 1.0
 
-`main` after the release holds the ECO change of `0afdce1` (branch commit
-`9a221eb`): the `pi_clk` port registers balanced against the mean of
-every `pi_clk` sink, as sign-off judges them, and no `sg13g2_buf_1` in the
-shift ECO. Run final-12 took final-11's routed database through the new
-ECO stages and a sign-off run with `--record`. In the checks that had
-ended when this was written, `clocks` passed every item (the `pi_clk`
-port skew closed; its pending row is dropped), setup is -0.062 ns on one
-endpoint with hold met (+0.057 ns), and `electrical` stays open with 114
-slew and 18 capacitance misses at slow, at SRAM write-data pins whose
-drivers stand on the far side of their macro. LVS (22 of 22), drc (3 of 3), routing and ir passed with 22 other checks; the verdict was `SIGNOFF FAIL` on slack, electrical and the stale `clocks` pending row, and `runs/signoff.csv` now holds final-12's figures (`--record`). On its netlist the scan flush (16 of 16), the four-state reset check and the power ratios (11.23 %, 23.84 %) pass. `runs/runs.rst`
-has its record. The table below gives the release run's figures.
+Closed since the release: the `pi_clk` port skew (run final-16) and the
+electrical misses (114 slew and 18 capacitance misses in final-12, one
+pin in final-15, none in final-16), by the ECO repairs of
+`flow/eco_rules.tcl`, measured on the routed stage's extraction ahead of
+the resizer, and the last functional stage `eco_skew`. Open: **setup is
+met in every mode in final-16, but its last stage left shift hold at
+-1.020 ns** (slow, 4 endpoints, `pi_data[13]` into
+`scan_lockup_head_13`), since `eco_skew` balances port registers and moves
+clock gates after the shift ECO and nothing repairs shift hold after it.
+Run final-15 (without `eco_skew`) gave `SIGNOFF FAIL` with 26 checks
+passed, LVS 22 of 22 and drc 3 of 3 among them, setup -0.188 ns, one
+capacitance miss and the port skew 5 ps over; scan flush 16 of 16, reset
+check and power ratios (11.19 %, 23.80 %) passed on its netlist, and
+`runs/signoff.csv` holds its figures. final-16's sign-off (flow of
+`844e064`, `main` at `30e01f3` and after) had passed LVS with drc still
+running when this was written. `runs/runs.rst` has the records of
+final-12 to final-16. The table below still gives the release run's
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
