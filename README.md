@@ -68,8 +68,12 @@ passed, LVS 22 of 22 and drc 3 of 3 among them, setup -0.188 ns, one
 capacitance miss and the port skew 5 ps over; scan flush 16 of 16, reset
 check and power ratios (11.19 %, 23.80 %) passed on its netlist, and
 `runs/signoff.csv` holds its figures. final-16's sign-off (flow of
-`844e064`, `main` at `30e01f3` and after) had passed LVS with drc still
-running when this was written. `runs/runs.rst` has the records of
+`844e064`; `main` has the same flow from `30e01f3` on) gave `SIGNOFF FAIL`
+with 27 checks passed, LVS 22 of 22 and drc 3 of 3 among them, open on the
+shift hold above and failed on the stale electrical pending row alone
+(since removed); scan flush 16 of 16, reset check and power ratios
+(11.25 %, 23.84 %) passed on its netlist, and `runs/signoff.csv` now holds
+its `--record` figures. `runs/runs.rst` has the records of
 final-12 to final-16. The table below still gives the release run's
 figures.
 
