@@ -66,8 +66,7 @@ clock gates after the shift ECO and nothing repairs shift hold after it.
 Run final-15 (without `eco_skew`) gave `SIGNOFF FAIL` with 26 checks
 passed, LVS 22 of 22 and drc 3 of 3 among them, setup -0.188 ns, one
 capacitance miss and the port skew 5 ps over; scan flush 16 of 16, reset
-check and power ratios (11.19 %, 23.80 %) passed on its netlist, and
-`runs/signoff.csv` holds its figures. final-16's sign-off (flow of
+check and power ratios (11.19 %, 23.80 %) passed on its netlist. final-16's sign-off (flow of
 `844e064`; `main` has the same flow from `30e01f3` on) gave `SIGNOFF FAIL`
 with 27 checks passed, LVS 22 of 22 and drc 3 of 3 among them, open on the
 shift hold above and failed on the stale electrical pending row alone
