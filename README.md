@@ -11,11 +11,11 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-11, the release run
-(`FLOW_STAGE=final flow/picture.tcl` and `flow/picture.py`): pads in green,
-SRAMs in blue with their Metal5 straps, standard cells in red under the
-signal wiring in blue-grey, and the TopMetal grid. `doc/layout_place.png`
-shows an earlier placed design.
+The picture shows the final database of run final-16 (flow `844e064`;
+`FLOW_STAGE=final flow/picture.tcl` and `flow/picture.py`): the pad ring in
+green with its pads in red, the twelve SRAMs in blue with their Metal5
+straps, and the signal wiring over the standard cells in the centre.
+`doc/layout_place.png` shows an earlier placed design.
 
 ## Status
 
