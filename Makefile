@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
 
-.PHONY: all model bench mutants coverage synth place stitch clock route_global route eco eco2 eco_shift eco_skew final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
+.PHONY: all model bench mutants coverage synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
 
 all: place
 
@@ -34,7 +34,7 @@ coverage:
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-synth place stitch clock route_global route eco eco2 eco_shift eco_skew final gds views clock_report route_report timing checks check_floorplan picture:
+synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold final gds views clock_report route_report timing checks check_floorplan picture:
 	$(FLOW) $@
 
 .PHONY: handoff handoff_timing handoff_power handoff_ir

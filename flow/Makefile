@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift eco_skew final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -103,8 +103,8 @@ $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1)_extract.md5
 	@FLOW_STAGE=$(1) $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)_extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)_extract.log; exit 1; }
 $(1)_extract: $(BUILD)/$(1)_slow.spef
 endef
-$(foreach stage,route eco eco2 eco_shift,$(eval $(call extract_stage,$(stage))))
-.PHONY: route_extract eco_extract eco2_extract eco_shift_extract
+$(foreach stage,route eco eco2 eco_shift eco_skew,$(eval $(call extract_stage,$(stage))))
+.PHONY: route_extract eco_extract eco2_extract eco_shift_extract eco_skew_extract
 
 # Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
 # routing again only the nets it changed
@@ -132,10 +132,16 @@ $(BUILD)/eco_skew.md5: $(BUILD)/eco_shift.odb $(BUILD)/eco_shift_slow.spef $(BUI
 $(BUILD)/eco_skew.odb: $(BUILD)/eco_skew.md5
 	$(call run_openroad,eco_skew,$(FLOW)/eco_skew.tcl)
 
+# Shift hold once more on the last functional stage's routed and extracted result (see eco_hold.tcl)
+$(BUILD)/eco_hold.md5: $(BUILD)/eco_skew.odb $(BUILD)/eco_skew_slow.spef $(BUILD)/eco_skew_fast.spef $(FLOW)/eco_hold.tcl $(FLOW)/reroute.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.md5
+	$(call run_openroad,eco_hold,$(FLOW)/eco_hold.tcl)
+
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and layout
 # ----------------------------------------------------------------------------
-FINAL_FROM ?= eco_skew
+FINAL_FROM ?= eco_hold
 CORNERS    := slow typ fast
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
@@ -214,6 +220,7 @@ eco:       $(BUILD)/eco.odb
 eco2:      $(BUILD)/eco2.odb
 eco_shift: $(BUILD)/eco_shift.odb
 eco_skew:  $(BUILD)/eco_skew.odb
+eco_hold:  $(BUILD)/eco_hold.odb
 
 # ----------------------------------------------------------------------------
 # Reports
