@@ -11,7 +11,7 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-16 (flow `844e064`;
+The picture shows the final database of run final-17 (flow `c20ef4b`;
 `FLOW_STAGE=final flow/picture.tcl` and `flow/picture.py`): the pad ring in
 green with its pads in red, the twelve SRAMs in blue with their Metal5
 straps, and the signal wiring over the standard cells in the centre.
@@ -19,84 +19,63 @@ straps, and the signal wiring over the standard cells in the centre.
 
 ## Status
 
-**Version 1.0, released from run final-11 at commit `1121370`, 2026-12-24.
-The design is not signed off**: `make signoff` on that run gave
-`SIGNOFF FAIL` with 26 checks passed, three open and one failed. What `signoff/pending` lists as open:
+**Run final-17 is signed off: `make signoff` gave `SIGNOFF PASS
+dumai_mpe` with 29 checks passed and none failed or open** (flow of
+`c20ef4b`, sign-off in the working copy at `284bbdb`, 8 threads, with
+`--record`). Setup is met in `func`, `shift` and `bist` at slow, typical
+and fast; hold is met everywhere (+0.082 ns, fast); LVS 22 of 22, drc 3 of
+3 (5,047 s), electrical 28 of 28, clocks 27 of 27 (the `pi_clk` port
+registers included), ir 0.62 %. On its final netlist, in the same make,
+the scan flush passed 16 of 16 chains at 5 and 40 ns tester drive, the
+four-state reset check passed (822 samples) and the power ratios passed
+(figures in the table). `runs/signoff.csv` holds its `--record` figures;
+`runs/runs.rst` has its record and `runs/final-17.txt` short excerpts.
 
-- `dumai_mpe:slack`: setup -0.097 ns in `func` and `bist` at slow, one
-  endpoint (the clamp prefix into lane 15's `changed_reg`); hold is met
-  in every mode at every corner (+0.052 ns).
-- `dumai_mpe:electrical`: 110 slew and 15 capacitance misses at slow (49
-  and 1 at typical, 30 slew at fast), worst at SRAM write-data pins behind
-  a weak buffer that the shift ECO made.
-- `dumai_mpe:clocks`: `pi_clk` port skew 0.667 ns at slow (at most 0.517),
-  the head latch of scan chain 14 against the mean of every `pi_clk` sink.
-- The project's own targets: `clk` insertion 4.931 ns and skew 1.844 ns at
-  slow (3.5 and 0.7 ns), 2,875 hold buffers (500), and the hand-off IR drop
-  of 39.4 mV on VDD at 1.25 times full load (24 mV).
+Run final-17 reused final-16's stage databases through `eco_skew` (their
+content stamps were unchanged) and ran the new last stage `eco_hold`,
+`final`, the GDS, the views, the routed report and the sign-off; it is not
+a `make signoff` from a fresh clone of `c20ef4b`, which would rebuild
+every stage from synthesis with the same committed files.
 
-The other 26 checks passed, LVS (22 of 22), drc (3 of 3), routing, antenna, parasitics, gatesim (24 of 24), power, ir, crossings, equivalence, bench, coverage and mutants among them. The `record` check failed, since `runs/signoff.csv` still holds final-10's figures and the run was not made with `--record`. The scan flush,
-the four-state reset check and the power ratios ran on its final netlist
-(all three PASS). `runs/runs.rst` has the run's record and the causes left
-for the next run; `doc/integration.rst` has the hand-off figures.
+Open, as the project's own targets (`signoff/pending`, all measured on
+final-17 unless named): `clk` insertion 4.940 ns and skew 1.865 ns at
+slow (3.5 and 0.7 ns), 2,835 hold buffers (500), and the hand-off IR drop
+of 39.6 mV on VDD at 1.25 times full load (24 mV; measured on final-12,
+whose grid and clock tap final-17 shares). A run that moves the central
+clock tap onto a supply strap pair, at the cause of that drop (run
+final-18, branch `run-i`), stopped in its first ECO pass with DRT-0352
+(congested route guides after the antenna repair) and gave no IR figure;
+it is the next run's work.
 
-Run final-11 was built on a new machine from an empty `build/`, stage by
-stage in the working copy with `make gds` and then `make signoff` (8
-threads), with `make views`, `make route_report` and `make handoff` beside
-it. Flow files were changed and committed between stages, before the
-stages that read them ran; every stage's inputs at the time it ran are the
-committed files of `1121370`, as make's content stamps show. It is not a `make signoff` from a
-fresh clone.
+`.ci/run` ran on a clean clone with no HOME set; its result is given
+under "Tests" below with the commit it ran on.
 
-`.ci/run` on a clean clone of `58288cf` (the release commit, tag `v1.0`)
-with no HOME set ended with `7 passed, 0 failed` in 9 min 41 s, beside a
-sign-off run.
-
-### After 1.0
-
-Closed since the release: the `pi_clk` port skew (run final-16) and the
-electrical misses (114 slew and 18 capacitance misses in final-12, one
-pin in final-15, none in final-16), by the ECO repairs of
-`flow/eco_rules.tcl`, measured on the routed stage's extraction ahead of
-the resizer, and the last functional stage `eco_skew`. Open: **setup is
-met in every mode in final-16, but its last stage left shift hold at
--1.020 ns** (slow, 4 endpoints, `pi_data[13]` into
-`scan_lockup_head_13`), since `eco_skew` balances port registers and moves
-clock gates after the shift ECO and nothing repairs shift hold after it.
-Run final-15 (without `eco_skew`) gave `SIGNOFF FAIL` with 26 checks
-passed, LVS 22 of 22 and drc 3 of 3 among them, setup -0.188 ns, one
-capacitance miss and the port skew 5 ps over; scan flush 16 of 16, reset
-check and power ratios (11.19 %, 23.80 %) passed on its netlist. final-16's sign-off (flow of
-`844e064`; `main` has the same flow from `30e01f3` on) gave `SIGNOFF FAIL`
-with 27 checks passed, LVS 22 of 22 and drc 3 of 3 among them, open on the
-shift hold above and failed on the stale electrical pending row alone
-(since removed); scan flush 16 of 16, reset check and power ratios
-(11.25 %, 23.84 %) passed on its netlist, and `runs/signoff.csv` now holds
-its `--record` figures. `runs/runs.rst` has the records of
-final-12 to final-16. The table below still gives the release run's
-figures.
+Version 1.0 was released from run final-11 (commit `1121370`, tag `v1.0`
+at `58288cf`) with `SIGNOFF FAIL`: setup -0.097 ns at one endpoint, 110
+slew and 15 capacitance misses, and the `pi_clk` port skew 0.667 ns.
+Those closed in runs final-12 to final-17 (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | **missed**: setup -0.097 ns in `func` and `bist` at slow (1 endpoint); `shift` +0.501 ns; hold met everywhere (+0.052 ns) | `signoff` slack, final-11 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup met in `func` and `bist` at every corner (0.000 ns at latch endpoints that borrow), `shift` +0.424 ns; hold +0.082 ns | `signoff` slack, final-17 |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 51,438 in the synthesized netlist; 71,716 placed cells (1,220,324 um2) in the final database; the locked ceiling is 60,000 synthesized | `signoff` size; final database, final-11 |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.087 to 4.931 ns at slow, skew 1.844 ns; typical 2.004 to 3.175 ns (1.172); fast 1.388 to 2.174 ns (0.787) | `make route_report`, final-11 |
-| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | **missed** for `pi_clk`: 0.667 ns at slow (`scan_lockup_head_14`); `shift` passes | `signoff` clocks, final-11 |
-| Idle power | <= 15 % of full load | 11.17 % (8.57 of 76.73 mW core power, typical) | `make handoff`, final-11 |
-| Partial-load power | <= 30 % of full load | 23.77 % (18.24 of 76.73 mW) | same |
-| Static IR drop | <= 1.6 % at full load | 0.62 % VDD, 0.59 % VSS at the pads | `signoff` ir, final-11 |
-| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | **missed**: VDD 39.4 mV, VSS 30.4 mV (core supply pads as sources) | `make handoff`, final-11 |
-| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-11 |
-| Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains at 5 and 40 ns tester drive | `scripts/scan_flush.sh`, final-11 |
-| Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh`, final-11 |
-| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2) | `signoff` coverage and mutants, final-11 |
-| Antennas | none | none | `signoff` antenna, final-11 |
-| Electrical | no slew or capacitance miss | **missed**: 110 slew and 15 capacitance misses at slow, 49 and 1 at typical, 30 slew at fast | `signoff` electrical, final-11 |
-| Routing | no violation, no open | none | `signoff` routing, final-11 |
-| LVS | clean | 22 of 22 items | `signoff` lvs, final-11 (1,918 s) |
-| DRC | clean | no marker, 3 of 3 items (4,756 s) | `signoff` drc, final-11 |
+| Cells | about 30,000 planned | 51,438 in the synthesized netlist; 72,099 placed cells (1,223,352 um2) in the final database; the locked ceiling is 60,000 synthesized | `signoff` size and record, final-17 |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, routed | **missed**: 3.075 to 4.940 ns at slow, skew 1.865 ns; typical 1.992 to 3.184 ns (1.192); fast 1.377 to 2.182 ns (0.804) | `make route_report`, final-17 |
+| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | met in every mode (clocks 27 of 27) | `signoff` clocks, final-17 |
+| Idle power | <= 15 % of full load | 11.25 % (8.64 of 76.83 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff`, final-17 |
+| Partial-load power | <= 30 % of full load | 23.84 % (18.32 of 76.83 mW) | same |
+| Static IR drop | <= 1.6 % at full load | 0.62 % (7.38 mV) | `signoff` ir, final-17 |
+| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | **missed**: VDD 39.6 mV, VSS 30.6 mV (core supply pads as sources); not run on final-17, whose grid and clock tap are final-12's | `make handoff`, final-12 |
+| Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-17 |
+| Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains at 5 and 40 ns tester drive | `scripts/scan_flush.sh`, final-17 |
+| Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh`, final-17 |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | pass (3 of 3; 2 of 2): lines 99.3 %, branches 98.5 %, mutants 93.3 % and 70 % | `signoff` coverage and mutants, final-17 |
+| Antennas | none | none | `signoff` antenna, final-17 |
+| Electrical | no slew or capacitance miss | none (28 of 28 items) | `signoff` electrical, final-17 |
+| Routing | no violation, no open | none | `signoff` routing, final-17 |
+| LVS | clean | 22 of 22 items | `signoff` lvs, final-17 (1,962 s) |
+| DRC | clean | no marker, 3 of 3 items (5,047 s) | `signoff` drc, final-17 |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
@@ -143,18 +122,20 @@ R18). The bench does not shift the scan chains, so the synchronizer's
 test-mode reset fault of `9717966` passed bench, gatesim and mutants and
 was found only by the scan flush on the final netlist.
 
-The flow's weaknesses, from the run records (final-11 unless named): the
-shift ECO's design-rule repair still allows `sg13g2_buf_1` and estimates
-its new nets blind, and one such buffer on 225 fF is the worst slew miss;
-the clock stage and the functional ECO balance the `pi_clk` port registers
-to their own mean, while sign-off judges them against the mean of every
-`pi_clk` sink; the shift session's hold repair, with a 50 ns period, places
-delay cells on functional paths that the functional session then cannot
-use; the hand-off IR report's worst pins on both rails stand beside the
-central clock tap, with a mean drop under 3 mV, and the density of cells
-there was not counted; and moving the scan head latches next to the pixel
-input registers made this machine's OpenROAD tree builder skip the pixel
-clock mux's output as a net of one sink (CTS-0041), a cause not found.
+The flow's weaknesses, from the run records (final-17 unless named): the
+functional ECO's sizing counts a latch endpoint that borrows as failing and
+speeds up its input even where the time it takes back is hold in `shift`
+(final-16 lost 1.02 ns of shift hold so), which the last stage `eco_hold`
+repairs after the fact; the gate-skew rule of `eco_skew` judges its hold
+allowance in `func` alone; the shift session's hold repair, with a 50 ns
+period, places delay cells on functional paths that the functional session
+then cannot use; the flow's own extraction read `func` setup -0.128 ns on
+`eco_skew` where sign-off read it met, and its `pi_clk` mean 0.265 ns above
+sign-off's (final-16), causes not found; the hand-off IR report's worst
+pins on both rails stand beside the central clock tap (final-12); and
+moving the scan head latches next to the pixel input registers made this
+machine's OpenROAD tree builder skip the pixel clock mux's output as a net
+of one sink (CTS-0041), a cause not found.
 
 ## Test command
 
