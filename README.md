@@ -32,7 +32,8 @@ four-state reset check passed (822 samples) and the power ratios passed
 `runs/runs.rst` has its record and `runs/final-17.txt` short excerpts.
 
 Run final-17 reused final-16's stage databases through `eco_skew` (their
-content stamps were unchanged) and ran the new last stage `eco_hold`,
+content stamps were unchanged) and ran `eco_skew`'s extraction, the new
+last stage `eco_hold`,
 `final`, the GDS, the views, the routed report and the sign-off; it is not
 a `make signoff` from a fresh clone of `c20ef4b`, which would rebuild
 every stage from synthesis with the same committed files.
@@ -47,8 +48,9 @@ final-18, branch `run-i`), stopped in its first ECO pass with DRT-0352
 (congested route guides after the antenna repair) and gave no IR figure;
 it is the next run's work.
 
-`.ci/run` ran on a clean clone with no HOME set; its result is given
-under "Tests" below with the commit it ran on.
+`.ci/run` on a clean clone of `25fa4f2` (the commit that recorded
+final-17; its flow files are those of `c20ef4b`) with no HOME set ended
+with `7 passed, 0 failed` in 10 min 13 s.
 
 Version 1.0 was released from run final-11 (commit `1121370`, tag `v1.0`
 at `58288cf`) with `SIGNOFF FAIL`: setup -0.097 ns at one endpoint, 110
