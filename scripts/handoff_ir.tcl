@@ -119,6 +119,39 @@ foreach inst [get_cells *] {
 }
 
 # ----------------------------------------------------------------------------
+# The kit's sheet and cut resistances
+# ----------------------------------------------------------------------------
+# set_wire_rc_calibrated (flow/setup.tcl) gives the wire estimate its per-micron values through set_layer_rc,
+# which writes them into the database's technology as sheet and cut resistances, and every stage saves
+# them: run final-17's final database reads 1.367 ohm a square on Metal1 against the kit's 0.135, 0.507 on
+# Metal2 against 0.103, and 2 ohm a cut on Via1 to Via4 against 20. The solver takes the technology's
+# values, so each layer gets the kit's own again here, from the technology LEF that the flow reads.
+set tech_lef [lsearch -inline -glob $lef_files *_tech.lef]
+if {$tech_lef eq "" || ![file readable $tech_lef]} { fail "no readable technology LEF among $lef_files" }
+set channel [open $tech_lef]
+set lef_text [read $channel]
+close $channel
+set restored {}
+set layer_name ""
+foreach line [split $lef_text \n] {
+  set line [string trim [lindex [split $line #] 0]]
+  if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+    set layer_name $name
+  } elseif {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer_name} {
+    set layer_name ""
+  } elseif {$layer_name ne "" && [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;$} $line -> value]} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { fail "layer $layer_name of $tech_lef is not in the database" }
+    lappend restored [format "%s %.4g>%.4g" $layer_name [$layer getResistance] $value]
+    $layer setResistance $value
+  }
+}
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+  if {[lsearch -glob $restored "$name *"] < 0} { fail "no resistance for $name in $tech_lef" }
+}
+puts "handoff ir: kit resistances restored (ohm a square or a cut, database>kit): [join $restored {, }]"
+
+# ----------------------------------------------------------------------------
 # Drop at full load and above
 # ----------------------------------------------------------------------------
 # The static grid is linear in its load currents, so the drop at 1.25 times full load is the full-load
