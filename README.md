@@ -38,15 +38,15 @@ last stage `eco_hold`,
 a `make signoff` from a fresh clone of `c20ef4b`, which would rebuild
 every stage from synthesis with the same committed files.
 
-Open, as the project's own targets (`signoff/pending`, all measured on
-final-17 unless named): `clk` insertion 4.940 ns and skew 1.865 ns at
-slow (3.5 and 0.7 ns), 2,835 hold buffers (500), and the hand-off IR drop
-of 39.6 mV on VDD at 1.25 times full load (24 mV; measured on final-12,
-whose grid and clock tap final-17 shares). A run that moves the central
-clock tap onto a supply strap pair, at the cause of that drop (run
-final-18, branch `run-i`), stopped in its first ECO pass with DRT-0352
-(congested route guides after the antenna repair) and gave no IR figure;
-it is the next run's work.
+Open, as the project's own targets (`signoff/pending`, measured on
+final-17): `clk` insertion 4.940 ns and skew 1.865 ns at slow (3.5 and
+0.7 ns) and 2,835 hold buffers (500). The hand-off IR drop is met: `make
+handoff_ir` on final-17 with `d548214` gave VDD 8.574 mV and VSS 8.241 mV at
+1.25 times full load (24 mV). The 39.6 mV of earlier records came from the
+drop solver reading the database's technology resistances, which the
+flow's wire-estimate calibration had overwritten (Metal1 ten times the
+kit's value); the script now restores the kit's values from its LEF
+(`runs/runs.rst`, final-17 hand-off IR drop).
 
 `.ci/run` on a clean clone of `25fa4f2` (the commit that recorded
 final-17; its flow files are those of `c20ef4b`) with no HOME set ended
@@ -68,7 +68,7 @@ Those closed in runs final-12 to final-17 (`runs/runs.rst`).
 | Idle power | <= 15 % of full load | 11.25 % (8.64 of 76.83 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff`, final-17 |
 | Partial-load power | <= 30 % of full load | 23.84 % (18.32 of 76.83 mW) | same |
 | Static IR drop | <= 1.6 % at full load | 0.62 % (7.38 mV) | `signoff` ir, final-17 |
-| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | **missed**: VDD 39.6 mV, VSS 30.6 mV (core supply pads as sources); not run on final-17, whose grid and clock tap are final-12's | `make handoff`, final-12 |
+| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 8.574 mV, VSS 8.241 mV (core supply pads as sources, the kit's layer resistances) | `make handoff_ir` at `d548214`, final-17 |
 | Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-17 |
 | Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains at 5 and 40 ns tester drive | `scripts/scan_flush.sh`, final-17 |
 | Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh`, final-17 |
@@ -134,7 +134,12 @@ period, places delay cells on functional paths that the functional session
 then cannot use; the flow's own extraction read `func` setup -0.128 ns on
 `eco_skew` where sign-off read it met, and its `pi_clk` mean 0.265 ns above
 sign-off's (final-16), causes not found; the hand-off IR report's worst
-pins on both rails stand beside the central clock tap (final-12); and
+pins on both rails stand beside the central clock tap (final-17, 8.6 mV);
+the wire-estimate calibration (`set_wire_rc_calibrated`) writes its
+per-micron values into each saved database's technology as sheet and cut
+resistances, so a tool that reads resistances from a stage database has
+to restore the kit's (the drop solver does, in `scripts/handoff_ir.tcl`;
+OpenRCX takes its own rules and is not affected); and
 moving the scan head latches next to the pixel input registers made this
 machine's OpenROAD tree builder skip the pixel clock mux's output as a net
 of one sink (CTS-0041), a cause not found.
