@@ -40,7 +40,12 @@ every stage from synthesis with the same committed files.
 
 Open, as the project's own targets (`signoff/pending`, measured on
 final-17): `clk` insertion 4.940 ns and skew 1.865 ns at slow (3.5 and
-0.7 ns) and 2,835 hold buffers (500). The hand-off IR drop is met: `make
+0.7 ns) and 2,835 hold buffers (500). Run final-20 (branch `run-l`)
+rewrites the clamp prefix's last stage, whose setup the write-back clock's
+0.9 ns delay covered, and drops that delay: on its route stage `clk` reads
+2.982 to 4.201 ns at slow (skew 1.218 ns) against 3.086 to 4.935 ns
+(1.848 ns) on final-17's route stage read the same way, still over both
+targets; its ECO passes have not finished, and the branch is not merged. The hand-off IR drop is met: `make
 handoff_ir` on final-17 with `d548214` gave VDD 8.574 mV and VSS 8.241 mV at
 1.25 times full load (24 mV). The 39.6 mV of earlier records came from the
 drop solver reading the database's technology resistances, which the
