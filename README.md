@@ -11,7 +11,7 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-17 (flow `c20ef4b`;
+The picture shows the final database of run final-17 (flow `c20ef4b`; final-19's is the same;
 `FLOW_STAGE=final flow/picture.tcl` and `flow/picture.py`): the pad ring in
 green with its pads in red, the twelve SRAMs in blue with their Metal5
 straps, and the signal wiring over the standard cells in the centre.
@@ -19,43 +19,42 @@ straps, and the signal wiring over the standard cells in the centre.
 
 ## Status
 
-**Run final-17 is signed off: `make signoff` gave `SIGNOFF PASS
-dumai_mpe` with 29 checks passed and none failed or open** (flow of
-`c20ef4b`, sign-off in the working copy at `284bbdb`, 8 threads, with
-`--record`). Setup is met in `func`, `shift` and `bist` at slow, typical
+**Run final-19 is signed off from a clean checkout: `make signoff` in a
+fresh clone of `0ff8717` with an empty `build/` gave `SIGNOFF PASS
+dumai_mpe` with 29 checks passed and none failed or open** (8 threads,
+with `--record`, 4 h 37 min for the whole make; flow files as of
+`c20ef4b`). Setup is met in `func`, `shift` and `bist` at slow, typical
 and fast; hold is met everywhere (+0.082 ns, fast); LVS 22 of 22, drc 3 of
-3 (5,047 s), electrical 28 of 28, clocks 27 of 27 (the `pi_clk` port
+3 (5,301 s), electrical 28 of 28, clocks 27 of 27 (the `pi_clk` port
 registers included), ir 0.62 %. On its final netlist, in the same make,
 the scan flush passed 16 of 16 chains at 5 and 40 ns tester drive, the
 four-state reset check passed (822 samples) and the power ratios passed
-(figures in the table). `runs/signoff.csv` holds its `--record` figures;
-`runs/runs.rst` has its record and `runs/final-17.txt` short excerpts.
-
-Run final-17 reused final-16's stage databases through `eco_skew` (their
-content stamps were unchanged) and ran `eco_skew`'s extraction, the new
-last stage `eco_hold`,
-`final`, the GDS, the views, the routed report and the sign-off; it is not
-a `make signoff` from a fresh clone of `c20ef4b`, which would rebuild
-every stage from synthesis with the same committed files.
+(figures in the table). Every stage database of final-19, from the
+synthesized netlist to `final.odb`, is byte for byte the one of run
+final-17 (which reused earlier stages and signed off the same way), so the
+figures below hold for both. `runs/signoff.csv` holds their `--record`
+figures; `runs/runs.rst` has the records and `runs/final-19.txt` short
+excerpts.
 
 Open, as the project's own targets (`signoff/pending`, measured on
-final-17): `clk` insertion 4.940 ns and skew 1.865 ns at slow (3.5 and
+final-17 and final-19 alike): `clk` insertion 4.940 ns and skew 1.865 ns at slow (3.5 and
 0.7 ns) and 2,835 hold buffers (500). Run final-20 (branch `run-l`)
 rewrites the clamp prefix's last stage, whose setup the write-back clock's
 0.9 ns delay covered, and drops that delay: on its route stage `clk` reads
 2.982 to 4.201 ns at slow (skew 1.218 ns) against 3.086 to 4.935 ns
 (1.848 ns) on final-17's route stage read the same way, still over both
-targets; its ECO passes have not finished, and the branch is not merged. The hand-off IR drop is met: `make
-handoff_ir` on final-17 with `d548214` gave VDD 8.574 mV and VSS 8.241 mV at
-1.25 times full load (24 mV). The 39.6 mV of earlier records came from the
+targets; its ECO passes have not finished, and the branch is not merged.
+
+The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
+8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
+again on final-19. The 39.6 mV of earlier records came from the
 drop solver reading the database's technology resistances, which the
 flow's wire-estimate calibration had overwritten (Metal1 ten times the
 kit's value); the script now restores the kit's values from its LEF
 (`runs/runs.rst`, final-17 hand-off IR drop).
 
-`.ci/run` on a clean clone of `25fa4f2` (the commit that recorded
-final-17; its flow files are those of `c20ef4b`) with no HOME set ended
-with `7 passed, 0 failed` in 10 min 13 s.
+`.ci/run` on a clean clone of `08c7b66` (flow files as of `c20ef4b`)
+with no HOME set ended with `7 passed, 0 failed` in 11 min 54 s.
 
 Version 1.0 was released from run final-11 (commit `1121370`, tag `v1.0`
 at `58288cf`) with `SIGNOFF FAIL`: setup -0.097 ns at one endpoint, 110
@@ -64,7 +63,7 @@ Those closed in runs final-12 to final-17 (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup met in `func` and `bist` at every corner (0.000 ns at latch endpoints that borrow), `shift` +0.424 ns; hold +0.082 ns | `signoff` slack, final-17 |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup met in `func` and `bist` at every corner (0.000 ns at latch endpoints that borrow), `shift` +0.424 ns; hold +0.082 ns | `signoff` slack, final-19 (and final-17) |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
 | Cells | about 30,000 planned | 51,438 in the synthesized netlist; 72,099 placed cells (1,223,352 um2) in the final database; the locked ceiling is 60,000 synthesized | `signoff` size and record, final-17 |
@@ -72,8 +71,8 @@ Those closed in runs final-12 to final-17 (`runs/runs.rst`).
 | Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | met in every mode (clocks 27 of 27) | `signoff` clocks, final-17 |
 | Idle power | <= 15 % of full load | 11.25 % (8.64 of 76.83 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff`, final-17 |
 | Partial-load power | <= 30 % of full load | 23.84 % (18.32 of 76.83 mW) | same |
-| Static IR drop | <= 1.6 % at full load | 0.62 % (7.38 mV) | `signoff` ir, final-17 |
-| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 8.574 mV, VSS 8.241 mV (core supply pads as sources, the kit's layer resistances) | `make handoff_ir` at `d548214`, final-17 |
+| Static IR drop | <= 1.6 % at full load | 0.62 % (7.38 mV) | `signoff` ir, final-19 (and final-17) |
+| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 8.574 mV, VSS 8.241 mV (core supply pads as sources, the kit's layer resistances) | `make handoff_ir` at `d548214` and `08c7b66`, final-17 and final-19 |
 | Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim, final-17 |
 | Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains at 5 and 40 ns tester drive | `scripts/scan_flush.sh`, final-17 |
 | Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh`, final-17 |
@@ -81,8 +80,8 @@ Those closed in runs final-12 to final-17 (`runs/runs.rst`).
 | Antennas | none | none | `signoff` antenna, final-17 |
 | Electrical | no slew or capacitance miss | none (28 of 28 items) | `signoff` electrical, final-17 |
 | Routing | no violation, no open | none | `signoff` routing, final-17 |
-| LVS | clean | 22 of 22 items | `signoff` lvs, final-17 (1,962 s) |
-| DRC | clean | no marker, 3 of 3 items (5,047 s) | `signoff` drc, final-17 |
+| LVS | clean | 22 of 22 items | `signoff` lvs, final-19 (1,945 s) |
+| DRC | clean | no marker, 3 of 3 items (5,301 s) | `signoff` drc, final-19 |
 
 `make signoff` rebuilds through the GDS, runs every check in one run and
 then the project's own scripts.
@@ -144,7 +143,11 @@ the wire-estimate calibration (`set_wire_rc_calibrated`) writes its
 per-micron values into each saved database's technology as sheet and cut
 resistances, so a tool that reads resistances from a stage database has
 to restore the kit's (the drop solver does, in `scripts/handoff_ir.tcl`;
-OpenRCX takes its own rules and is not affected); and
+OpenRCX takes its own rules and is not affected); `flow/clock_report.tcl`
+read on a routed stage before the ECO passes finds over 1,000 cells of its
+own SPEF missing (STA-1648, tool names not yet flattened), which `make
+route_report` on `eco_hold` does not meet, fixed on branch `run-l`
+(`6393528`) only; and
 moving the scan head latches next to the pixel input registers made this
 machine's OpenROAD tree builder skip the pixel clock mux's output as a net
 of one sink (CTS-0041), a cause not found.
