@@ -42,8 +42,11 @@ final-17 and final-19 alike): `clk` insertion 4.940 ns and skew 1.865 ns at slow
 rewrites the clamp prefix's last stage, whose setup the write-back clock's
 0.9 ns delay covered, and drops that delay: on its route stage `clk` reads
 2.982 to 4.201 ns at slow (skew 1.218 ns) against 3.086 to 4.935 ns
-(1.848 ns) on final-17's route stage read the same way, still over both
-targets; its ECO passes have not finished, and the branch is not merged.
+(1.848 ns) on final-17's route stage read the same way. After its ECO
+passes `make route_report` gives 2.920 to 4.217 ns (skew 1.297 ns) with
+setup and hold met in every mode (hold +0.063 ns, fast) and 2,095 hold
+buffers: still over both targets, and not yet signed off, so the branch is
+not merged.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
