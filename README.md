@@ -45,8 +45,10 @@ rewrites the clamp prefix's last stage, whose setup the write-back clock's
 (1.848 ns) on final-17's route stage read the same way. After its ECO
 passes `make route_report` gives 2.920 to 4.217 ns (skew 1.297 ns) with
 setup and hold met in every mode (hold +0.063 ns, fast) and 2,095 hold
-buffers: still over both targets, and not yet signed off, so the branch is
-not merged.
+buffers: still over both targets. Its `make signoff` failed `electrical`
+(six slews over the limit in the buffer switch, 2.741 against 2.507 ns)
+and `clocks` (the `pi_clk` port skew, 0.677 against 0.517 ns, at the
+chain-13 head latch), so the branch is not merged.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
