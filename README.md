@@ -45,9 +45,10 @@ rewrites the clamp prefix's last stage, whose setup the write-back clock's
 (1.848 ns) on final-17's route stage read the same way. After its ECO
 passes `make route_report` gives 2.920 to 4.217 ns (skew 1.297 ns) with
 setup and hold met in every mode (hold +0.063 ns, fast) and 2,095 hold
-buffers: still over both targets. Its `make signoff` failed `electrical`
+buffers: still over both targets. Its `make signoff` ended `SIGNOFF FAIL`
+with 27 checks passed (drc and LVS among them) and `electrical`
 (six slews over the limit in the buffer switch, 2.741 against 2.507 ns)
-and `clocks` (the `pi_clk` port skew, 0.677 against 0.517 ns, at the
+and `clocks` failed (the `pi_clk` port skew, 0.677 against 0.517 ns, at the
 chain-13 head latch), so the branch is not merged.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
