@@ -49,7 +49,16 @@ buffers: still over both targets. Its `make signoff` ended `SIGNOFF FAIL`
 with 27 checks passed (drc and LVS among them) and `electrical`
 (six slews over the limit in the buffer switch, 2.741 against 2.507 ns)
 and `clocks` failed (the `pi_clk` port skew, 0.677 against 0.517 ns, at the
-chain-13 head latch), so the branch is not merged.
+chain-13 head latch), so the branch is not merged. Run clock-04 (branch
+`run-m`, `c62b73c`) replaced the tool's two-way clock tree with the
+project's own eight-way tree, clock gates copied per region of their
+registers and `sg13g2_buf_16` repeaters: at the clock stage its latest
+sink came at 4.873 ns at slow against 4.481 ns with the tool's tree, since
+the distance from the central tap to each gate's registers (up to 2 mm, at
+0.3 to 0.48 ns a millimetre of repeated wire) sets the depth, not the
+branching. With final-07 that makes three recorded attempts at the cause of
+the clock misses, which therefore stay open in `signoff/pending` with
+their best figures (4.217 ns and 1.218 ns, final-20, not signed off).
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
@@ -156,7 +165,12 @@ route_report` on `eco_hold` does not meet, fixed on branch `run-l`
 (`6393528`) only; and
 moving the scan head latches next to the pixel input registers made this
 machine's OpenROAD tree builder skip the pixel clock mux's output as a net
-of one sink (CTS-0041), a cause not found.
+of one sink (CTS-0041), a cause not found. `flow/clock.tcl` reads its
+constraints with ideal clocks while it balances the tree; with the tool's
+tree builder the result is byte for byte the same with the clocks
+propagated first (run clock-04's control), but a tree built by any other
+means would be balanced on arrivals without clock slew or wire delay
+(0.7 to 1.1 ns short at the SRAM clock pins in clock-04).
 
 ## Test command
 
