@@ -29,7 +29,9 @@ and fast; hold is met everywhere (+0.082 ns, fast); LVS 22 of 22, drc 3 of
 registers included), ir 0.62 %. On its final netlist, in the same make,
 the scan flush passed 16 of 16 chains at 5 and 40 ns tester drive, the
 four-state reset check passed (822 samples) and the power ratios passed
-(figures in the table). Every stage database of final-19, from the
+(figures in the table); `make -f flow/Makefile check_floorplan` on its
+placed database passed its six items (utilization 52.4 %, target 52 +/-
+3 %). Every stage database of final-19, from the
 synthesized netlist to `final.odb`, is byte for byte the one of run
 final-17 (which reused earlier stages and signed off the same way), so the
 figures below hold for both. `runs/signoff.csv` holds their `--record`
@@ -167,7 +169,7 @@ moving the scan head latches next to the pixel input registers made this
 machine's OpenROAD tree builder skip the pixel clock mux's output as a net
 of one sink (CTS-0041), a cause not found. `flow/clock.tcl` reads its
 constraints with ideal clocks while it balances the tree; with the tool's
-tree builder the result is byte for byte the same with the clocks
+tree builder (branch `run-l`'s flow) the result is byte for byte the same with the clocks
 propagated first (run clock-04's control), but a tree built by any other
 means would be balanced on arrivals without clock slew or wire delay
 (0.7 to 1.1 ns short at the SRAM clock pins in clock-04).
