@@ -61,6 +61,10 @@ the distance from the central tap to each gate's registers (up to 2 mm, at
 branching. With final-07 that makes three recorded attempts at the cause of
 the clock misses, which therefore stay open in `signoff/pending` with
 their best figures (4.217 ns and 1.218 ns, final-20, not signed off).
+Also open, as a flow stage target: setup at global route is -1.03 ns on
+final-19 (at least +0.3 ns wanted, so that the routed ECO only finishes the
+repair), at the write-back registers behind the clamp prefix's last stage,
+which the ECO passes bring to 0.000 ns at sign-off (`signoff/pending`).
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
