@@ -65,6 +65,10 @@ Also open, as a flow stage target: setup at global route is -1.03 ns on
 final-19 (at least +0.3 ns wanted, so that the routed ECO only finishes the
 repair), at the write-back registers behind the clamp prefix's last stage,
 which the ECO passes bring to 0.000 ns at sign-off (`signoff/pending`).
+Run route-08 (branch `run-n`) routes the design repair's new nets before a
+bounded setup repair at global route and halves the miss (-0.49 ns, TNS
+-32.14 ns against -0.96 and -94.36 ns on the same clock stage); its route
+and ECO stages have not run.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
