@@ -69,8 +69,9 @@ Run route-08 (branch `run-n`) routes the design repair's new nets before a
 bounded setup repair at global route and halves the miss (-0.49 ns, TNS
 -32.14 ns against -0.96 and -94.36 ns on the same clock stage), and on
 its route stage setup reads -1.163 ns (TNS -13.616) at slow against
-final-20's -2.347 ns (-26.524), nominal extraction; its ECO passes were
-still running when this was written.
+final-20's -2.347 ns (-26.524), nominal extraction; after its ECO passes
+`func` setup and hold are met at every corner (hold +0.031 ns at fast,
+2,130 hold buffers), with no sign-off run yet.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
