@@ -71,7 +71,32 @@ bounded setup repair at global route and halves the miss (-0.49 ns, TNS
 its route stage setup reads -1.163 ns (TNS -13.616) at slow against
 final-20's -2.347 ns (-26.524), nominal extraction; after its ECO passes
 `func` setup and hold are met at every corner (hold +0.031 ns at fast,
-2,130 hold buffers), with no sign-off run yet.
+2,130 hold buffers). Its sign-off, run final-21, was stopped after
+`electrical` and `clocks` had failed: the six slews of final-20 (2.641 ns),
+the `pi_clk` port window at the chain-14 head latch (0.595 ns), and one
+clock-pin slew at typical (150.74 ps against 150). The causes were read and
+fixed on branch `run-o`: the ECO's port balancing read each register's
+late rising edge, while the head latch opens on the falling edge, which
+passes the `pi_clk` pad about 0.55 ns later; no stage measured slew on
+the extracted nets after the first ECO.
+
+Run final-22, a `make signoff` from a fresh clone of `e50b6ad` (branch
+`run-o`, with final-20's RTL and route-08's flow) with an empty `build/`,
+ended `SIGNOFF FAIL` with 28 checks passed (drc 3 of 3, LVS 22 of 22,
+`electrical` 28 of 28, `slack` 63 of 63, the `pi_clk` windows) and
+`clocks` failed on one item: in `shift` at slow the pixel input FIFO's
+registers stood 1.5193 ns after the `clk` mean (at most 1.5), behind the
+0.65 ns that the `pi_clk` balancing had given their gates for the head
+latch. Its figures are better than final-19's on every open target: `clk`
+2.967 to 4.181 ns at slow (skew 1.215 ns), 2,305 hold buffers, setup at
+global route -0.49 ns (its databases through routing are route-08's, byte
+for byte). The fix (`dfa64e4`: the clock stage reads the port registers by
+their active edge, so that the head latches move up their branch there,
+and a gate takes at most 0.45 ns in the ECO) was started on the branch at
+10:24 UTC on 25 December from the clock stage (run final-23; global route
+-0.35 ns, TNS -33.79). `main` keeps final-19's flow and RTL until a clean
+checkout of the branch signs off. `.ci/run` on a clean clone of
+`e50b6ad` with no HOME set ended with `7 passed, 0 failed` in 8 min 22 s.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
 8.574 mV and VSS 8.241 mV at 1.25 times full load (24 mV) on final-17 and
