@@ -87,7 +87,9 @@ ended `SIGNOFF FAIL` with 28 checks passed (drc 3 of 3, LVS 22 of 22,
 `clocks` failed on one item: in `shift` at slow the pixel input FIFO's
 registers stood 1.5193 ns after the `clk` mean (at most 1.5), behind the
 0.65 ns that the `pi_clk` balancing had given their gates for the head
-latch. Its figures are better than final-19's on every open target: `clk`
+latch. On its final netlist the scan flush (16 of 16 chains), the
+four-state reset check and the power ratios (11.44 % and 24.04 %) passed.
+Its figures are better than final-19's on every open target: `clk`
 2.967 to 4.181 ns at slow (skew 1.215 ns), 2,305 hold buffers, setup at
 global route -0.49 ns (its databases through routing are route-08's, byte
 for byte). The fix (`dfa64e4`: the clock stage reads the port registers by
