@@ -94,10 +94,17 @@ Its figures are better than final-19's on every open target: `clk`
 global route -0.49 ns (its databases through routing are route-08's, byte
 for byte). The fix (`dfa64e4`: the clock stage reads the port registers by
 their active edge, so that the head latches move up their branch there,
-and a gate takes at most 0.45 ns in the ECO) was started on the branch at
-10:24 UTC on 25 December from the clock stage (run final-23; global route
--0.35 ns, TNS -33.79). `main` keeps final-19's flow and RTL until a clean
-checkout of the branch signs off. `.ci/run` on a clean clone of
+and a gate takes at most 0.45 ns in the ECO) ran on the branch from the
+clock stage as run final-23 (global route -0.35 ns, TNS -33.79; `clk`
+3.022 to 4.208 ns at slow, skew 1.185 ns, 2,294 hold buffers): the head
+latches moved up their branch and the gates took 0.13 ns, but `signoff run
+--only clocks,electrical,slack` failed the same shift-mode window by more
+(1.6464 ns at the pixel input FIFO's enable registers), with `slack` and
+`electrical` passed. In shift mode the whole pixel tree, reached by `clk`
+through the `pi_clk` mux, sits about 1.5 ns behind the `clk` mean; the
+next step is an earlier `clk` tap for the mux's test-clock input, judged in
+shift mode at the clock stage. `main` keeps final-19's flow and RTL until a
+clean checkout of the branch signs off. `.ci/run` on a clean clone of
 `e50b6ad` with no HOME set ended with `7 passed, 0 failed` in 8 min 22 s.
 
 The hand-off IR drop is met: `make handoff_ir` with `d548214` gave VDD
