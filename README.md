@@ -101,9 +101,11 @@ latches moved up their branch and the gates took 0.13 ns, but `signoff run
 --only clocks,electrical,slack` failed the same shift-mode window by more
 (1.6464 ns at the pixel input FIFO's enable registers), with `slack` and
 `electrical` passed. In shift mode the whole pixel tree, reached by `clk`
-through the `pi_clk` mux, sits about 1.5 ns behind the `clk` mean; the
-next step is an earlier `clk` tap for the mux's test-clock input, judged in
-shift mode at the clock stage. `main` keeps final-19's flow and RTL until a
+through the `pi_clk` mux, sits about 1.5 ns behind the `clk` mean: the
+mux, an `sg13g2_mux2_2`, drives 0.5 pF over 1.3 mm (1.287 ns at slow), and
+the pixel tree has two more levels than the core tree. The next step is a
+strong buffer beside the mux's output and the pixel tree's shift-mode
+window judged at the clock stage. `main` keeps final-19's flow and RTL until a
 clean checkout of the branch signs off. `.ci/run` on a clean clone of
 `e50b6ad` with no HOME set ended with `7 passed, 0 failed` in 8 min 22 s.
 
