@@ -103,7 +103,8 @@ latches moved up their branch and the gates took 0.13 ns, but `signoff run
 `electrical` passed. In shift mode the whole pixel tree, reached by `clk`
 through the `pi_clk` mux, sits about 1.5 ns behind the `clk` mean: the
 mux, an `sg13g2_mux2_2`, drives 0.5 pF over 1.3 mm (1.287 ns at slow), and
-the pixel tree has two more levels than the core tree. The next step is a
+the pixel tree then has eleven levels where the core tree has seven
+balancing buffers and eight levels (2.06 ns more from the trunk's end). The next step is a
 strong buffer beside the mux's output and the pixel tree's shift-mode
 window judged at the clock stage. `main` keeps final-19's flow and RTL until a
 clean checkout of the branch signs off. `.ci/run` on a clean clone of
