@@ -143,17 +143,15 @@ Domain       Reset                       Release                               F
                                          rises (``mpe_reset_sync``)            ``clk`` cycles of the 32nd SPI edge
 ``pi_clk``   ``rst_n`` low, at once      two ``pi_clk`` edges after ``rst_n``  beats from the 8th rising edge of
                                          rises, in each ``pi_clk`` branch      ``pi_clk`` after ``rst_n`` rises
-SPI frame    ``rst_n`` low or            falling edge of ``spi_cs_n``          a frame whose ``spi_cs_n`` falls at
-             ``spi_cs_n`` high                                                 least 100 ns after ``rst_n`` rises
-TAP          ``rst_n`` low or            ``tap_trst_n`` and ``rst_n`` high,    the next Test-Logic-Reset exit
-             ``tap_trst_n`` low          in Test-Logic-Reset
+SPI frame    ``rst_n`` low or            falling edge of ``spi_cs_n``          as in Interface Specification,
+             ``spi_cs_n`` high                                                 section 5
+TAP          ``rst_n`` low or            two ``tap_tck`` edges after           as in Interface Specification,
+             ``tap_trst_n`` low          ``tap_trst_n`` and ``rst_n`` rise     section 5
 ============ =========================== ===================================== ==========================================
 
-``tap_trst_n`` is taken without a synchronizer, so it should be released
-with ``tap_tms`` high or ``tap_tck`` stopped. The TAP then stays in
-Test-Logic-Reset until the first edge with ``tap_tms`` low. The soft resets
-``CORE_RESET`` and ``PORT_RESET`` are register bits and need no board
-action. Beats are accepted again from the 8th rising edge of ``pi_clk``
+The release of the TAP reset follows Interface Specification, section 5.
+The soft resets ``CORE_RESET`` and ``PORT_RESET`` are register bits and
+need no board action. Beats are accepted again from the 8th rising edge of ``pi_clk``
 after the frame that clears the bit ends. In test mode every reset, the SPI
 and TAP ones included, follows ``rst_n``.
 
@@ -165,8 +163,8 @@ After power-up the board should proceed as follows:
 1. Hold ``rst_n`` low for at least 100 ns with ``clk`` and ``pi_clk``
    running, ``test_mode`` and ``scan_en`` at 0, and ``spi_cs_n`` high.
 2. Release ``rst_n``. ``irq``, ``bist_done`` and ``bist_fail`` are 0.
-3. Start the first SPI frame at least 100 ns after ``rst_n`` rises, and
-   program the chip as in section 5.
+3. Start the first SPI frame as Interface Specification, section 5,
+   allows after ``rst_n`` rises, and program the chip as in section 5.
 4. Send the first tile from the 8th rising edge of ``pi_clk`` after
    ``rst_n`` rises. A tile sent before the commit of section 5 runs the
    reset program, a square erosion of a 128 x 128 tile.
@@ -268,7 +266,8 @@ with a 4-bit instruction register that captures 0b0001, and every register
 shifts least significant bit first. The run is as follows:
 
 1. Reset the TAP, by ``tap_trst_n`` low or five cycles of ``tap_tck`` with
-   ``tap_tms`` high.
+   ``tap_tms`` high. The first two rising edges of ``tap_tck`` after
+   ``tap_trst_n`` rises are ignored.
 2. Load the instruction ``BIST_CTRL`` (0x8) and shift a 1 through its 1-bit
    data register. BIST starts at Update-DR, and ``bist_done`` falls.
 3. Wait for ``bist_done`` to rise, about 15,500 ``clk`` cycles (134 us).

@@ -78,7 +78,9 @@ registers may change while earlier tiles are still in the chip.
 A tile is loaded into a free tile buffer, or into the buffer whose result is
 draining when no buffer is free. A tile is dropped, and counted in
 ``TILES_DROPPED``, in the cases below. Its beats are discarded up to the next
-``pi_sot``.
+``pi_sot``. When both drop rows apply, only ``DROP_NO_BUFFER`` is set. A tile
+dropped while it loads into a draining buffer returns that buffer to its
+drain. Tiles lost to a reset or a BIST start are not counted.
 
 ========================= ===================================================
 Event bit                 Cause
@@ -93,7 +95,8 @@ Event bit                 Cause
 ``FRAMING``               ``pi_eol`` is missing on the last beat of a row or
                           appears on another beat, or ``pi_sot`` arrives
                           before the tile is complete. In the last case the
-                          new ``pi_sot`` starts a new tile.
+                          new ``pi_sot`` starts a new tile, which may take
+                          the dropped tile's buffer.
 ``OVERFLOW``              The input FIFO was full when a beat arrived. The
                           tile being loaded is dropped.
 ========================= ===================================================
@@ -110,8 +113,9 @@ waiting tile takes it, even if a ``pi_sot`` arrives in the same cycle.
 2.3 Processing order and the drop of a later tile
 -------------------------------------------------
 
-A loaded tile starts its program when the previous tile's program has ended
-and a buffer is free to hold its marker. A tile whose program is longer than
+A loaded tile starts its program when the previous tile's program has ended,
+the result draining from its own buffer, if any, has finished draining, and a
+buffer is free to hold its marker. A tile whose program is longer than
 the time to load the next tile still runs to its end. The next tile then
 waits, loaded, and the first tile whose ``pi_sot`` finds no buffer is
 dropped with ``DROP_NO_BUFFER``. With back-to-back full tiles that is the
@@ -247,7 +251,8 @@ n       Erosion, dilation,     Reconstruction
 6 to 8  (H + 1) n + 8          (H + 1) n
 ======= ====================== ======================
 
-Passes of one step follow each other after 3 idle cycles, and the first
+Passes follow each other after 3 idle cycles, within a step and from one
+step to the next, and the first
 read of a program comes 4 cycles after the tile's program starts.
 
 4. Registers
@@ -339,7 +344,8 @@ Bit       Name                  Set when
 1         ``DROP_NO_BUFFER``    a tile is dropped, section 2.2
 2         ``DROP_OVERTAKE``     a tile is dropped, section 2.2
 3         ``FRAMING``           a tile is dropped, section 2.2
-4         ``EXCESS``            beats arrive after a complete tile
+4         ``EXCESS``            the first beat without ``pi_sot`` after a
+                                complete tile
 5         ``PROGRAM_ERROR``     a commit finds the staged set invalid
 6         ``BIST_ABORT``        starting BIST drops a tile or a result
 7         ``OVERFLOW``          the input FIFO overflows
@@ -372,7 +378,7 @@ Reset           Effect
                 and results being sent are lost without an event, and the
                 output stops. Registers and counters keep their values.
 ``PORT_RESET``  While the bit is 1, both pixel ports and both FIFOs are held
-                in reset. A tile being loaded is dropped without an event,
+                in reset. A tile being loaded is lost without an event,
                 a result being sent is lost, and its buffer becomes free.
                 Tiles already loaded keep running, and results that finish
                 in the meantime wait and drain after the bit is cleared.
@@ -388,10 +394,12 @@ Reset           Effect
 After ``rst_n`` rises, and after ``spi_cs_n`` rises at the end of the frame
 that clears ``CORE_RESET`` or ``PORT_RESET``, beats are accepted from the
 8th rising edge of ``pi_clk``. The first SPI frame after ``rst_n`` rises is
-accepted when ``spi_cs_n`` falls at least 100 ns after ``rst_n`` rises. When
+accepted when ``spi_cs_n`` falls at least 100 ns and six ``clk`` cycles
+after ``rst_n`` rises. When
 ``rst_n`` rises in the middle of an SPI frame, the rest of that frame is
 ignored, and the next frame after ``spi_cs_n`` has been high for 100 ns is
-accepted.
+accepted. Beats without ``pi_sot`` that follow a reset or a BIST run are
+discarded without an event.
 
 6. Memory BIST and test access port
 ===================================
