@@ -164,12 +164,12 @@ reason = "A level that rises once the core side of the input port leaves reset. 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_pixel_in.u_fifo.entry[*]_reg"]
-reason = "Input FIFO words are written a cycle before the write pointer that covers them is published, and are read only behind the synchronized pointer."
+reason = "Input FIFO words are written on the same write-clock edge that publishes the write pointer covering them. The read side takes a word two read-clock edges after its first synchronizer stage first samples that pointer, so the word has been stable for two read periods."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_pixel_out.u_fifo.entry[*]_reg"]
-reason = "Output FIFO words are written a cycle before the write pointer that covers them is published, and are read only behind the synchronized pointer."
+reason = "Output FIFO words are written on the same write-clock edge that publishes the write pointer covering them. The read side takes a word two read-clock edges after its first synchronizer stage first samples that pointer, so the word has been stable for two read periods."
 
 [[crossing]]
 scheme = "qualified"
