@@ -201,8 +201,14 @@ $(BUILD)/metal_fill.gds: $(BUILD)/seal.gds
 $(BUILD)/final.gds: $(BUILD)/metal_fill.gds $(FLOW)/fill.py
 	$(call run_tool,fill,$(PYTHON_EXE) $(FLOW)/fill.py $< $@)
 
+# The hand-off parasitics must carry sign-off's corner scaling of resistance and capacitance
+$(BUILD)/final_views_check.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) $(ROOT)/scripts/check_views.py
+	@echo "views check: $@"
+	@python3 $(ROOT)/scripts/check_views.py $(BUILD) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
 final: $(BUILD)/final.odb
-views: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib)
+views: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib) $(BUILD)/final_views_check.txt
 views: $(BUILD)/final_abstract.lef $(BUILD)/final_netlist.v $(foreach mode,$(MODES),$(BUILD)/final_$(mode).sdc) $(BUILD)/pad_map_check.txt
 gds:   $(BUILD)/final.gds
 
@@ -263,6 +269,11 @@ $(BUILD)/route_report.txt: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/clock_report.tcl $
 	  cat $(BUILD)/$(FINAL_FROM)_report_$${mode}_$$corner.txt >> $@; \
 	done
 	@grep -h -A10 "^mode" $@ | grep -v "^\[\|^--"
+	@targets=$$(grep -c "^  clock target clk .*: \(PASS\|FAIL\)$$" $@); \
+	if [ "$$targets" -ne 3 ] || grep -q "^  clock target clk .*: FAIL$$" $@; then \
+	  echo "route report: clk insertion or skew target missed, or not judged at every corner"; \
+	  mv $@ $@.failed; exit 1; \
+	fi
 
 route_report: $(BUILD)/route_report.txt
 
