@@ -80,14 +80,17 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Rebuilds through the filled GDS, runs every check, then the project's own scripts on the final netlist
+# Rebuilds through the filled GDS, runs every check, then the project's own scripts on the final netlist and
+# the clock targets on the routed database. Every step runs, and any failure fails the whole.
 signoff:
-	$(FLOW) gds views route_report
+	$(FLOW) gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_flush || status=1; \
 	scripts/reset_xcheck.sh $(BUILD)/xcheck_final $(BUILD)/final.v || status=1; \
 	scripts/power_ratio.sh $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final_typ.spef || status=1; \
+	$(FLOW) route_report || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
 
 clean:

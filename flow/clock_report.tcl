@@ -11,15 +11,17 @@ open_stage $stage [list $corner]
 set ::clock_tree_built 1
 read_mode $mode
 
-# Routed stages are extracted with the kit's nominal rules at every corner
+# Routed stages are extracted with resistance and capacitance scaled to the corner, as sign-off extracts
 if {$stage eq "clock"} {
   estimate_parasitics -placement
   set parasitics "placement parasitics"
 } else {
+  set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
   write_spef $build/${stage}_report_$corner.spef
   read_spef $build/${stage}_report_$corner.spef
-  set parasitics "extracted parasitics (nominal rules)"
+  set parasitics "extracted parasitics (nominal rules x $scale)"
 }
 
 set report $build/${stage}_report_${mode}_$corner.txt
@@ -81,9 +83,23 @@ if {$mode eq "func"} {
     set latencies [lsort -real $latencies]
     set count [llength $latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
+    set skew [expr {[lindex $latencies end] - [lindex $latencies 0]}]
     puts $out [format "  %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $clock $count [lindex $latencies 0] [lindex $latencies end] \
-                 $mean [expr {[lindex $latencies end] - [lindex $latencies 0]}] $slew]
+                 $mean $skew $slew]
+    if {$clock eq "clk"} {
+      set clk_insertion [lindex $latencies end]
+      set clk_skew $skew
+    }
   }
+}
+
+# Core clock targets of the Specification, section 9, judged on routed stages
+set insertion_limit 3.5
+set skew_limit 0.7
+if {$mode eq "func" && $stage ne "clock"} {
+  set verdict [expr {$clk_insertion <= $insertion_limit && $clk_skew <= $skew_limit ? "PASS" : "FAIL"}]
+  puts $out [format "  clock target clk %-5s insertion %.3f ns (at most %.1f), skew %.3f ns (at most %.1f): %s" \
+               $corner $clk_insertion $insertion_limit $clk_skew $skew_limit $verdict]
 }
 
 # Insertion per branch of clk, the latest ten and the earliest five by their mean, and every macro
