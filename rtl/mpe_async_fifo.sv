@@ -12,9 +12,11 @@ module mpe_async_fifo #(
   input  logic             write_en,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
+  output logic             write_empty,
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear,
   input  logic             read_en,
   output logic [WIDTH-1:0] read_data,
   output logic             read_empty
@@ -51,6 +53,7 @@ module mpe_async_fifo #(
 
   // Full compares against the count that includes the staged word
   assign write_full   = to_gray(write_count) == {~read_gray_synced[INDEX:INDEX-1], read_gray_synced[INDEX-2:0]};
+  assign write_empty  = to_gray(write_count) == read_gray_synced;
   assign write_accept = write_en && !write_full;
 
   // A word is staged for one cycle so that the entry's clock gate gets its
@@ -120,11 +123,17 @@ module mpe_async_fifo #(
   assign load            = read_en || !out_valid;
   assign read_count_next = read_count + (INDEX+1)'(available);
 
-  // Output register, cleared while the FIFO is empty
+  // Output register, cleared while the FIFO is empty. A clear discards one
+  // word a cycle, so the pointers stay in step and only rst_n resets them.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_count <= '0;
       read_gray  <= '0;
+      out_valid  <= 1'b0;
+      read_data  <= '0;
+    end else if (read_clear) begin
+      read_count <= read_count_next;
+      read_gray  <= to_gray(read_count_next);
       out_valid  <= 1'b0;
       read_data  <= '0;
     end else if (load) begin

@@ -81,6 +81,8 @@ module mpe_core (
   logic core_reset;
   logic port_reset;
   logic bist_active;
+  logic port_hold;
+  logic pi_clear;
 
   // These sources feed synchronizers only, so a short pulse while one hold
   // ends and another starts cannot release any logic. In test mode they are
@@ -114,10 +116,28 @@ module mpe_core (
 
   mpe_reset_sync u_pi_reset (
     .clk        (pi_clk_root),
-    .arst_n     (port_arst_n),
+    .arst_n     (rst_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_n      (pi_rst_n)
+  );
+
+  // Soft holds of the pixel ports. The pi_clk side takes them as a
+  // synchronous clear, so that its outputs change only on pi_clk. A hold
+  // lasts at least one SPI frame, long enough for both FIFOs to empty.
+  always_ff @(posedge clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      port_hold <= 1'b0;
+    end else begin
+      port_hold <= !test_mode && (core_reset || port_reset || bist_active);
+    end
+  end
+
+  mpe_sync u_pi_hold_sync (
+    .clk   (pi_clk_root),
+    .rst_n (pi_rst_n),
+    .d     (port_hold),
+    .q     (pi_clear)
   );
 
   // --------------------------------------------------------------------------
@@ -131,17 +151,20 @@ module mpe_core (
   logic        out_push;
   logic [18:0] out_beat;
   logic        out_tile_sent;
+  logic        out_busy;
 
   mpe_pixel_in u_pixel_in (
     .scan_en     (scan_en),
     .pi_clk      (pi_clk_root),
     .pi_rst_n    (pi_rst_n),
+    .pi_clear    (pi_clear),
     .pi_data     (pi_data),
     .pi_valid    (pi_valid),
     .pi_sot      (pi_sot),
     .pi_eol      (pi_eol),
     .clk         (clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (reg_rst_n),
+    .clear       (!port_rst_n),
     .in_empty    (in_empty),
     .in_beat     (in_beat),
     .in_pop      (in_pop),
@@ -151,13 +174,16 @@ module mpe_core (
   mpe_pixel_out u_pixel_out (
     .scan_en       (scan_en),
     .clk           (clk),
-    .rst_n         (port_rst_n),
+    .rst_n         (reg_rst_n),
+    .clear         (!port_rst_n),
     .out_full      (out_full),
     .out_push      (out_push),
     .out_beat      (out_beat),
     .out_tile_sent (out_tile_sent),
+    .out_busy      (out_busy),
     .pi_clk        (pi_clk_root),
     .pi_rst_n      (pi_rst_n),
+    .pi_clear      (pi_clear),
     .po_data       (po_data),
     .po_valid      (po_valid),
     .po_sot        (po_sot),
@@ -202,6 +228,7 @@ module mpe_core (
   logic         st_loading;
   logic         st_running;
   logic         st_draining;
+  logic         result_sending;
   logic         st_waiting;
   logic         st_result_waits;
   logic         pass_end;
@@ -279,6 +306,9 @@ module mpe_core (
     .bist_fail         (buffer_fail)
   );
 
+  // A result counts as draining until its last beat has left the chip
+  assign result_sending = st_draining || out_busy;
+
   mpe_pass_engine u_pass_engine (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -351,7 +381,7 @@ module mpe_core (
     .port_reset        (port_reset),
     .st_loading        (st_loading),
     .st_running        (st_running),
-    .st_draining       (st_draining),
+    .st_draining       (result_sending),
     .st_bist           (bist_active),
     .st_waiting        (st_waiting),
     .st_result_waits   (st_result_waits),
@@ -378,7 +408,7 @@ module mpe_core (
   logic [11:0] bist_fail_bits;
   logic        tile_busy;
 
-  assign tile_busy = st_loading || st_running || st_draining || st_waiting || st_result_waits;
+  assign tile_busy = st_loading || st_running || result_sending || st_waiting || st_result_waits;
 
   mpe_tap u_tap (
     .tap_tck           (tap_clk_root),

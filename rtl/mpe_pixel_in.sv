@@ -7,6 +7,7 @@ module mpe_pixel_in (
 
   input  logic        pi_clk,
   input  logic        pi_rst_n,
+  input  logic        pi_clear,
   input  logic [15:0] pi_data,
   input  logic        pi_valid,
   input  logic        pi_sot,
@@ -14,6 +15,7 @@ module mpe_pixel_in (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   output logic        in_empty,
   output logic [17:0] in_beat,
   input  logic        in_pop,
@@ -30,7 +32,7 @@ module mpe_pixel_in (
     if (!rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
+      core_ready <= !clear;
     end
   end
 
@@ -51,6 +53,11 @@ module mpe_pixel_in (
 
   always_ff @(posedge pi_clk or negedge pi_rst_n) begin
     if (!pi_rst_n) begin
+      data_q  <= '0;
+      valid_q <= 1'b0;
+      sot_q   <= 1'b0;
+      eol_q   <= 1'b0;
+    end else if (pi_clear) begin
       data_q  <= '0;
       valid_q <= 1'b0;
       sot_q   <= 1'b0;
@@ -77,8 +84,10 @@ module mpe_pixel_in (
     .write_en    (valid_q),
     .write_data  ({sot_q, eol_q, data_q}),
     .write_full  (full),
+    .write_empty (),
     .read_clk    (clk),
     .read_rst_n  (rst_n),
+    .read_clear  (clear),
     .read_en     (in_pop),
     .read_data   (in_beat),
     .read_empty  (in_empty)

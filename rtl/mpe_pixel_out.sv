@@ -7,13 +7,16 @@ module mpe_pixel_out (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   output logic        out_full,
   input  logic        out_push,
   input  logic [18:0] out_beat,
   output logic        out_tile_sent,
+  output logic        out_busy,
 
   input  logic        pi_clk,
   input  logic        pi_rst_n,
+  input  logic        pi_clear,
   output logic [15:0] po_data,
   output logic        po_valid,
   output logic        po_sot,
@@ -25,17 +28,31 @@ module mpe_pixel_out (
   // --------------------------------------------------------------------------
   logic ready;
   logic full;
+  logic empty_written;
+  logic pi_clear_synced;
 
-  // Reads as full while the port is in reset, so that results wait
+  mpe_sync u_clear_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pi_clear),
+    .q     (pi_clear_synced)
+  );
+
+  // Reads as full while the port is held and until the pi_clk side has left
+  // its clear, so that no beat of a waiting result is discarded there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= 1'b1;
+      ready <= !clear && !pi_clear_synced;
     end
   end
 
   assign out_full = full || !ready;
+
+  // A beat is still on its way out until the read side has taken the last
+  // word. That word then leaves before any later hold can reach pi_clk.
+  assign out_busy = !clear && (out_push || !empty_written);
 
   // --------------------------------------------------------------------------
   // FIFO, its output register drives the pins
@@ -52,8 +69,10 @@ module mpe_pixel_out (
     .write_en    (out_push),
     .write_data  (out_beat),
     .write_full  (full),
+    .write_empty (empty_written),
     .read_clk    (pi_clk),
     .read_rst_n  (pi_rst_n),
+    .read_clear  (pi_clear),
     .read_en     (1'b1),
     .read_data   (beat),
     .read_empty  (empty)

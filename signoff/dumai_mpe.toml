@@ -96,9 +96,9 @@ modes  = ["shift"]
 reason = "Test mode hands every reset, the synchronizers' included, straight to rst_n through the test muxes, so that the tester controls it. The tester holds rst_n high through shift and capture and asserts or releases it only with clk stopped, so no flop sees its release near a clock edge; the SDC bounds the release by a maximum delay of one core period."
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_core.u_regfile.core_reset_reg", "u_core.u_regfile.port_reset_reg", "u_core.u_bist.bist_active_reg"]
-reason = "CORE_RESET, PORT_RESET and a running BIST hold the pi_clk side of the pixel ports through its own reset synchronizer, which releases on pi_clk."
+scheme = "synchroniser"
+from   = ["u_core.port_hold_reg", "u_core.u_pi_hold_sync.q_reg"]
+reason = "CORE_RESET, PORT_RESET and a running BIST are gathered in one core flop, whose level crosses to pi_clk through two flops and clears the pi_clk side of the pixel ports synchronously, so the po_ outputs change only on pi_clk. The synchronized level returns to clk through two more flops, and the output FIFO takes no word until it has fallen there, so a result sent after the hold is never discarded on the pi_clk side."
 
 # ----------------------------------------------------------------------------
 # Crossings: flags, toggles and Gray pointers
