@@ -16,7 +16,7 @@ module mpe_buffer_switch (
   input  logic [255:0]   act_steps,
 
   input  logic           in_empty,
-  input  logic [17:0]    in_beat,
+  input  logic [18:0]    in_beat,
   output logic           in_pop,
   input  logic           in_overflow,
 
@@ -180,7 +180,6 @@ module mpe_buffer_switch (
     .in_empty      (in_empty),
     .in_beat       (in_beat),
     .in_pop        (in_pop),
-    .in_overflow   (in_overflow),
     .act_width     (act_width),
     .act_height    (act_height),
     .tile_detect   (tile_detect),

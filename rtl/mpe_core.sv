@@ -124,7 +124,7 @@ module mpe_core (
   // Pixel ports
   // --------------------------------------------------------------------------
   logic        in_empty;
-  logic [17:0] in_beat;
+  logic [18:0] in_beat;
   logic        in_pop;
   logic        in_overflow;
   logic        out_full;

@@ -15,7 +15,7 @@ module mpe_pixel_in (
   input  logic        clk,
   input  logic        rst_n,
   output logic        in_empty,
-  output logic [17:0] in_beat,
+  output logic [18:0] in_beat,
   input  logic        in_pop,
   output logic        in_overflow
 );
@@ -64,18 +64,46 @@ module mpe_pixel_in (
   end
 
   // --------------------------------------------------------------------------
+  // Loss record
+  // --------------------------------------------------------------------------
+  // Beats that find the FIFO full are lost. The next write is a record of the
+  // pi_sot beats lost, in place of a beat, so that the core drops the tile it
+  // is loading at the place of the loss and counts the tiles that never began.
+  logic        full;
+  logic        gap;
+  logic [15:0] lost_tiles;
+  logic [15:0] record_count;
+  logic        write_en;
+  logic [18:0] write_word;
+
+  assign record_count = lost_tiles + 16'(valid_q && sot_q);
+  assign write_en     = valid_q || gap;
+  assign write_word   = gap ? {1'b1, 2'b00, record_count} : {1'b0, sot_q, eol_q, data_q};
+
+  always_ff @(posedge pi_clk or negedge pi_rst_n) begin
+    if (!pi_rst_n) begin
+      gap        <= 1'b0;
+      lost_tiles <= '0;
+    end else if (gap && !full) begin
+      gap        <= 1'b0;
+      lost_tiles <= '0;
+    end else if (valid_q && full) begin
+      gap        <= 1'b1;
+      lost_tiles <= record_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // FIFO
   // --------------------------------------------------------------------------
-  logic full;
-
   mpe_async_fifo #(
-    .WIDTH (18)
+    .WIDTH (19)
   ) u_fifo (
     .scan_en     (scan_en),
     .write_clk   (pi_clk),
     .write_rst_n (pi_rst_n),
-    .write_en    (valid_q),
-    .write_data  ({sot_q, eol_q, data_q}),
+    .write_en    (write_en),
+    .write_data  (write_word),
     .write_full  (full),
     .read_clk    (clk),
     .read_rst_n  (rst_n),
