@@ -369,6 +369,17 @@ class mpe_bench;
     return id;
   endfunction
 
+  // Beats that all carry pi_sot and no pi_eol, so that each one starts a
+  // tile that the next one breaks
+  function void push_sot_run(int beats);
+    beat_t beat;
+    for (int k = 0; k < beats; k++) begin
+      beat = '{valid: 1'b1, sot: 1'b1, eol: 1'b0, data: 16'(gap_source.next()), tile: -1,
+               first: 1'b0, last: 1'b0};
+      camera.push_back(beat);
+    end
+  endfunction
+
   task align_camera();
     @(posedge pins.pi_clk);
     #(1.0);
@@ -536,6 +547,45 @@ class mpe_bench;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Output timing
+  // --------------------------------------------------------------------------
+  // The models carry no cell delays, so an output launched by pi_clk changes
+  // in the time step of its rising edge, and a later change was launched by
+  // another clock. A clk edge within the window of a pi_clk edge goes unseen.
+  localparam real PO_CHANGE_WINDOW = 0.5;
+
+  realtime pi_rise_time     = 0.0;
+  realtime pi_fall_time     = 0.0;
+  int      po_timing_errors = 0;
+
+  task pi_edge_loop();
+    forever begin
+      @(pins.pi_clk);
+      if (pins.pi_clk === 1'b1) pi_rise_time = $realtime;
+      else pi_fall_time = $realtime;
+    end
+  endtask
+
+  // A change may be seen before pi_edge_loop has taken the edge of the same
+  // time step. pi_clk is then high while the last fall is newer than the
+  // last rise, so the rise is the current one.
+  task po_timing_loop();
+    real since;
+    forever begin
+      @(pins.po_valid or pins.po_data or pins.po_sot or pins.po_eol);
+      if (!reset_seen || !pins.rst_n) continue;
+      since = $realtime - pi_rise_time;
+      if (pins.pi_clk === 1'b1 && pi_fall_time > pi_rise_time) since = 0.0;
+      if (since > PO_CHANGE_WINDOW) begin
+        po_timing_errors++;
+        if (po_timing_errors <= 10)
+          fail($sformatf("po_* changed %0.3f ns after the rising edge of pi_clk to %b %b %b %h",
+                         since, pins.po_valid, pins.po_sot, pins.po_eol, pins.po_data));
+      end
+    end
+  endtask
+
   int po_clk_errors = 0;
 
   // po_clk is compared with pi_clk in both phases of every 64th cycle; sparse
@@ -674,6 +724,14 @@ class mpe_bench;
 
   function void lose_current_result();
     current_may_stop = 1'b1;
+  endfunction
+
+  // A reset or BIST start that must stop a result is judged only if the
+  // result was still leaving on consecutive cycles
+  function void check_streaming(realtime moment, string where);
+    if (last_beat_time < moment - 1.5 * pi_period())
+      fail($sformatf("bench schedule: no result streaming at %s, last beat at %t", where,
+                     last_beat_time));
   endfunction
 
   function int pending_results();
@@ -1526,6 +1584,7 @@ class mpe_bench;
     check_counters("size changes");
 
     two_waiting_tiles(source);
+    marker_before_first_beat(source);
   endtask
 
   // Three full tiles of one pass each arrive back to back, so each result
@@ -1619,6 +1678,85 @@ class mpe_bench;
     check_counters("two waiting tiles");
   endtask
 
+  // A (128 x 32, sixteen passes) runs while B (128 x 8, one pass) loads into
+  // the third buffer and waits for a marker. When A's program ends, B takes
+  // A's mask buffer for its marker and runs at once, before A's result has
+  // drained. C (96 x 8) arrives around the end of A's program. It finds all
+  // three buffers held before that end (DROP_NO_BUFFER), and after it only
+  // A's draining buffer, which a narrower tile may not take (DROP_OVERTAKE).
+  // Offsets count pi_clk cycles from the estimated end, and near it either
+  // event is accepted.
+  localparam int MARKER_END_LATENCY = 4;
+  localparam int MARKER_NEAR_END    = 1;
+
+  task marker_before_first_beat(prng source);
+    tile_set     long_set;
+    tile_set     short_set;
+    tile_set     narrow_set;
+    int          offsets[5] = '{-3, -1, 0, 1, 3};
+    int          errors_before;
+    int          a;
+    int          b;
+    int          c;
+    realtime     program_end;
+    real         gap;
+    string       where;
+    logic [15:0] value;
+
+    long_set = new(128, 32);
+    long_set.add(step(ERODE, SQUARE, MASK));
+    for (int i = 1; i < 16; i++) long_set.add(step(DILATE, (i % 2 == 0) ? HEX : SQUARE, MARKER));
+    short_set = new(128, 8);
+    short_set.add(step(DILATE, SQUARE, MASK));
+    narrow_set = new(96, 8);
+    narrow_set.add(step(DILATE, HEX, MASK));
+
+    foreach (offsets[k]) begin
+      where         = $sformatf("C %0d pi_clk cycles from the end of A", offsets[k]);
+      errors_before = errors;
+      commit_set(long_set);
+      stage_set(short_set);
+      align_camera();
+      a           = push_tile(natural_image(source, 128, 32));
+      b           = push_tile(natural_image(source, 128, 8));
+      program_end = planned_sot_time[a] + 2047.0 * pi_period() +
+                    real'(program_time(128, 32, 16) + MARKER_END_LATENCY) * clk_period;
+      push_idle_until(program_end + real'(offsets[k]) * pi_period());
+      c = push_tile(natural_image(source, 96, 8));
+      void'(expect_tile(a, sent_tiles[a], long_set, {"A, ", where}));
+      void'(expect_tile(b, sent_tiles[b], short_set, {"B, ", where}));
+      exp_dropped++;
+      if (offsets[k] < -MARKER_NEAR_END) exp_events[EV_DROP_NO_BUFFER] = 1'b1;
+      else if (offsets[k] > MARKER_NEAR_END) exp_events[EV_DROP_OVERTAKE] = 1'b1;
+      else maybe_events |= (16'h0001 << EV_DROP_NO_BUFFER) | (16'h0001 << EV_DROP_OVERTAKE);
+
+      spi_write_at((planned_sot_time[a] + planned_sot_time[b]) / 2.0, REG_COMMIT, 16'h0001);
+      committed();
+      stage_set(narrow_set);
+      spi_write_at(planned_sot_time[b] + 300.0 * pi_period(), REG_COMMIT, 16'h0001);
+      committed();
+
+      // B has run and its result waits while A's drains
+      wait_until(planned_sot_time[c] + 2000.0);
+      check_status(16'h0037, 16'h0024, where);
+      wait_results();
+      if (result_last_time.exists(a) && result_first_time.exists(b)) begin
+        gap = (result_first_time[b] - result_last_time[a]) / pi_period();
+        note($sformatf("%s: B's result %0.1f cycles after A's", where, gap));
+        if (gap > 16.0) fail($sformatf("%s: B's result starts %0.1f cycles after A's", where, gap));
+      end
+      check_counters(where);
+
+      // Counts of a failed offset are taken over, so that it alone is reported
+      if (errors > errors_before) begin
+        spi_read(REG_TILES_DONE, value);
+        exp_done = int'(value);
+        spi_read(REG_TILES_DROPPED, value);
+        exp_dropped = int'(value);
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // commit: registers, program errors, commits while tiles stream
   // --------------------------------------------------------------------------
@@ -1699,6 +1837,34 @@ class mpe_bench;
     expect_register(REG_IRQ_MASK, 16'h0122, "IRQ_MASK after a frame of 40 edges");
     spi_frame(1'b0, REG_ID, 16'h0000, value, 36);
     if (value !== CHIP_ID) fail($sformatf("ID reads %04h in a frame of 36 edges", value));
+
+    // Frames while clk is stopped: every read returns 0, and one write
+    // takes effect once clk runs again, whether a read follows or precedes it
+    spi_write(REG_WIDTH, 16'h0055);
+    staged_width = 85;
+    expect_register(REG_WIDTH, 16'h0055, "WIDTH before clk stops");
+    stop_clk();
+    expect_register(REG_ID, 16'h0000, "ID with clk stopped");
+    expect_register(REG_IRQ_MASK, 16'h0000, "IRQ_MASK with clk stopped");
+    expect_register(REG_WIDTH, 16'h0000, "WIDTH with clk stopped");
+    expect_register(REG_CONFIG, 16'h0000, "CONFIG with clk stopped");
+    start_clk();
+    expect_register(REG_WIDTH, 16'h0055, "WIDTH after clk restarts");
+
+    stop_clk();
+    spi_write(REG_IRQ_MASK, 16'h0136);
+    expect_register(REG_ID, 16'h0000, "ID read after a write with clk stopped");
+    start_clk();
+    irq_mask = 16'h0136;
+    expect_register(REG_IRQ_MASK, 16'h0136, "IRQ_MASK written with clk stopped, then a read");
+
+    stop_clk();
+    expect_register(REG_ID, 16'h0000, "ID read before a write with clk stopped");
+    spi_write(REG_IRQ_MASK, 16'h0149);
+    start_clk();
+    irq_mask = 16'h0149;
+    expect_register(REG_IRQ_MASK, 16'h0149, "IRQ_MASK written with clk stopped after a read");
+    expect_register(REG_ID, CHIP_ID, "ID after clk restarts");
 
     // Invalid sets leave the active set as it was
     base = new(48, 6);
@@ -1868,6 +2034,17 @@ class mpe_bench;
     check_counters("commit");
   endtask
 
+  // clk stops at its next low phase
+  task stop_clk();
+    pins.clk_hold = 1'b1;
+    #(2.0 * clk_period);
+  endtask
+
+  task start_clk();
+    pins.clk_hold = 1'b0;
+    #(10.0 * clk_period);
+  endtask
+
   task check_active(tile_set setup, string where, int steps = 16);
     expect_register(REG_ACTIVE_WIDTH, 16'(setup.width), {where, ", ACTIVE_WIDTH"});
     expect_register(REG_ACTIVE_HEIGHT, 16'(setup.height), {where, ", ACTIVE_HEIGHT"});
@@ -1885,6 +2062,7 @@ class mpe_bench;
     tile_set     setup;
     model_result outcome;
     int          id;
+    int          sot_run_beats[2] = '{40, 79};
 
     source = new(32'h0008_8008);
     setup  = new(16, 8);
@@ -1972,6 +2150,25 @@ class mpe_bench;
     wait_results();
     check_passes(outcome, "overflow");
     check_counters("overflow");
+
+    // pi_sot on every beat at the full camera rate: each beat drops the tile
+    // of the beat before with FRAMING, the input FIFO never overflows, and
+    // the complete tile after one idle cycle is taken
+    setup = new(16, 1);
+    setup.add(step(ERODE, SQUARE, MASK));
+    commit_set(setup);
+    foreach (sot_run_beats[k]) begin
+      string where;
+      where = $sformatf("%0d beats with pi_sot", sot_run_beats[k]);
+      align_camera();
+      push_sot_run(sot_run_beats[k]);
+      repeat (sot_run_beats[k]) expect_drop(EV_FRAMING);
+      push_idle(1);
+      outcome = send(natural_image(source, 16, 1), {"tile after ", where});
+      wait_results(50.0);
+      check_passes(outcome, where);
+      check_counters(where);
+    end
 
     // 65 rows for a height of 64
     setup = new(16, 64);
@@ -2197,6 +2394,8 @@ class mpe_bench;
     fork
       spi_write_at(effect, REG_CONTROL, 16'h0001);
       begin
+        wait_until(effect);
+        check_streaming(effect, "CORE_RESET");
         wait_until(effect + 5.0 * clk_period);
         lose_current_result();
         expected.delete();
@@ -2237,6 +2436,8 @@ class mpe_bench;
     fork
       spi_write_at(effect, REG_CONTROL, 16'h0002);
       begin
+        wait_until(effect);
+        check_streaming(effect, "PORT_RESET");
         wait_until(effect + 5.0 * clk_period);
         lose_current_result();
         #(8.0 * pi_period());
@@ -2629,6 +2830,7 @@ class mpe_bench;
     bist_finished = 1'b0;
     tap_dr(1, 32'h1, value);
     start = tap_update_time;
+    check_streaming(start, "BIST start mid-tile");
     lose_current_result();
     expected.delete();
     #(1000.0);
@@ -2655,6 +2857,8 @@ class mpe_bench;
     exp_events[EV_BIST_ABORT] = 1'b1;
     check_events("after BIST mid-tile");
 
+    bist_at_result_end(source);
+
     // rst_n during BIST, with the TAP in Shift-DR: the run is lost, the TAP
     // returns to Test-Logic-Reset and the chip works on
     tap_instruction(IR_BIST_CTRL);
@@ -2679,6 +2883,66 @@ class mpe_bench;
     wait_results();
     check_passes(outcome, "after rst_n during BIST");
     check_counters("after rst_n during BIST");
+  endtask
+
+  // BIST started through the TAP while the last beats of a 64 x 4 result
+  // leave: the result is lost and sets BIST_ABORT. A start once the last beat
+  // has left loses nothing and sets no event. Update-DR comes five tap_tck
+  // cycles after the scan starts.
+  task bist_at_result_end(prng source);
+    tile_set     setup;
+    logic [31:0] value;
+    logic [15:0] status;
+    realtime     start;
+    int          beats;
+    int          update_beats[3] = '{108, 114, 0};
+    int          id;
+    string       where;
+
+    setup = new(64, 4);
+    setup.add(step(ERODE, SQUARE, MASK));
+    commit_set(setup);
+    beats = 4 * 32;
+    foreach (update_beats[k]) begin
+      where = (update_beats[k] > 0) ? $sformatf("BIST_CTRL update at result beat %0d of %0d",
+                                                update_beats[k], beats)
+                                    : "BIST_CTRL update after the last result beat";
+      tap_instruction(IR_BIST_CTRL);
+      align_camera();
+      id = next_tile;
+      void'(send(natural_image(source, 64, 4), where));
+      if (update_beats[k] > 0) begin
+        while (!result_first_time.exists(id)) #(pi_half());
+        wait_until(result_first_time[id] + real'(update_beats[k] - 1) * pi_period() -
+                   5.0 * 2.0 * TCK_HALF);
+      end else begin
+        wait_results();
+      end
+      bist_finished = 1'b0;
+      tap_dr(1, 32'h1, value);
+      start = tap_update_time;
+      if (update_beats[k] > 0) begin
+        check_streaming(start, where);
+        lose_current_result();
+        #(1000.0);
+        output_forbidden = 1'b1;
+        note($sformatf("%s: %0d of %0d beats out", where, current_beat, beats));
+        if (result_last_time.exists(id))
+          fail($sformatf("%s: the result left whole", where));
+        exp_events[EV_BIST_ABORT] = 1'b1;
+      end
+      wait_bist(start, where);
+      output_forbidden = 1'b0;
+      if (update_beats[k] > 0) begin
+        expect_register(REG_TILES_DONE, 16'(exp_done), {"TILES_DONE after ", where});
+        spi_read(REG_TILES_DROPPED, status);
+        if (int'(status) < exp_dropped || int'(status) > exp_dropped + 1)
+          fail($sformatf("%s: TILES_DROPPED is %0d, expected %0d or %0d", where, status,
+                         exp_dropped, exp_dropped + 1));
+        exp_dropped = int'(status);
+      end
+      check_counters({"after ", where});
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2895,6 +3159,8 @@ class mpe_bench;
       camera_loop();
       monitor_loop();
       po_clk_loop();
+      pi_edge_loop();
+      po_timing_loop();
       background_loop();
       bist_done_loop();
       watchdog();
