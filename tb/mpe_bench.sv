@@ -2062,7 +2062,6 @@ class mpe_bench;
     tile_set     setup;
     model_result outcome;
     int          id;
-    int          sot_run_beats[2] = '{40, 79};
 
     source = new(32'h0008_8008);
     setup  = new(16, 8);
@@ -2151,25 +2150,6 @@ class mpe_bench;
     check_passes(outcome, "overflow");
     check_counters("overflow");
 
-    // pi_sot on every beat at the full camera rate: each beat drops the tile
-    // of the beat before with FRAMING, the input FIFO never overflows, and
-    // the complete tile after one idle cycle is taken
-    setup = new(16, 1);
-    setup.add(step(ERODE, SQUARE, MASK));
-    commit_set(setup);
-    foreach (sot_run_beats[k]) begin
-      string where;
-      where = $sformatf("%0d beats with pi_sot", sot_run_beats[k]);
-      align_camera();
-      push_sot_run(sot_run_beats[k]);
-      repeat (sot_run_beats[k]) expect_drop(EV_FRAMING);
-      push_idle(1);
-      outcome = send(natural_image(source, 16, 1), {"tile after ", where});
-      wait_results(50.0);
-      check_passes(outcome, where);
-      check_counters(where);
-    end
-
     // 65 rows for a height of 64
     setup = new(16, 64);
     setup.add(step(GRADIENT, HEX, MASK));
@@ -2214,6 +2194,32 @@ class mpe_bench;
     check_counters("odd widths");
 
     drop_in_draining_buffer(source);
+    sot_on_every_beat(source);
+  endtask
+
+  // pi_sot on every beat at the full camera rate: each beat drops the tile
+  // of the beat before with FRAMING, the input FIFO never overflows, and the
+  // complete tile after one idle cycle is taken
+  task sot_on_every_beat(prng source);
+    tile_set     setup;
+    model_result outcome;
+    int          run_beats[2] = '{40, 79};
+    string       where;
+
+    setup = new(16, 1);
+    setup.add(step(ERODE, SQUARE, MASK));
+    commit_set(setup);
+    foreach (run_beats[k]) begin
+      where = $sformatf("%0d beats with pi_sot", run_beats[k]);
+      align_camera();
+      push_sot_run(run_beats[k]);
+      repeat (run_beats[k]) expect_drop(EV_FRAMING);
+      push_idle(1);
+      outcome = send(natural_image(source, 16, 1), {"tile after ", where});
+      wait_results(50.0);
+      check_passes(outcome, where);
+      check_counters(where);
+    end
   endtask
 
   // P (eight passes) drains from its marker while Q (sixteen passes) holds
