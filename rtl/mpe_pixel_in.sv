@@ -91,7 +91,7 @@ module mpe_pixel_in (
     if (!pi_rst_n) begin
       gap        <= 1'b0;
       lost_tiles <= '0;
-    end else if (gap && !full) begin
+    end else if (pi_clear || (gap && !full)) begin
       gap        <= 1'b0;
       lost_tiles <= '0;
     end else if (valid_q && full) begin
