@@ -40,13 +40,18 @@ module mpe_spi_target (
   logic        command_edge;
   logic        data_edge;
   logic        request_write;
-  logic        request_toggle;
-  logic        ack_synced;
-  logic        acked;
+  logic        request_issued;
+  logic        write_request;
+  logic        read_request;
+  logic        write_ack_synced;
+  logic        read_ack_synced;
+  logic        write_waiting;
+  logic        read_waiting;
 
-  assign command_edge = bit_count == 6'd7;
-  assign data_edge    = bit_count == 6'd31;
-  assign acked        = ack_synced == request_toggle;
+  assign command_edge  = bit_count == 6'd7;
+  assign data_edge     = bit_count == 6'd31;
+  assign write_waiting = write_ack_synced != write_request;
+  assign read_waiting  = read_ack_synced != read_request;
 
   always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
@@ -62,7 +67,7 @@ module mpe_spi_target (
     if (!frame_rst_n) begin
       read_shift <= '0;
     end else if (bit_count == 6'd15) begin
-      read_shift <= (!request_write && acked) ? read_data : '0;
+      read_shift <= (!request_write && request_issued && !read_waiting) ? read_data : '0;
     end else begin
       read_shift <= {read_shift[14:0], 1'b0};
     end
@@ -77,29 +82,43 @@ module mpe_spi_target (
   end
 
   // --------------------------------------------------------------------------
-  // Request to the core
+  // Requests to the core
   // --------------------------------------------------------------------------
-  logic [6:0]  request_address;
-  logic [15:0] request_data;
+  logic [6:0]  write_address;
+  logic [15:0] write_data;
+  logic [6:0]  read_address;
 
   // Reset by the pin only, because spi_cs_n may rise right after the 32nd
-  // edge while the core has not yet taken the request
+  // edge while the core has not yet taken the request. A frame issues
+  // nothing while a request of its own kind waits for its acknowledge, so
+  // the waiting request keeps its address and data. Such a read returns 0,
+  // and such a write is dropped.
   always_ff @(posedge spi_sclk or negedge pin_rst_n) begin
     if (!pin_rst_n) begin
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
-      request_toggle  <= 1'b0;
+      request_write  <= 1'b0;
+      request_issued <= 1'b0;
+      write_request  <= 1'b0;
+      write_address  <= '0;
+      write_data     <= '0;
+      read_request   <= 1'b0;
+      read_address   <= '0;
     end else begin
       if (command_edge) begin
-        request_write   <= shift_in[6];
-        request_address <= {shift_in[5:0], spi_mosi};
+        request_write  <= shift_in[6];
+        request_issued <= shift_in[6] ? !write_waiting : !read_waiting;
       end
-      if (data_edge && request_write) begin
-        request_data <= {shift_in[14:0], spi_mosi};
+
+      if (command_edge && shift_in[6] && !write_waiting) begin
+        write_address <= {shift_in[5:0], spi_mosi};
       end
-      if ((command_edge && !shift_in[6]) || (data_edge && request_write)) begin
-        request_toggle <= !request_toggle;
+      if (data_edge && request_write && request_issued) begin
+        write_data    <= {shift_in[14:0], spi_mosi};
+        write_request <= !write_request;
+      end
+
+      if (command_edge && !shift_in[6] && !read_waiting) begin
+        read_address <= {shift_in[5:0], spi_mosi};
+        read_request <= !read_request;
       end
     end
   end
@@ -108,10 +127,14 @@ module mpe_spi_target (
   // Core side
   // --------------------------------------------------------------------------
   logic deselected;
-  logic request_synced;
-  logic request_seen;
-  logic request_new;
-  logic ack_toggle;
+  logic write_synced;
+  logic read_synced;
+  logic write_ack;
+  logic read_seen;
+  logic read_ack;
+  logic write_new;
+  logic read_new;
+  logic read_take;
   logic bus_read;
 
   // Reset to selected, so that a frame cut by rst_n stays blocked
@@ -132,14 +155,24 @@ module mpe_spi_target (
     end
   end
 
-  mpe_sync u_request_sync (
+  mpe_sync u_write_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (request_toggle),
-    .q     (request_synced)
+    .d     (write_request),
+    .q     (write_synced)
   );
 
-  assign request_new = request_synced != request_seen;
+  mpe_sync u_read_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_request),
+    .q     (read_synced)
+  );
+
+  // A write goes before a read that is new in the same cycle
+  assign write_new = write_synced != write_ack;
+  assign read_new  = read_synced != read_seen;
+  assign read_take = read_new && !write_new;
 
   // The register file clock opens with each write and stays open in reset.
   // Its reset comes through a synchronizer, so a simulation that starts
@@ -147,43 +180,53 @@ module mpe_spi_target (
   // the start values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen     <= 1'b0;
+      write_ack        <= 1'b0;
+      read_seen        <= 1'b0;
       bus_write        <= 1'b0;
       bus_clock_enable <= 1'b1;
       bus_read         <= 1'b0;
       bus_address      <= '0;
       bus_write_data   <= '0;
     end else begin
-      request_seen     <= request_synced;
-      bus_write        <= request_new && request_write;
-      bus_clock_enable <= request_new && request_write;
-      bus_read         <= request_new && !request_write;
-      if (request_new) begin
-        bus_address    <= request_address;
-        bus_write_data <= request_data;
+      write_ack        <= write_synced;
+      read_seen        <= read_seen ^ read_take;
+      bus_write        <= write_new;
+      bus_clock_enable <= write_new;
+      bus_read         <= read_take;
+      if (write_new) begin
+        bus_address    <= write_address;
+        bus_write_data <= write_data;
+      end else if (read_take) begin
+        bus_address    <= read_address;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data  <= '0;
-      ack_toggle <= 1'b0;
-    end else begin
-      if (bus_read) begin
-        read_data <= bus_read_data;
-      end
-      if (bus_write || bus_read) begin
-        ack_toggle <= !ack_toggle;
-      end
+      read_data <= '0;
+      read_ack  <= 1'b0;
+    end else if (bus_read) begin
+      read_data <= bus_read_data;
+      read_ack  <= !read_ack;
     end
   end
 
-  mpe_sync u_ack_sync (
+  // --------------------------------------------------------------------------
+  // Acknowledges to the SPI side
+  // --------------------------------------------------------------------------
+  mpe_sync u_write_ack_sync (
     .clk   (spi_sclk),
     .rst_n (pin_rst_n),
-    .d     (ack_toggle),
-    .q     (ack_synced)
+    .d     (write_ack),
+    .q     (write_ack_synced)
+  );
+
+  mpe_sync u_read_ack_sync (
+    .clk   (spi_sclk),
+    .rst_n (pin_rst_n),
+    .d     (read_ack),
+    .q     (read_ack_synced)
   );
 
 endmodule

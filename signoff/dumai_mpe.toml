@@ -105,13 +105,13 @@ reason = "CORE_RESET, PORT_RESET and a running BIST hold the pi_clk side of the 
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_spi_target.request_toggle_reg"]
-reason = "The SPI request toggles once for each read or write, and the core detects the change after two flops."
+from   = ["u_core.u_spi_target.write_request_reg", "u_core.u_spi_target.read_request_reg"]
+reason = "A write and a read each toggle their own request flag, and the core detects a change after two flops. The SPI side toggles a flag only once the synchronized acknowledge of its previous request has arrived, so no change is undone before the core has seen it."
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_spi_target.ack_toggle_reg"]
-reason = "The core acknowledges each request with a toggle. For a read it reaches the SPI side before the 16th rising edge of spi_sclk."
+from   = ["u_core.u_spi_target.write_ack_reg", "u_core.u_spi_target.read_ack_reg"]
+reason = "The core acknowledges each write and each read on its own toggle, which the SPI side synchronizes on spi_sclk. With clk running a read acknowledge arrives before the 16th rising edge. A later one only marks the read as served after its frame has returned 0."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -173,8 +173,8 @@ reason = "Output FIFO words are written a cycle before the write pointer that co
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_spi_target.request_write_reg", "u_core.u_spi_target.request_address[*]_reg", "u_core.u_spi_target.request_data[*]_reg"]
-reason = "Request kind, address and data are set at or before the SPI edge that toggles the request, and hold until the next frame. The core takes them on the synchronized toggle."
+from   = ["u_core.u_spi_target.write_address[*]_reg", "u_core.u_spi_target.write_data[*]_reg", "u_core.u_spi_target.read_address[*]_reg"]
+reason = "A write's address and data, and a read's address, are set at or before the SPI edge that toggles their request, and hold until its acknowledge has crossed back. The core takes them on the synchronized toggle."
 
 [[crossing]]
 scheme = "qualified"
