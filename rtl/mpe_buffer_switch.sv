@@ -132,6 +132,7 @@ module mpe_buffer_switch (
 
   // Buffer choice
   logic [BUFFERS-1:0] free;
+  logic [BUFFERS-1:0] load_free;
   logic               any_free;
   logic [1:0]         free_pick;
   logic               drain_target;
@@ -147,7 +148,6 @@ module mpe_buffer_switch (
   logic [1:0]         head_tile_buffer;
   logic               head_tile_loaded;
   logic               mask_drained;
-  logic [BUFFERS-1:0] marker_free;
   logic [1:0]         marker_pick;
   logic               start;
   logic               running;
@@ -234,13 +234,15 @@ module mpe_buffer_switch (
   // --------------------------------------------------------------------------
   // The choice is made one cycle after a first beat reaches the FIFO head,
   // and the tile's slot captures the active set of that same cycle. A free
-  // buffer is preferred over the draining one.
+  // buffer is preferred over the draining one. A starting program takes its
+  // marker first, and the load chooses among the buffers that remain.
   for (genvar b = 0; b < BUFFERS; b++) begin : g_free
-    assign free[b] = (state[b] == BUFFER_FREE);
+    assign free[b]      = (state[b] == BUFFER_FREE);
+    assign load_free[b] = free[b] && !(start && (marker_pick == 2'(b)));
   end
 
-  assign any_free  = |free;
-  assign free_pick = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
+  assign any_free  = |load_free;
+  assign free_pick = load_free[0] ? 2'd0 : (load_free[1] ? 2'd1 : 2'd2);
 
   assign drain_target = head_valid && (state[head_buffer] == BUFFER_RESULT);
   assign new_beats    = 7'((9'(act_width) + 9'd1) >> 1);
@@ -332,18 +334,13 @@ module mpe_buffer_switch (
   // Program start and end
   // --------------------------------------------------------------------------
   // A loaded tile starts when the engine is idle, its buffer no longer
-  // drains an earlier result, and a free buffer remains for its marker after
-  // this cycle's load choice.
+  // drains an earlier result, and a buffer is free for its marker.
   assign head_tile_buffer = slot_buffer[tile_head];
   assign head_tile_loaded = (tile_count != 2'd0) && (state[head_tile_buffer] == BUFFER_LOADED);
   assign mask_drained     = !(head_valid && (head_buffer == head_tile_buffer));
 
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_marker_free
-    assign marker_free[b] = free[b] && !(accept && (load_target == 2'(b)));
-  end
-
-  assign marker_pick = marker_free[0] ? 2'd0 : (marker_free[1] ? 2'd1 : 2'd2);
-  assign start       = !running && head_tile_loaded && mask_drained && (|marker_free) && !bist_active;
+  assign marker_pick = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
+  assign start       = !running && head_tile_loaded && mask_drained && (|free) && !bist_active;
   assign result_push = run_done && running;
 
   always_ff @(posedge clk or negedge rst_n) begin
