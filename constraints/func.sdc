@@ -65,6 +65,10 @@ set_input_delay  {*}$spi_clock -min 0.0  [get_ports spi_mosi]
 set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0  [get_ports spi_miso]
 
+# The frame logic leaves reset when spi_cs_n falls, timed as recovery against the next rising spi_sclk
+set_input_delay  {*}$spi_clock -max 40.0 [get_ports spi_cs_n]
+set_input_delay  {*}$spi_clock -min 0.0  [get_ports spi_cs_n]
+
 # ----------------------------------------------------------------------------
 # Test access port (tap_tck)
 # ----------------------------------------------------------------------------
@@ -78,11 +82,9 @@ set_output_delay {*}$tap_clock -min 0.0  [get_ports tap_tdo]
 # Asynchronous ports
 # ----------------------------------------------------------------------------
 # The resets come from the board with no clock, so their recovery paths are bounded to one core period instead of a budget.
-# spi_cs_n resets the SPI frame logic and also reaches a core clock synchronizer straight from its pad, where a
-# 40 ns budget against spi_sclk cannot apply; it takes the same bound, which is tighter than the budget on the SPI side.
-set_max_delay 8.62 -ignore_clock_latency -from [get_ports {rst_n tap_trst_n spi_cs_n}]
-# These inputs have no clock to hold against; their release and level are taken by synchronizers or the frame reset
-set_false_path -hold -from [get_ports {rst_n tap_trst_n spi_cs_n}]
+set_max_delay 8.62 -ignore_clock_latency -from [get_ports {rst_n tap_trst_n}]
+# These inputs have no clock to hold against; their release is taken by synchronizers
+set_false_path -hold -from [get_ports {rst_n tap_trst_n}]
 
 # Status outputs are read as levels by the host, so they get the core period as a bound and no budget
 set_max_delay 8.62 -ignore_clock_latency -to [get_ports {irq bist_done bist_fail}]

@@ -280,7 +280,8 @@ below its rated frequency, returns 0. A write takes effect within five
 ``clk`` cycles of the 32nd rising edge of ``spi_sclk``. A read returns the
 register's value at a point between the 8th and the 16th rising edge. A frame
 that ends before its 32nd rising edge has no effect, and bits after the 32nd
-are ignored. ``spi_cs_n`` must stay high for at least 100 ns between frames.
+are ignored. ``spi_cs_n`` must fall at least 60 ns before the first rising
+edge of ``spi_sclk`` and stay high for at least 100 ns between frames.
 
 4.2 Register map
 ----------------
@@ -396,10 +397,13 @@ that clears ``CORE_RESET`` or ``PORT_RESET``, beats are accepted from the
 8th rising edge of ``pi_clk``. The first SPI frame after ``rst_n`` rises is
 accepted when ``spi_cs_n`` falls at least 100 ns and six ``clk`` cycles
 after ``rst_n`` rises. When
-``rst_n`` rises in the middle of an SPI frame, the rest of that frame is
-ignored, and the next frame after ``spi_cs_n`` has been high for 100 ns is
-accepted. Beats without ``pi_sot`` that follow a reset or a BIST run are
-discarded without an event.
+``rst_n`` rises in the middle of an SPI frame, after its first rising edge
+of ``spi_sclk``, the rest of that frame is ignored, and the next frame after
+``spi_cs_n`` has been high for 100 ns is accepted. A frame whose ``spi_cs_n``
+falls before ``rst_n`` rises and whose first rising edge of ``spi_sclk`` comes
+after it may be taken or ignored, and a read in it may return another
+register's value. Beats without ``pi_sot`` that follow a reset or a BIST run
+are discarded without an event.
 
 6. Memory BIST and test access port
 ===================================

@@ -67,4 +67,30 @@ puts [format "check setup %-4s %4d unconstrained or unclocked items, %d open sca
   $mode [llength $uncovered] $open_scan $bounded]
 if {[llength $uncovered]} { incr failures }
 
+# ----------------------------------------------------------------------------
+# SPI chip select
+# ----------------------------------------------------------------------------
+# The frame logic leaves reset when spi_cs_n falls, so every reset pin that the pad reaches is checked for
+# recovery against spi_sclk in the functional modes; a bound alone would tie the release to no edge.
+if {$mode in {func bist}} {
+  set chip_select [get_ports spi_cs_n]
+  set release_pins {}
+  foreach pin [get_pins -quiet -hierarchical u_core/u_spi_target/*/RESET_B] {
+    if {[llength [find_timing_paths -from $chip_select -to $pin]]} { lappend release_pins $pin }
+  }
+  set untimed {}
+  foreach pin $release_pins {
+    sta::redirect_string_begin
+    report_checks -from $chip_select -to $pin
+    set release_path [sta::redirect_string_end]
+    if {![regexp {recovery check against (rising|falling)-edge clock spi_sclk} $release_path]} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  foreach pin_name $untimed { puts "  not timed as recovery against spi_sclk: $pin_name" }
+  puts [format "check spi   %-4s %4d of %d frame reset pins not timed against spi_sclk" \
+    $mode [llength $untimed] [llength $release_pins]]
+  if {[llength $release_pins] == 0 || [llength $untimed]} { incr failures }
+}
+
 if {$failures} { exit 1 }

@@ -25,10 +25,25 @@ module mpe_spi_target (
   // --------------------------------------------------------------------------
   logic block;
   logic frame_rst_n;
+  logic select_rst_n;
+  logic selected;
 
   // The frame logic has no synchronizer because spi_sclk runs only inside a
   // frame. Its release is the falling edge of spi_cs_n, timed as recovery.
-  assign frame_rst_n = test_mode ? pin_rst_n : (pin_rst_n && !spi_cs_n && !block);
+  assign frame_rst_n  = test_mode ? pin_rst_n : (pin_rst_n && !spi_cs_n && !block);
+  assign select_rst_n = test_mode ? pin_rst_n : !spi_cs_n;
+
+  // Frame seen, cleared while spi_cs_n is high. The core learns of a
+  // deselect from this flop rather than from the pad, so that spi_cs_n is
+  // timed against spi_sclk alone. rst_n leaves it alone, or a frame cut by
+  // rst_n would read as deselected before its first edge after the release.
+  always_ff @(posedge spi_sclk or negedge select_rst_n) begin
+    if (!select_rst_n) begin
+      selected <= 1'b0;
+    end else begin
+      selected <= 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Frame logic
@@ -143,7 +158,7 @@ module mpe_spi_target (
   ) u_select_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (spi_cs_n),
+    .d     (!selected),
     .q     (deselected)
   );
 

@@ -65,17 +65,16 @@ reason = "The SPI flops and the TAP's BIST start toggle take rst_n without a syn
 
 [[crossing]]
 scheme = "other"
-from   = ["spi_cs_n", "u_core.u_spi_target.block_reg"]
+from   = ["u_core.u_spi_target.block_reg"]
 to     = ["u_core.u_spi_target.bit_count[*]_reg", "u_core.u_spi_target.shift_in[*]_reg", "u_core.u_spi_target.read_shift[*]_reg", "u_core.u_spi_target.spi_miso_reg"]
 modes  = ["func", "bist"]
-reason = "The SPI frame logic is reset while spi_cs_n is high or the block flag is set. The flag falls at most three core cycles after spi_cs_n rises, well inside the 100 ns that spi_cs_n must stay high between frames, so the frame logic always leaves reset at the falling edge of spi_cs_n with spi_sclk low. That release is bounded by a maximum delay in the SDC."
+reason = "The SPI frame logic is reset while spi_cs_n is high or the block flag is set. The flag falls a few core cycles after the deselect flop clears, which happens while spi_cs_n is high, well inside the 100 ns between frames, or, after rst_n, before the first rising edge of spi_sclk of a frame already selected. Then the release can meet that first edge, but only bit 0 of the bit count and of the shift register can change on it, so the frame is taken whole or shifted by one bit, and a shifted frame never reaches its 32nd bit and writes nothing. Every other release is the falling edge of spi_cs_n, timed as recovery against spi_sclk with the SPI port's 40 ns input budget."
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["spi_cs_n"]
-to     = ["u_core.u_spi_target.u_select_sync.stage_reg"]
+from   = ["u_core.u_spi_target.selected_reg"]
 modes  = ["func", "bist"]
-reason = "The core samples the chip select to clear the block flag that a frame cut by the release of rst_n leaves set."
+reason = "The deselect flop is cleared while spi_cs_n is high and set by the first rising edge of spi_sclk of a frame. The core synchronizes it to clear the block flag that a frame cut by the release of rst_n leaves set."
 
 [[crossing]]
 scheme = "reset"
