@@ -97,8 +97,16 @@ Event bit                 Cause
                           before the tile is complete. In the last case the
                           new ``pi_sot`` starts a new tile, which may take
                           the dropped tile's buffer.
-``OVERFLOW``              The input FIFO was full when a beat arrived. The
-                          tile being loaded is dropped.
+``OVERFLOW``              The input FIFO was full when a beat arrived,
+                          which can happen only while ``clk`` runs below
+                          twice the frequency of ``pi_clk``. The beat is
+                          lost, and so can be the first beat that arrives
+                          once the FIFO has room again. A tile that loses a
+                          beat is dropped, and so is every tile whose
+                          ``pi_sot`` beat is lost. Each is counted once in
+                          ``TILES_DROPPED``. Beats after the loss are
+                          discarded up to the next ``pi_sot`` and do not set
+                          ``EXCESS``.
 ========================= ===================================================
 
 A tile is complete, and accepted, when the last beat of row H - 1 arrives
@@ -277,7 +285,9 @@ Bits    Content
 ``spi_miso`` is 0 outside the read data. A read that the core cannot serve
 by the 16th rising edge, which happens only when ``clk`` is stopped or far
 below its rated frequency, returns 0. A write takes effect within five
-``clk`` cycles of the 32nd rising edge of ``spi_sclk``. A read returns the
+``clk`` cycles of the 32nd rising edge of ``spi_sclk``. While ``clk`` is
+stopped, at most one write may be sent, and it takes effect once ``clk``
+runs. A read returns the
 register's value at a point between the 8th and the 16th rising edge. A frame
 that ends before its 32nd rising edge has no effect, and bits after the 32nd
 are ignored. ``spi_cs_n`` must fall at least 60 ns before the first rising
@@ -295,7 +305,8 @@ Address  Name                Access Reset    Content
 0x00     ``ID``              RO     0x4D50   Chip identifier
 0x01     ``CONFIG``          RO     0x1010   Bits 7:0 lanes, 15:8 program steps
 0x02     ``CONTROL``         RW     0x0000   Bit 0 ``CORE_RESET``, bit 1 ``PORT_RESET``
-0x03     ``STATUS``          RO     0x0000   Bit 0 loading, 1 running, 2 draining,
+0x03     ``STATUS``          RO     0x0000   Bit 0 loading, 1 running, 2 draining
+                                             until the last beat has left,
                                              3 BIST running, 4 a loaded tile waits,
                                              5 a result waits to drain
 0x04     ``EVENTS``          RW1C   0x0000   Event bits, section 4.4
@@ -374,13 +385,18 @@ Reset           Effect
                 ``rst_n`` must stay low for at least 100 ns. The TAP
                 leaves reset as it does after ``tap_trst_n``, two rising
                 edges of ``tap_tck`` after ``rst_n`` rises.
-``CORE_RESET``  While the bit is 1, the processing, the tile buffers' states
-                and both FIFOs are held in reset. Tiles being loaded or run
-                and results being sent are lost without an event, and the
-                output stops. Registers and counters keep their values.
-``PORT_RESET``  While the bit is 1, both pixel ports and both FIFOs are held
-                in reset. A tile being loaded is lost without an event,
-                a result being sent is lost, and its buffer becomes free.
+``CORE_RESET``  While the bit is 1, the processing and the tile buffers'
+                states are held in reset, and both FIFOs are emptied and
+                held empty. Tiles being loaded or run and results being
+                sent are lost without an event, and the output stops at a
+                rising edge of ``pi_clk``, at most four ``pi_clk`` cycles
+                after the write takes effect. Registers and counters keep
+                their values.
+``PORT_RESET``  While the bit is 1, both pixel ports are held in reset and
+                both FIFOs are emptied and held empty. A tile being loaded
+                is lost without an event, a result being sent is lost, and
+                its buffer becomes free. The output stops as for
+                ``CORE_RESET``.
                 Tiles already loaded keep running, and results that finish
                 in the meantime wait and drain after the bit is cleared.
 ``spi_cs_n``    High between frames, it resets the SPI frame logic.
@@ -433,7 +449,9 @@ bit is 1.
 
 Starting BIST holds the processing and both pixel ports in reset for the
 whole run. A tile being loaded or run, or a result being sent, is lost and
-sets ``BIST_ABORT``. ``bist_done`` falls, and March C- runs on the four
+sets ``BIST_ABORT``. The output stops at a rising edge of ``pi_clk``. A
+result whose last beats leave within three ``pi_clk`` cycles of the start is
+still sent in full, and then sets both ``TILE_DONE`` and ``BIST_ABORT``. ``bist_done`` falls, and March C- runs on the four
 macros of buffer A, then B, then C, with all-zero and all-one data. A start
 while BIST runs is ignored. When the run ends, ``bist_done`` rises,
 ``bist_fail`` shows whether any macro failed, and all buffers are free.

@@ -484,12 +484,17 @@ Reset           Domains      Assertion and release
 =============== ============ ==========================================================
 ``rst_n``       all          asserts asynchronously, released through ``mpe_reset_sync``
                              in the ``clk`` domain and in each ``pi_clk`` branch
-``CORE_RESET``  ``clk``,     register bit, held while 1, reaches the ``pi_clk`` side of
-                ``pi_clk``   both FIFOs through a synchronizer
-``PORT_RESET``  ``pi_clk``,  register bit, held while 1, resets both pixel ports and both
-                ``clk``      pointers of each FIFO together
+``CORE_RESET``  ``clk``,     register bit, held while 1, clears the ``clk`` side of both
+                ``pi_clk``   ports synchronously and reaches their ``pi_clk`` side as
+                             the port hold
+``PORT_RESET``  ``pi_clk``,  register bit, held while 1, acts on both pixel ports as
+                ``clk``      ``CORE_RESET`` does and leaves the processing running
 BIST hold       ``clk``,     the processing and both pixel ports are held for the whole
-                ``pi_clk``   BIST run
+                ``pi_clk``   BIST run, the ports through the port hold
+Port hold       ``pi_clk``   one ``clk`` flop gathers the three holds above, and a
+                             two-flop synchronizer takes it to ``pi_clk``, where it
+                             clears the capture registers, the output register and
+                             the read side of the output FIFO synchronously
 SPI frame       ``spi_sclk`` asynchronous while ``rst_n`` is low or ``spi_cs_n`` is high,
                              released by the falling edge of ``spi_cs_n``, timed as
                              recovery against ``spi_sclk``
@@ -500,8 +505,14 @@ TAP             ``tap_tck``  asserts asynchronously while ``tap_trst_n`` or ``rs
 The SPI frame logic has no synchronizer, since ``spi_sclk`` toggles only
 inside a frame and a synchronizer would swallow the first bits of the first
 frame. The flag that blocks a frame cut by the release of ``rst_n`` is
-cleared only when ``spi_cs_n`` is seen high. Each clock-crossing FIFO resets
-both of its pointers when either side is reset. ``pi_clk`` is free-running.
+cleared when the core sees the deselect flop clear, which ``spi_cs_n`` high
+clears and the first rising edge of a frame sets, so that ``spi_cs_n`` is
+timed against ``spi_sclk`` alone. Only ``rst_n`` resets the pointers of the
+clock-crossing FIFOs. A hold empties a FIFO by discarding one word a cycle
+on its read side, so each Gray pointer still steps by one, and the output
+FIFO reads as full to the core until the hold has ended on both sides.
+Only ``rst_n`` changes a ``po_`` output between rising edges of ``pi_clk``.
+``pi_clk`` is free-running.
 In test mode every reset, the SPI and TAP ones included, is taken straight
 from ``rst_n`` so that the tester controls it.
 
@@ -649,7 +660,7 @@ west block: load stream and BIST broadcast       about 35
 east block: drain stream and BIST broadcast      about 36
 ================================================ ==============
 
-The load stream carries 16 data bits and 3 framing bits, the drain stream
+The load stream carries 16 data bits and 4 framing bits, the drain stream
 16 data bits and 4 framing bits, and the BIST broadcast about 16 bits.
 Metal5 over the macros is therefore far from full. The limit is the rule
 that nothing but these streams crosses the macros. The 39 um gaps between
