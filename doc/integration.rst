@@ -216,10 +216,10 @@ raise no interrupt. Results leave in the order of the tiles, and
 
 Scan uses the pixel pads. With ``test_mode`` at 1 every scanned flop is
 clocked from the ``clk`` pad through the test clock multiplexer of its
-domain, and every reset follows ``rst_n``. The 9,623 scanned flops form 16
-chains, chains 0 to 6 of 602 flops and chains 7 to 15 of 601 (run final-11,
-``build/dumai_mpe/scan_chains.txt``), chain i running from ``pi_data[i]`` to
-``po_data[i]``.
+domain, and every reset follows ``rst_n``. The 16 chains and their lengths
+are given in the Specification, section 13, and the stitch stage lists each
+chain's order in ``build/dumai_mpe/scan_chains.txt``. Chain i runs from
+``pi_data[i]`` to ``po_data[i]``.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. The macros are
 not in the chains, and BIST covers them.
 
@@ -242,7 +242,8 @@ A test is run as follows:
 
 1. Set ``test_mode`` to 1, pulse ``rst_n`` low with ``clk`` stopped, and set
    ``scan_en`` to 1.
-2. Shift 602 cycles, loading ``pi_data[i]`` and unloading ``po_data[i]``.
+2. Shift as many cycles as the longest chain has flops (Specification,
+   section 13), loading ``pi_data[i]`` and unloading ``po_data[i]``.
 3. Set ``scan_en`` to 0 and apply the capture cycles.
 4. Set ``scan_en`` to 1 and shift the response out while the next pattern
    shifts in.
@@ -252,8 +253,8 @@ A chain that passes from a ``pi_clk``, ``spi_sclk`` or ``tap_tck`` flop to a
 chain whose first flop takes the falling edge has a lockup latch ahead of
 it, open while the clock is low, so that the first flop takes the bit driven
 anywhere in the previous cycle, as a rising-edge flop would. Every chain is
-therefore as many shift cycles long as it has flops, 602 or 601, whenever the
-tester changes ``pi_data`` within the cycle. The stitch stage lists each chain, its lockup latches and
+therefore as many shift cycles long as it has flops whenever the tester
+changes ``pi_data`` within the cycle. The stitch stage lists each chain, its lockup latches and
 its order in ``build/dumai_mpe/scan_chains.txt``, and ``make signoff`` flushes
 every chain on the final netlist with ``scripts/scan_flush.sh``.
 

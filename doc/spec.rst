@@ -856,9 +856,10 @@ given in the Interface Specification, section 6.
 13. Scan
 ========
 
-Every flop is scanned, those of the SPI and TAP domains included. The 9,602
-scan flops form 16 chains, two of 601 and fourteen of 600, each running from ``pi_data[i]``
-to ``po_data[i]``. In ``shift`` the test clock multiplexer at each domain
+Every flop is scanned, those of the SPI and TAP domains included. The 9,694
+scan flops form 16 chains, fourteen of 606 and two of 605, each running from
+``pi_data[i]`` to ``po_data[i]``, as the table at the end of this section
+lists. In ``shift`` the test clock multiplexer at each domain
 root selects the ``clk`` pad, every reset comes from ``rst_n``, and
 ``scan_en`` opens every clock gate through its test enable. A load of all
 chains at 20 MHz takes 30 us. The macros are not in the chains, and BIST
@@ -879,7 +880,7 @@ links. The last flop of a chain is never a synchronizer's first stage. Each
 ``po_data`` pad is fed through a multiplexer that selects the chain's end
 while ``test_mode`` is high.
 
-Chains 13 and 14 start with a falling-edge flop, which alone would take a
+Chains 14 and 15 start with a falling-edge flop, which alone would take a
 bit driven early in the cycle at the same cycle's falling edge and one
 driven late a cycle later. Each of the two chains therefore enters through
 a lockup latch at its ``pi_data`` pad, open while the pixel clock is low
@@ -893,11 +894,10 @@ length in both runs.
 ================ ======= ============ ============================================
 Chains           Flops   Lockups      Head of the chain
 ================ ======= ============ ============================================
-0, 1             601     0            ``clk`` flops only
-2-9, 11, 15      600     0            ``clk`` flops only
-10, 12           600     1            203 ``pi_clk`` flops each
-13               600     2            head latch, 65 ``spi_sclk`` flops
-14               600     2            head latch, 62 ``tap_tck`` flops
+0-11             606     0            ``clk`` flops only
+12, 13           606     1            221 ``pi_clk`` flops each
+14               605     2            head latch, 77 ``spi_sclk`` flops
+15               605     2            head latch, 62 ``tap_tck`` flops
 ================ ======= ============ ============================================
 
 14. Targets
