@@ -2757,7 +2757,6 @@ class mpe_bench;
     realtime     start;
     real         cycles;
     int          a;
-    int          dropped;
 
     source = new(32'h000A_A00A);
 
@@ -2854,12 +2853,7 @@ class mpe_bench;
     wait_results();
     check_passes(outcome, "after BIST mid-tile");
     expect_register(REG_TILES_DONE, 16'(exp_done), "TILES_DONE after BIST mid-tile");
-    spi_read(REG_TILES_DROPPED, status);
-    dropped = int'(status);
-    note($sformatf("TILES_DROPPED after BIST mid-tile: %0d (before: %0d)", dropped, exp_dropped));
-    if (dropped < exp_dropped || dropped > exp_dropped + 3)
-      fail($sformatf("TILES_DROPPED is %0d after BIST mid-tile", dropped));
-    exp_dropped               = dropped;
+    expect_register(REG_TILES_DROPPED, 16'(exp_dropped), "TILES_DROPPED after BIST mid-tile");
     exp_events[EV_BIST_ABORT] = 1'b1;
     check_events("after BIST mid-tile");
 
@@ -2898,7 +2892,6 @@ class mpe_bench;
   task bist_at_result_end(prng source);
     tile_set     setup;
     logic [31:0] value;
-    logic [15:0] status;
     realtime     start;
     int          beats;
     int          update_beats[3] = '{108, 114, 0};
@@ -2941,11 +2934,7 @@ class mpe_bench;
       output_forbidden = 1'b0;
       if (update_beats[k] > 0) begin
         expect_register(REG_TILES_DONE, 16'(exp_done), {"TILES_DONE after ", where});
-        spi_read(REG_TILES_DROPPED, status);
-        if (int'(status) < exp_dropped || int'(status) > exp_dropped + 1)
-          fail($sformatf("%s: TILES_DROPPED is %0d, expected %0d or %0d", where, status,
-                         exp_dropped, exp_dropped + 1));
-        exp_dropped = int'(status);
+        expect_register(REG_TILES_DROPPED, 16'(exp_dropped), {"TILES_DROPPED after ", where});
       end
       check_counters({"after ", where});
     end
