@@ -150,7 +150,7 @@ check_inputs
 # ----------------------------------------------------------------------------
 destroy_changed_wires $before
 global_route -end_incremental -allow_congestion
-detailed_route {*}[route_arguments $to]
+route_changes $to
 repair_routed_antennas $to
 
 save_stage $to

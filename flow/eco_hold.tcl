@@ -60,7 +60,7 @@ check_inputs
 
 destroy_changed_wires $before
 global_route -end_incremental -allow_congestion
-detailed_route {*}[route_arguments eco_hold]
+route_changes eco_hold
 repair_routed_antennas eco_hold
 
 save_stage eco_hold

@@ -80,7 +80,7 @@ check_inputs
 # ----------------------------------------------------------------------------
 destroy_changed_wires $before
 global_route -end_incremental -allow_congestion
-detailed_route {*}[route_arguments eco_shift]
+route_changes eco_shift
 repair_routed_antennas eco_shift
 
 save_stage eco_shift

@@ -191,7 +191,7 @@ check_inputs
 
 destroy_changed_wires $before
 global_route -end_incremental -allow_congestion
-detailed_route {*}[route_arguments eco_skew]
+route_changes eco_skew
 repair_routed_antennas eco_skew
 
 save_stage eco_skew

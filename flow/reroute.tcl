@@ -14,6 +14,23 @@ proc route_arguments {stage} {
   return [list -output_drc $build/${stage}_drc.rpt -verbose 1]
 }
 
+# Detailed routing after an ECO's changes. The router can stop with DRT-0206, a pin that a net's
+# wires no longer reach, after it has ripped up nets around the changes: in the run from f555cd3 it
+# was the pi_clk trunk net into the clock mux, a net with a non-default rule. Every such net then
+# loses its wires and is routed once more from its guides.
+proc route_changes {stage} {
+  if {![catch {detailed_route {*}[route_arguments $stage]} message]} return
+  if {![string match *DRT-0206* $message]} { error $message }
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "detailed route stopped with $message: wires destroyed on $destroyed nets with a non-default rule"
+  detailed_route {*}[route_arguments $stage]
+}
+
 # Wires as routed break the ratio on some nets that the global route passed. Diodes are placed while the
 # rows are still open, and only their nets are routed again.
 proc repair_routed_antennas {stage} {
