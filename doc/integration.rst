@@ -334,9 +334,10 @@ File                         Written by                        Content
 ``final_netlist_physical.v`` ``scripts/handoff_views.tcl``     every instance with its supply connections
 ``final_slow.lib`` and       ``flow/final_views.tcl``          timing model of the chip's ports at each corner, in
 ``_typ``, ``_fast``                                            ``func``, one corner a session
-``final_slow.spef`` and      ``flow/final_views.tcl``          extracted parasitics at each corner, resistance and
-``_typ``, ``_fast``                                            capacitance of the kit's nominal rules scaled by
-                                                               1.11 (slow) and 0.89 (fast), as sign-off extracts
+``final_slow.spef`` and      ``flow/final_views.tcl``          extracted parasitics at each corner as sign-off
+``_typ``, ``_fast``                                            extracts them: the kit's nominal rules with every
+                                                               capacitance scaled by 1.12 (slow) and 0.88 (fast)
+                                                               and resistance nominal
 ``final_func.sdc``,          ``scripts/handoff_sdc.tcl``       constraints of each mode as the final database reads
 ``final_shift.sdc``,                                           them with every corner's extraction, port budgets
 ``final_bist.sdc``                                             resolved to the built tree

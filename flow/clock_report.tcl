@@ -11,17 +11,18 @@ open_stage $stage [list $corner]
 set ::clock_tree_built 1
 read_mode $mode
 
-# Routed stages are extracted with resistance and capacitance scaled to the corner, as sign-off extracts
+# Routed stages are extracted as sign-off extracts its corners: capacitance scaled by 1.12 at slow and
+# 0.88 at fast, resistance nominal
 if {$stage eq "clock"} {
   estimate_parasitics -placement
   set parasitics "placement parasitics"
 } else {
-  set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $build/${stage}_report_$corner.spef
   read_spef $build/${stage}_report_$corner.spef
-  set parasitics "extracted parasitics (nominal rules x $scale)"
+  set parasitics "extracted parasitics (nominal rules, capacitance x $scale)"
 }
 
 set report $build/${stage}_report_${mode}_$corner.txt

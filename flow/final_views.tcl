@@ -11,15 +11,16 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The kit's reference OpenRCX rules are nominal. Sign-off's slow corner takes maximum and its fast corner
-# minimum resistance and capacitance, about 11 % from nominal for this kit, so both are scaled by that much.
+# The kit's reference OpenRCX rules are nominal. Sign-off builds its slow and fast corners from them by
+# scaling every capacitance by 1.12 and 0.88 and leaving resistance nominal, as its parasitics note and
+# its SPEF files show, so the views are scaled the same way.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set rc_scale [dict create slow 1.11 typ 1.0 fast 0.89]
+set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules
-set scale [dict get $rc_scale $corner]
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+set scale [dict get $capacitance_scale $corner]
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 write_spef $build/final_$corner.spef
 read_spef -corner $corner $build/final_$corner.spef
 

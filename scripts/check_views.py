@@ -4,15 +4,16 @@
 # ============================================================================
 """Compares the slow and fast SPEF of the final views with the typical one.
 
-Sign-off extracts the slow corner with maximum and the fast corner with minimum
-resistance and capacitance, 11 % from the kit's nominal rules. Every net's
-resistance and capacitance summed over the die must show that ratio.
+Sign-off builds its slow and fast corners from the kit's nominal rules by
+scaling every capacitance by 1.12 and 0.88 and leaving resistance nominal.
+Every net's resistance and capacitance summed over the die must show those
+ratios.
 """
 
 import argparse
 import sys
 
-EXPECTED = {"slow": 1.11, "fast": 0.89}
+EXPECTED = {"slow": (1.0, 1.12), "fast": (1.0, 0.88)}
 TOLERANCE = 0.01
 
 UNITS = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "UF": 1e-6,
@@ -64,11 +65,11 @@ def main():
             r_ratio = values[0] / typical[0]
             c_ratio = values[1] / typical[1]
             verdict = "ok"
-            if abs(r_ratio - expected) > TOLERANCE or abs(c_ratio - expected) > TOLERANCE or values[2] != typical[2]:
+            if abs(r_ratio - expected[0]) > TOLERANCE or abs(c_ratio - expected[1]) > TOLERANCE or values[2] != typical[2]:
                 verdict = "FAIL"
                 failures += 1
             print(f"{corner:5} R {values[0]:14.1f} ohm  C {values[1] * 1e12:12.3f} pF  {values[2]} nets  "
-                  f"R x{r_ratio:.4f}  C x{c_ratio:.4f}  expected x{expected:.2f}  {verdict}")
+                  f"R x{r_ratio:.4f}  C x{c_ratio:.4f}  expected R x{expected[0]:.2f} C x{expected[1]:.2f}  {verdict}")
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL: {error}")
         return 1
