@@ -15,8 +15,8 @@ set ::clock_tree_built 1
 read_mode $mode
 flatten_tool_names
 
-# The kit's rules are nominal. Sign-off's slow corner takes maximum and its fast corner minimum resistance
-# and capacitance, about 11 % from nominal for this kit, so each corner's file is scaled by that much.
+# The kit's rules are nominal. The ECO passes take each corner's file with resistance and capacitance
+# scaled by 1.11 and 0.89, a margin over sign-off's corners, which scale capacitance alone by 1.12 and 0.88.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 foreach {corner factor} {slow 1.11 fast 0.89} {
   extract_parasitics -ext_model_file $rules
