@@ -386,34 +386,32 @@ macros is an estimate.
 8.3 Recorded figures
 --------------------
 
-The figures below come from run final-11, the release run of version 1.0
-(flow and RTL at ``1121370``, built from an empty ``build/``, record in
-``runs/runs.rst``): ``make signoff`` for the sign-off column, ``make
-handoff`` for the reports of section 8.2, and ``make route_report`` for the
-routed clock figures. The views of section 8.1 were written by ``make
-views`` from the same final database.
+The figures below come from run final-24 (RTL and constraints at
+``f555cd3``, flow at ``b5f55e7``, record in ``runs/runs.rst``): ``make
+signoff`` for the sign-off column, ``make route_report`` for the routed
+clock figures and ``make handoff`` for the reports of section 8.2. The views
+of section 8.1 were written by ``make views`` at ``af46d54`` from the same
+final database.
 
 =============================== ================================================ ====================
 Figure                          Value                                            Source
 =============================== ================================================ ====================
-Setup, ``func`` and ``bist``    -0.097 ns at slow, 1 endpoint (clamp prefix      ``signoff`` slack
-                                into lane 15); met at typical and fast
-Setup, ``shift``                +0.501 ns at slow                                ``signoff`` slack
-Hold, every mode                met, worst +0.052 ns (``shift``, slow)           ``signoff`` slack
-Setup, hand-off report          -0.338 ns at slow in ``func`` and ``bist``       ``handoff_timing.txt``
-                                (44 endpoints, TNS -4.53 ns); ``shift`` +0.239
-``clk`` insertion, slow         3.180 to 5.080 ns, skew 1.900 ns                 ``handoff_timing.txt``
-``clk`` insertion, typical      2.004 to 3.175 ns, skew 1.172 ns                 ``handoff_timing.txt``
-``clk`` insertion, fast         1.341 to 2.105 ns, skew 0.764 ns                 ``handoff_timing.txt``
-``pi_clk`` port registers       0.667 ns from the mean of ``pi_clk``'s sinks     ``signoff`` clocks
-                                at slow (limit 0.517)
-Core power, full load           76.73 mW at typical (cells 33.88, clock 21.99,   ``handoff_power.txt``
+Setup and hold, every mode      met at slow, typical and fast                    ``signoff`` slack
+Slew at slow                    11 pins over, worst 2.69 ns (limit 2.507) in     ``signoff`` electrical
+                                the buffer switch
+``pi_clk`` port registers       0.596 ns from the mean at slow (limit 0.517),    ``signoff`` clocks
+                                at the chain-15 head latch
+``clk`` port registers,         1.923 ns from the mean at slow (limit 1.5)       ``signoff`` clocks
+``shift``
+Clock-pin slew, typical         190.87 ps at 4 of 9,700 pins (limit 150)         ``signoff`` clocks
+``clk`` insertion, slow         3.140 to 4.970 ns, skew 1.830 ns                 ``make route_report``
+``clk`` insertion, typical      2.009 to 3.103 ns, skew 1.094 ns                 ``make route_report``
+``clk`` insertion, fast         1.362 to 2.062 ns, skew 0.700 ns                 ``make route_report``
+Core power, full load           77.87 mW at typical (cells 34.49, clock 22.53,   ``handoff_power.txt``
                                 SRAMs 20.86), pads 13.78 mW
-Idle and partial load           11.17 % and 23.77 % of full load                 ``handoff_power.txt``
-Static IR drop, pads as sources VDD 31.5 mV (2.63 %) at full load, 39.4 mV at    ``handoff_ir.txt``
-                                1.25 times; VSS 24.4 and 30.4 mV (limit 24 mV)
-Static IR drop, sign-off        VDD 7.39 mV (0.62 %), VSS 7.13 mV (0.59 %),      ``signoff`` ir
-                                pads' own current left out (limit 1.6 %)
+Idle and partial load           12.27 % and 25.03 % of full load                 ``handoff_power.txt``
+Static IR drop, pads as sources VDD 5.300 mV, VSS 5.737 mV at full load; 6.625   ``handoff_ir.txt``
+                                and 7.171 mV at 1.25 times (limit 24 mV)
 Pad map                         matches ``doc/pad_map.txt``                      ``make views``
 =============================== ================================================ ====================
 
@@ -430,8 +428,7 @@ The following has not been checked for this hand-off:
 * ESD, latch-up and the pad ring's own rules beyond the kit's DRC deck;
 * the resistance inside the pad cells in the IR report, and any dynamic
   drop;
-* the hand-off IR report's drop over the specification's 24 mV: its worst
-  pins stand beside the central clock tap, and the density of clock buffers
-  there was not counted;
+* the density of clock buffers beside the central clock tap, where the
+  hand-off IR report's worst pins stand;
 * the Liberty views of section 8.1 against the flat timing of the final
   database; they were written and not compared.
