@@ -15,9 +15,8 @@ proc route_arguments {stage} {
 }
 
 # Detailed routing after an ECO's changes. The router can stop with DRT-0206, a pin that a net's
-# wires no longer reach, after it has ripped up nets around the changes: in the run from f555cd3 it
-# was the pi_clk trunk net into the clock mux, a net with a non-default rule. Every such net then
-# loses its wires and is routed once more from its guides.
+# wires no longer reach, on a net with a non-default rule after it has ripped up nets around the
+# changes. Every such net then loses its wires and is routed once more from its guides.
 proc route_changes {stage} {
   if {![catch {detailed_route {*}[route_arguments $stage]} message]} return
   if {![string match *DRT-0206* $message]} { error $message }
