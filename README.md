@@ -73,8 +73,8 @@ unless another run is named.
 `make signoff` rebuilds through the GDS, runs every check in one run, then
 the project's scripts on the final netlist and the `clk` targets on the
 routed database, and fails when any of them fails. `.ci/run` on a clean
-clone of `f2941cc` with no HOME set ended with `7 passed, 0 failed` in 10
-min 38 s.
+clone of `62a516b` with no HOME set ended with `7 passed, 0 failed` in 12
+min 52 s.
 
 The size differs from the plan. Synthesis at 16 lanes gives about 52,000
 cells against the 30,000 of the requirements (32,100 in the plan's unit
