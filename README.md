@@ -29,8 +29,8 @@ over the slew limit at slow (2.69 ns against 2.507 ns, in the buffer
 switch), and `clocks`, with the `pi_clk` port window (0.596 ns against
 0.517 ns, at the chain-15 head latch), the clock-pin slew at typical (190.87
 ps against 150) and the `shift` window of `clk` (1.923 ns against 1.5). The
-checks that had ended when this was written passed, LVS (22 of 22) and
-`slack` (60 of 60) among them; drc was still running. `make route_report`
+verdict was `SIGNOFF FAIL dumai_mpe` with 27 checks passed, drc (3 of 3,
+6,026 s), LVS (22 of 22) and `slack` (60 of 60) among them. `make route_report`
 fails the `clk` targets at every corner: insertion 4.970 ns and skew
 1.830 ns at slow (3.5 and 0.7 ns).
 
@@ -52,7 +52,7 @@ unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: `slack` 60 of 60 | `signoff` slack |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup 0.000 ns in `func` and `bist` (latch endpoints that borrow), +0.503 ns in `shift`; hold +0.063 ns | `signoff` slack |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
 | Cells | about 30,000 planned | 52,401 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size |
@@ -63,12 +63,12 @@ unless another run is named.
 | Idle power | <= 15 % of full load | 12.27 % (9.56 of 77.87 mW core power, typical) | `make handoff` (`scripts/power_ratio.sh`) |
 | Partial-load power | <= 30 % of full load | 25.03 % (19.49 of 77.87 mW) | same |
 | IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.625 mV, VSS 7.171 mV | `make handoff` |
-| Static IR drop | <= 1.6 % at full load | passed | `signoff` ir |
+| Static IR drop | <= 1.6 % at full load | 0.524 % (6.289 mV) | `signoff` ir |
 | Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim |
 | Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | lines 99.3 %, branches 98.4 %; mutants 28 of 30 and 14 of 20 | `signoff` coverage and mutants |
 | Routing, antennas | no violation, no open | passed | `signoff` routing, antenna |
 | LVS | clean | 22 of 22 items | `signoff` lvs |
-| DRC | clean | running when this was written | `signoff` drc |
+| DRC | clean | no marker, 3 of 3 items (6,026 s) | `signoff` drc |
 
 `make signoff` rebuilds through the GDS, runs every check in one run, then
 the project's scripts on the final netlist and the `clk` targets on the
