@@ -65,6 +65,8 @@ unless another run is named.
 | IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.625 mV, VSS 7.171 mV | `make handoff` |
 | Static IR drop | <= 1.6 % at full load | 0.524 % (6.289 mV) | `signoff` ir |
 | Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim |
+| Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains (606 and 605 flops) at 5 and 40 ns tester drive | `scripts/scan_flush.sh` in `make signoff` |
+| Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh` in `make signoff` |
 | Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | lines 99.3 %, branches 98.4 %; mutants 28 of 30 and 14 of 20 | `signoff` coverage and mutants |
 | Routing, antennas | no violation, no open | passed | `signoff` routing, antenna |
 | LVS | clean | 22 of 22 items | `signoff` lvs |
