@@ -30,9 +30,11 @@ switch), and `clocks`, with the `pi_clk` port window (0.596 ns against
 0.517 ns, at the chain-15 head latch), the clock-pin slew at typical (190.87
 ps against 150) and the `shift` window of `clk` (1.923 ns against 1.5). The
 verdict was `SIGNOFF FAIL dumai_mpe` with 27 checks passed, drc (3 of 3,
-6,026 s), LVS (22 of 22) and `slack` (60 of 60) among them. `make route_report`
-fails the `clk` targets at every corner: insertion 4.970 ns and skew
-1.830 ns at slow (3.5 and 0.7 ns).
+6,026 s), LVS (22 of 22) and `slack` (60 of 60) among them. In the same make the
+scan flush, the four-state reset check and the power ratios passed, and
+`make route_report` failed the `clk` targets at every corner (insertion
+4.970 ns and skew 1.830 ns at slow, against 3.5 and 0.7 ns), so the make
+ended `make signoff: FAIL` at 05:57 UTC.
 
 Open items, with their best figures (`signoff/pending`):
 
@@ -60,7 +62,7 @@ unless another run is named.
 | Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | **missed**: 0.596 ns (`pi_clk`, slow), 1.923 ns (`shift`, slow) | `signoff` clocks |
 | Clock-pin slew | <= 150 ps at typical | **missed**: 190.87 ps, 4 of 9,700 pins | `signoff` clocks |
 | Electrical | no slew or capacitance miss | **missed**: 11 pins at 2.69 ns (2.507 ns) at slow | `signoff` electrical |
-| Idle power | <= 15 % of full load | 12.27 % (9.56 of 77.87 mW core power, typical) | `make handoff` (`scripts/power_ratio.sh`) |
+| Idle power | <= 15 % of full load | 12.27 % (9.56 of 77.87 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff` |
 | Partial-load power | <= 30 % of full load | 25.03 % (19.49 of 77.87 mW) | same |
 | IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.625 mV, VSS 7.171 mV | `make handoff` |
 | Static IR drop | <= 1.6 % at full load | 0.524 % (6.289 mV) | `signoff` ir |
