@@ -19,7 +19,9 @@ module mpe_async_fifo #(
   input  logic             read_clear,
   input  logic             read_en,
   output logic [WIDTH-1:0] read_data,
-  output logic             read_empty
+  output logic             read_empty,
+  output logic             read_discard,
+  output logic [WIDTH-1:0] read_head
 );
 
   localparam int DEPTH = mpe_pkg::FIFO_DEPTH;
@@ -122,6 +124,8 @@ module mpe_async_fifo #(
   assign available       = read_gray != write_gray_synced;
   assign load            = read_en || !out_valid;
   assign read_count_next = read_count + (INDEX+1)'(available);
+  assign read_head       = entry[read_count[INDEX-1:0]];
+  assign read_discard    = read_clear && available;
 
   // Output register, cleared while the FIFO is empty. A clear discards one
   // word a cycle, so the pointers stay in step and only rst_n resets them.
@@ -140,7 +144,7 @@ module mpe_async_fifo #(
       read_count <= read_count_next;
       read_gray  <= to_gray(read_count_next);
       out_valid  <= available;
-      read_data  <= available ? entry[read_count[INDEX-1:0]] : '0;
+      read_data  <= available ? read_head : '0;
     end
   end
 

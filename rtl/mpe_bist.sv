@@ -8,6 +8,7 @@ module mpe_bist (
 
   input  logic        start_toggle,
   input  logic        tile_busy,
+  input  logic        port_lost,
   output logic        ev_abort,
 
   output logic        bist_active,
@@ -102,7 +103,7 @@ module mpe_bist (
     end else begin
       start_seen <= start_synced;
       bist_clear <= 1'b0;
-      ev_abort   <= 1'b0;
+      ev_abort   <= bist_active && port_lost;
       case (state)
         IDLE: begin
           if (start) begin

@@ -53,6 +53,7 @@ module mpe_buffer_switch (
   output logic           drop_count,
 
   output logic           st_loading,
+  output logic           load_begins,
   output logic           st_running,
   output logic           st_draining,
   output logic           st_waiting,
@@ -547,6 +548,7 @@ module mpe_buffer_switch (
   end
 
   assign st_loading      = loading;
+  assign load_begins     = accept;
   assign st_running      = running;
   assign st_draining     = draining;
   assign st_result_waits = result_waits;

@@ -151,43 +151,47 @@ module mpe_core (
   logic        out_push;
   logic [18:0] out_beat;
   logic        out_tile_sent;
+  logic        out_result_lost;
   logic        out_busy;
+  logic        in_tile_lost;
 
   mpe_pixel_in u_pixel_in (
-    .scan_en     (scan_en),
-    .pi_clk      (pi_clk_root),
-    .pi_rst_n    (pi_rst_n),
-    .pi_clear    (pi_clear),
-    .pi_data     (pi_data),
-    .pi_valid    (pi_valid),
-    .pi_sot      (pi_sot),
-    .pi_eol      (pi_eol),
-    .clk         (clk),
-    .rst_n       (reg_rst_n),
-    .clear       (!port_rst_n),
-    .in_empty    (in_empty),
-    .in_beat     (in_beat),
-    .in_pop      (in_pop),
-    .in_overflow (in_overflow)
+    .scan_en      (scan_en),
+    .pi_clk       (pi_clk_root),
+    .pi_rst_n     (pi_rst_n),
+    .pi_clear     (pi_clear),
+    .pi_data      (pi_data),
+    .pi_valid     (pi_valid),
+    .pi_sot       (pi_sot),
+    .pi_eol       (pi_eol),
+    .clk          (clk),
+    .rst_n        (reg_rst_n),
+    .clear        (!port_rst_n),
+    .in_empty     (in_empty),
+    .in_beat      (in_beat),
+    .in_pop       (in_pop),
+    .in_overflow  (in_overflow),
+    .in_tile_lost (in_tile_lost)
   );
 
   mpe_pixel_out u_pixel_out (
-    .scan_en       (scan_en),
-    .clk           (clk),
-    .rst_n         (reg_rst_n),
-    .clear         (!port_rst_n),
-    .out_full      (out_full),
-    .out_push      (out_push),
-    .out_beat      (out_beat),
-    .out_tile_sent (out_tile_sent),
-    .out_busy      (out_busy),
-    .pi_clk        (pi_clk_root),
-    .pi_rst_n      (pi_rst_n),
-    .pi_clear      (pi_clear),
-    .po_data       (po_data),
-    .po_valid      (po_valid),
-    .po_sot        (po_sot),
-    .po_eol        (po_eol)
+    .scan_en         (scan_en),
+    .clk             (clk),
+    .rst_n           (reg_rst_n),
+    .clear           (!port_rst_n),
+    .out_full        (out_full),
+    .out_push        (out_push),
+    .out_beat        (out_beat),
+    .out_tile_sent   (out_tile_sent),
+    .out_result_lost (out_result_lost),
+    .out_busy        (out_busy),
+    .pi_clk          (pi_clk_root),
+    .pi_rst_n        (pi_rst_n),
+    .pi_clear        (pi_clear),
+    .po_data         (po_data),
+    .po_valid        (po_valid),
+    .po_sot          (po_sot),
+    .po_eol          (po_eol)
   );
 
   // --------------------------------------------------------------------------
@@ -226,6 +230,7 @@ module mpe_core (
   logic         ev_pass_limit;
   logic         drop_count;
   logic         st_loading;
+  logic         load_begins;
   logic         st_running;
   logic         st_draining;
   logic         result_sending;
@@ -289,6 +294,7 @@ module mpe_core (
     .ev_overflow       (ev_overflow),
     .drop_count        (drop_count),
     .st_loading        (st_loading),
+    .load_begins       (load_begins),
     .st_running        (st_running),
     .st_draining       (st_draining),
     .st_waiting        (st_waiting),
@@ -407,8 +413,13 @@ module mpe_core (
   logic        bist_start_toggle;
   logic [11:0] bist_fail_bits;
   logic        tile_busy;
+  logic        port_lost;
 
-  assign tile_busy = st_loading || st_running || result_sending || st_waiting || st_result_waits;
+  // A start drops the work that the core holds, including a load that begins
+  // in the same cycle. What the ports lose is judged where the hold meets them.
+  assign tile_busy = st_loading || load_begins || st_running || st_draining || st_waiting ||
+                     st_result_waits;
+  assign port_lost = in_tile_lost || out_result_lost;
 
   mpe_tap u_tap (
     .tap_tck           (tap_clk_root),
@@ -429,6 +440,7 @@ module mpe_core (
     .rst_n        (reg_rst_n),
     .start_toggle (bist_start_toggle),
     .tile_busy    (tile_busy),
+    .port_lost    (port_lost),
     .ev_abort     (ev_bist_abort),
     .bist_active  (bist_active),
     .bist_en      (bist_en),

@@ -19,7 +19,8 @@ module mpe_pixel_in (
   output logic        in_empty,
   output logic [18:0] in_beat,
   input  logic        in_pop,
-  output logic        in_overflow
+  output logic        in_overflow,
+  output logic        in_tile_lost
 );
 
   // --------------------------------------------------------------------------
@@ -103,23 +104,36 @@ module mpe_pixel_in (
   // --------------------------------------------------------------------------
   // FIFO
   // --------------------------------------------------------------------------
+  logic        discard;
+  logic [18:0] discard_beat;
+
   mpe_async_fifo #(
     .WIDTH (19)
   ) u_fifo (
-    .scan_en     (scan_en),
-    .write_clk   (pi_clk),
-    .write_rst_n (pi_rst_n),
-    .write_en    (write_en),
-    .write_data  (write_word),
-    .write_full  (full),
-    .write_empty (),
-    .read_clk    (clk),
-    .read_rst_n  (rst_n),
-    .read_clear  (clear),
-    .read_en     (in_pop),
-    .read_data   (in_beat),
-    .read_empty  (in_empty)
+    .scan_en      (scan_en),
+    .write_clk    (pi_clk),
+    .write_rst_n  (pi_rst_n),
+    .write_en     (write_en),
+    .write_data   (write_word),
+    .write_full   (full),
+    .write_empty  (),
+    .read_clk     (clk),
+    .read_rst_n   (rst_n),
+    .read_clear   (clear),
+    .read_en      (in_pop),
+    .read_data    (in_beat),
+    .read_empty   (in_empty),
+    .read_discard (discard),
+    .read_head    (discard_beat)
   );
+
+  // --------------------------------------------------------------------------
+  // Tiles lost to a port hold
+  // --------------------------------------------------------------------------
+  // The core never saw a tile begin whose pi_sot beat the clear discards, so
+  // only this side knows that the tile was taken and lost
+  assign in_tile_lost = clear && ((!in_empty && !in_beat[18] && in_beat[17]) ||
+                                  (discard && !discard_beat[18] && discard_beat[17]));
 
   // --------------------------------------------------------------------------
   // Overflow report

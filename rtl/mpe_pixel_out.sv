@@ -12,6 +12,7 @@ module mpe_pixel_out (
   input  logic        out_push,
   input  logic [18:0] out_beat,
   output logic        out_tile_sent,
+  output logic        out_result_lost,
   output logic        out_busy,
 
   input  logic        pi_clk,
@@ -50,8 +51,7 @@ module mpe_pixel_out (
 
   assign out_full = full || !ready;
 
-  // A beat is still on its way out until the read side has taken the last
-  // word. That word then leaves before any later hold can reach pi_clk.
+  // Draining until the read side has taken the last word
   assign out_busy = !clear && (out_push || !empty_written);
 
   // --------------------------------------------------------------------------
@@ -59,23 +59,26 @@ module mpe_pixel_out (
   // --------------------------------------------------------------------------
   logic [18:0] beat;
   logic        empty;
+  logic        discard;
 
   mpe_async_fifo #(
     .WIDTH (19)
   ) u_fifo (
-    .scan_en     (scan_en),
-    .write_clk   (clk),
-    .write_rst_n (rst_n),
-    .write_en    (out_push),
-    .write_data  (out_beat),
-    .write_full  (full),
-    .write_empty (empty_written),
-    .read_clk    (pi_clk),
-    .read_rst_n  (pi_rst_n),
-    .read_clear  (pi_clear),
-    .read_en     (1'b1),
-    .read_data   (beat),
-    .read_empty  (empty)
+    .scan_en      (scan_en),
+    .write_clk    (clk),
+    .write_rst_n  (rst_n),
+    .write_en     (out_push),
+    .write_data   (out_beat),
+    .write_full   (full),
+    .write_empty  (empty_written),
+    .read_clk     (pi_clk),
+    .read_rst_n   (pi_rst_n),
+    .read_clear   (pi_clear),
+    .read_en      (1'b1),
+    .read_data    (beat),
+    .read_empty   (empty),
+    .read_discard (discard),
+    .read_head    ()
   );
 
   assign po_data  = beat[15:0];
@@ -114,5 +117,40 @@ module mpe_pixel_out (
   end
 
   assign out_tile_sent = sent_synced != sent_seen;
+
+  // --------------------------------------------------------------------------
+  // Result cut by a port hold
+  // --------------------------------------------------------------------------
+  // The hold reaches the pins last, so a cut is judged here: the clear finds a
+  // beat on the pins that is not a result's last, or discards a queued word.
+  // The flag holds until the clear ends.
+  logic cut;
+  logic cut_synced;
+  logic cut_seen;
+
+  always_ff @(posedge pi_clk or negedge pi_rst_n) begin
+    if (!pi_rst_n) begin
+      cut <= 1'b0;
+    end else begin
+      cut <= pi_clear && (cut || discard || (!empty && !beat[18]));
+    end
+  end
+
+  mpe_sync u_cut_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cut),
+    .q     (cut_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_seen <= 1'b0;
+    end else begin
+      cut_seen <= cut_synced;
+    end
+  end
+
+  assign out_result_lost = cut_synced && !cut_seen;
 
 endmodule

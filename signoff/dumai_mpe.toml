@@ -154,6 +154,11 @@ reason = "The last beat of each result toggles this flag, and the core turns the
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core.u_pixel_out.cut_reg"]
+reason = "A level that rises when a port hold cuts a result on the pi_clk side and holds until the hold ends. The core turns its rise into BIST_ABORT while BIST runs."
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_core.u_pixel_in.core_ready_reg"]
 reason = "A level that rises once the core side of the input port leaves reset. Beats are accepted only after it has crossed."
 
