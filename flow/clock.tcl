@@ -485,6 +485,16 @@ set pixel_trunk [build_chain $pixel_root pi_clk_trunk [lrange $points 0 end-1] $
 set points [path_points $pixel_centre [core_point $forward_pin] $trunk_spacing vertical]
 set forward_trunk [build_chain $pixel_net po_clk_forward [lrange $points 1 end] $trunk_cell [list $forward_pin]]
 
+# The mux is a small cell, and its tree's root buffers lie up to 0.6 mm away: driving them and the forwarded
+# clock, it took 1.29 ns at slow in run final-23, which in shift mode put the pixel tree 1.9 ns after the clk
+# mean. A trunk buffer beside the mux takes the tree, so that the mux drives only two trunk buffers.
+set pixel_tree_loads {}
+foreach load [loads $pixel_net] {
+  if {[[$load getInst] getName] ne "po_clk_forward_0"} { lappend pixel_tree_loads $load }
+}
+build_chain $pixel_net pi_clk_root [list $pixel_centre] $trunk_cell $pixel_tree_loads
+set pixel_mux_nets [list $pixel_net]
+
 # ----------------------------------------------------------------------------
 # SPI and TAP output timing
 # ----------------------------------------------------------------------------
@@ -577,7 +587,7 @@ split_levels $clk_tap clk
 # the builder from buffering the trunks again.
 set clock_roots [list $clk_tap]
 foreach port {pi_clk spi_sclk tap_tck} { lappend clock_roots [[[pad_of $port] findITerm p2c] getNet] }
-set trunk_names [lmap net [concat $clk_trunk $pixel_trunk $forward_trunk $pad_buffers] {$net getName}]
+set trunk_names [lmap net [concat $clk_trunk $pixel_trunk $forward_trunk $pad_buffers $pixel_mux_nets] {$net getName}]
 set tree_list {}
 foreach clock_root $clock_roots {
   foreach net [clock_nets $clock_root] {
