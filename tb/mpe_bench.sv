@@ -2858,6 +2858,8 @@ class mpe_bench;
     check_events("after BIST mid-tile");
 
     bist_at_result_end(source);
+    bist_across_result_end(source);
+    bist_across_tile_start(source);
 
     // rst_n during BIST, with the TAP in Shift-DR: the run is lost, the TAP
     // returns to Test-Logic-Reset and the chip works on
@@ -2938,6 +2940,154 @@ class mpe_bench;
       end
       check_counters({"after ", where});
     end
+  endtask
+
+  // BIST_CTRL updates around the end of a 64 x 4 result, so that the falling
+  // edge of tap_tck in Update-DR comes from 14 down to 0 pi_clk cycles before
+  // the rising edge that samples the result's last beat, in half-cycle steps.
+  // A result that leaves whole sets TILE_DONE alone and counts in TILES_DONE.
+  // A result cut short sets BIST_ABORT alone and does not count.
+  localparam int STOP_SWEEP_STEPS = 28;
+
+  task bist_across_result_end(prng source);
+    tile_set     setup;
+    logic [31:0] value;
+    realtime     start;
+    realtime     last_edge;
+    realtime     leave_edge;
+    realtime     stop_edge;
+    real         lead;
+    real         stop_delay;
+    real         longest_stop;
+    int          beats;
+    int          id;
+    int          whole_points;
+    int          cut_points;
+    string       where;
+
+    setup = new(64, 4);
+    setup.add(step(ERODE, SQUARE, MASK));
+    commit_set(setup);
+    set_irq_mask(16'h0000);
+    check_counters("before the BIST sweep across a result end");
+    beats        = 4 * 32;
+    longest_stop = -1.0e9;
+    whole_points = 0;
+    cut_points   = 0;
+
+    for (int k = STOP_SWEEP_STEPS; k >= 0; k--) begin
+      lead  = real'(k) / 2.0;
+      where = $sformatf("BIST_CTRL update %0.1f cycles before the last result beat", lead);
+      tap_instruction(IR_BIST_CTRL);
+      align_camera();
+      id = next_tile;
+      void'(send(natural_image(source, 64, 4), where));
+
+      // The monitor sees a beat half a cycle after its launch, and the
+      // next rising edge samples it
+      while (!result_first_time.exists(id)) #(pi_half());
+      last_edge = result_first_time[id] + (real'(beats) - 0.5) * pi_period();
+      wait_until(last_edge - lead * pi_period() - 5.0 * 2.0 * TCK_HALF);
+      bist_finished = 1'b0;
+      tap_dr(1, 32'h1, value);
+      start      = tap_update_time;
+      leave_edge = start + TCK_HALF;
+      if (start - (last_edge - lead * pi_period()) > 0.01 ||
+          start - (last_edge - lead * pi_period()) < -0.01)
+        fail($sformatf("bench schedule: %s came at %t", where, start));
+      lose_current_result();
+      #(1000.0);
+      output_forbidden = 1'b1;
+      wait_bist(start, where);
+      output_forbidden = 1'b0;
+
+      // Outcome as seen at the po_ pins
+      stop_edge  = last_beat_time + pi_half();
+      stop_delay = (stop_edge - leave_edge) / pi_period();
+      if (stop_delay > longest_stop) longest_stop = stop_delay;
+      if (last_beat_time - result_first_time[id] >
+          real'(current_beat - 1) * pi_period() + 0.01)
+        fail($sformatf("%s: idle cycles among the %0d beats that left", where, current_beat));
+      if (result_last_time.exists(id)) begin
+        whole_points++;
+        note($sformatf("%s: result whole, output stopped %0.2f cycles after the tap_tck edge",
+                       where, stop_delay));
+      end else begin
+        cut_points++;
+        exp_events[EV_BIST_ABORT] = 1'b1;
+        note($sformatf("%s: %0d of %0d beats, output stopped %0.2f cycles after the tap_tck edge",
+                       where, current_beat, beats, stop_delay));
+      end
+      check_counters({"after ", where});
+    end
+
+    note($sformatf("BIST sweep across a result end: %0d results whole, %0d cut", whole_points,
+                   cut_points));
+    note($sformatf("longest output stop after tap_tck left Update-DR: %0.2f pi_clk cycles",
+                   longest_stop));
+    if (whole_points == 0 || cut_points == 0)
+      fail("bench schedule: the BIST sweep does not straddle the end of the result");
+  endtask
+
+  // BIST_CTRL updates around the first beat of a 64 x 4 tile, which the pins
+  // take from 6 cycles before to 3 cycles after the rising edge of tap_tck
+  // that leaves Update-DR, in half-cycle steps. The hold cannot reach the
+  // input port within three cycles of that edge, so each of these tiles is
+  // lost and sets BIST_ABORT alone. A tile that starts 20 cycles after the
+  // edge meets the held port, and its beats are discarded without an event.
+  localparam int TILE_SWEEP_FIRST = -12;
+  localparam int TILE_SWEEP_LAST  = 6;
+  localparam int TILE_HELD_OFFSET = 20;
+
+  task bist_across_tile_start(prng source);
+    tile_set     setup;
+    logic [31:0] value;
+    realtime     start;
+    realtime     leave_edge;
+    real         offset;
+    int          id;
+    int          errors_before;
+    int          good_points;
+    string       where;
+
+    setup = new(64, 4);
+    setup.add(step(ERODE, SQUARE, MASK));
+    commit_set(setup);
+    set_irq_mask(16'h0000);
+    check_counters("before the BIST sweep across a tile start");
+    good_points = 0;
+
+    for (int k = TILE_SWEEP_FIRST; k <= TILE_SWEEP_LAST + 1; k++) begin
+      offset = (k <= TILE_SWEEP_LAST) ? real'(k) / 2.0 : real'(TILE_HELD_OFFSET);
+      where  = $sformatf("first tile beat %0.1f cycles after tap_tck left Update-DR", offset);
+      errors_before = errors;
+      tap_instruction(IR_BIST_CTRL);
+      align_camera();
+      push_idle(100);
+      id         = push_tile(natural_image(source, 64, 4));
+      leave_edge = planned_sot_time[id] - offset * pi_period();
+      wait_until(leave_edge - TCK_HALF - 5.0 * 2.0 * TCK_HALF);
+      bist_finished = 1'b0;
+      tap_dr(1, 32'h1, value);
+      start = tap_update_time;
+      if (start + TCK_HALF - leave_edge > 0.01 || start + TCK_HALF - leave_edge < -0.01)
+        fail($sformatf("bench schedule: %s, Update-DR came at %t", where, start));
+      output_forbidden = 1'b1;
+      if (offset <= 3.0) exp_events[EV_BIST_ABORT] = 1'b1;
+      wait_bist(start, where);
+      check_plan(id);
+      if (camera.size() != 0 || !tile_end_time.exists(id))
+        fail($sformatf("bench schedule: %s, tile still being sent when bist_done rose", where));
+
+      // All buffers are free after the run, so nothing of the tile may leave
+      #(2000.0);
+      output_forbidden = 1'b0;
+      check_counters({"after ", where});
+      if (errors == errors_before) good_points++;
+    end
+
+    note($sformatf("BIST sweep across a tile start: %0d of %0d points as specified", good_points,
+                   TILE_SWEEP_LAST - TILE_SWEEP_FIRST + 2));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3134,12 +3284,15 @@ class mpe_bench;
     pins       = bench_pins;
     gap_source = new(32'h0BAD_CAFE);
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
-    if ($value$plusargs("watchdog_us=%s", text)) watchdog_us = text.atoreal();
     pins.pi_period = PI_DEFAULT_PERIOD;
     if ($value$plusargs("pi_period_ns=%s", text)) pins.pi_period = text.atoreal();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("golden_dir=%s", golden_directory)) golden_directory = "tests/cases";
     model_only = $test$plusargs("model_only");
+
+    // The bist run holds 55 March C- runs of 134 us each
+    if (test_name == "bist") watchdog_us = 12000.0;
+    if ($value$plusargs("watchdog_us=%s", text)) watchdog_us = text.atoreal();
     forget_registers();
   endfunction
 
