@@ -449,10 +449,13 @@ bit is 1.
 
 Starting BIST holds the processing and both pixel ports in reset for the
 whole run. A tile being loaded or run, or a result being sent, is lost and
-sets ``BIST_ABORT``. The output stops at a rising edge of ``pi_clk``. A
-result whose last beats leave within three ``pi_clk`` cycles of the start is
-still sent in full, and then sets both ``TILE_DONE`` and ``BIST_ABORT``. ``bist_done`` falls, and March C- runs on the four
-macros of buffer A, then B, then C, with all-zero and all-one data. A start
+sets ``BIST_ABORT``. A tile counts as being loaded once the input pins have
+taken its first beat. The output stops at a rising edge of ``pi_clk``, at
+most five ``pi_clk`` cycles after the rising edge of ``tap_tck`` that ends
+Update-DR. A result whose last beat is sampled before the output stops is
+sent in full and sets ``TILE_DONE`` alone. ``bist_done`` falls, and March
+C- runs on the four macros of buffer A, then B, then C, with all-zero and
+all-one data. A start
 while BIST runs is ignored. When the run ends, ``bist_done`` rises,
 ``bist_fail`` shows whether any macro failed, and all buffers are free.
 Beats are accepted from the 8th rising edge of ``pi_clk`` after

@@ -132,9 +132,7 @@ output changes only on a rising edge of `pi_clk` allows 0.5 ns after the
 edge, not the 6.9 ns output budget, and a `clk`-timed change within 0.5 ns
 of a `pi_clk` edge would pass it. The test of a waiting tile's marker
 against a first beat hits the one-cycle window at one of its five offsets,
-so a shift of the bench's clock phase could move the window off them. A
-BIST start in the last three `pi_clk` cycles of a result lets the result
-finish and still sets `BIST_ABORT`. After an overflow, the loss record
+so a shift of the bench's clock phase could move the window off them.  After an overflow, the loss record
 takes the place of one more beat, and a run of `pi_sot` beats takes the
 core exactly as long as it takes the port, so `OVERFLOW` can occur with
 `clk` only slightly below twice `pi_clk`. A frame whose `spi_cs_n` falls
