@@ -113,6 +113,17 @@ proc clock_nets {net} {
 
 proc sink_pin {iterm} { return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
 
+# Late arrival of the edge that a sink acts on. A scan lockup latch opens on the falling edge, which passed
+# the pi_clk mux 0.52 ns after the rising one in run final-20; it is read less the edge's own time, half a
+# period, since every clock has the default waveform.
+proc sink_edge {iterm} { return [expr {[[$iterm getMTerm] getName] eq "GATE_N" ? "fall" : "rise"}] }
+proc edge_arrival {pin edge} {
+  if {$edge eq "rise"} { return [get_property $pin arrival_max_rise] }
+  set period [get_property [lindex [get_property $pin clocks] 0] period]
+  return [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
+}
+proc active_arrival {iterm} { return [edge_arrival [sink_pin $iterm] [sink_edge $iterm]] }
+
 # Earliest, latest and mean late arrival over a list of sinks. A pin that no clock reaches yet reads as
 # infinite and is left out; a list with no measured pin gives an empty result.
 proc latency_range {iterms} {
@@ -699,7 +710,7 @@ proc port_register_pins {} {
 proc balance_port_registers {stage round} {
   global delay_cell
   set iterms [port_register_pins]
-  set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
+  set arrivals [lmap iterm $iterms {active_arrival $iterm}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set delayed 0
   foreach iterm $iterms arrival $arrivals {
@@ -738,14 +749,14 @@ proc capture_flops {macro} {
 }
 
 # Nets from the macro's clock pin up through buffers to the clock gate's output, each with its arrival
-proc branch_points {iterm} {
+proc branch_points {iterm {edge rise}} {
   set points {}
   set net [$iterm getNet]
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    lappend points [list $net [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] arrival_max_rise]]
+    lappend points [list $net [edge_arrival [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] $edge]]
     if {[clock_role $inst] ne "buffer" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
     set net [[$inst findITerm A] getNet]
   }
@@ -813,14 +824,14 @@ set late_margin 0.05
 proc advance_late_registers {buffer_delay stage} {
   global root_cell delay_cell late_margin
   set iterms [port_register_pins]
-  set arrivals [lmap iterm $iterms {get_property [sink_pin $iterm] arrival_max_rise}]
+  set arrivals [lmap iterm $iterms {active_arrival $iterm}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set moved 0
   foreach iterm $iterms arrival $arrivals {
     if {$arrival - $mean < $late_margin} continue
     set inst [$iterm getInst]
     set points {}
-    foreach point [branch_points $iterm] {
+    foreach point [branch_points $iterm [sink_edge $iterm]] {
       lassign $point net point_arrival
       if {$point_arrival + $buffer_delay <= $mean && [llength [loads $net]] < 8} { lappend points $net }
     }
@@ -835,19 +846,19 @@ proc advance_late_registers {buffer_delay stage} {
     build_chain [lindex $points 0] $name [list $point] $root_cell [list $iterm]
     set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
     estimate_parasitics -placement
-    set after [get_property [sink_pin $iterm] arrival_max_rise]
+    set after [active_arrival $iterm]
     foreach net [lrange $points 1 end] {
       if {$after <= $mean + $late_margin} break
       $buffer_input disconnect
       $buffer_input connect $net
       estimate_parasitics -placement
-      set after [get_property [sink_pin $iterm] arrival_max_rise]
+      set after [active_arrival $iterm]
     }
     set count [expr {int(($mean - $after) / $stage)}]
     if {$count > 0} {
       build_chain [$buffer_input getNet] ${name}_delay [lrepeat $count $point] $delay_cell [list $buffer_input]
       estimate_parasitics -placement
-      set after [get_property [sink_pin $iterm] arrival_max_rise]
+      set after [active_arrival $iterm]
     }
     puts [format "late port register %s: %.3f -> %.3f ns, mean %.3f ns" [$inst getName] $arrival $after $mean]
     incr moved
