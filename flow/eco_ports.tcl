@@ -38,8 +38,19 @@ proc eco_port_register_pins {} {
   return $iterms
 }
 
+# Late arrival of the edge that a sink acts on. A scan lockup latch opens on the falling edge, which passed
+# the pi_clk mux 0.52 ns after the rising one in run final-20, and is taken at its arrival less the edge's
+# own time (pi_clk has the default waveform, so half a period). The budgets count the active edge midway
+# between early and late; the late one alone reads each distance from the mean about 5 % long, the
+# derate, which errs on the safe side.
 proc eco_pin_arrival {iterm} {
-  set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[[$iterm getMTerm] getName] eq "GATE_N"} {
+    set edge [expr {[get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
+    set value [expr {[get_property $pin arrival_max_fall] - $edge}]
+  } else {
+    set value [get_property $pin arrival_max_rise]
+  }
   if {![string is double -strict $value] || abs($value) > 1e3} { error "no clock arrival at [[$iterm getInst] getName]" }
   return $value
 }
@@ -121,7 +132,9 @@ proc eco_balance_ports {limit margin cell} {
           [llength $ports] [tcl::mathfunc::min {*}$port_arrivals] $latest]
 
   # The mean is raised by the early gated sinks, each gate by the same delay, none beyond the latest
-  # port register
+  # port register and none by more than 0.45 ns. In shift mode clk reaches these gates through the pi_clk
+  # mux, and in run final-22 gates delayed by 0.65 ns put their FIFO registers 1.519 ns after the clk mean
+  # (limit 1.5).
   set raise [expr {$latest - $bound - $mean}]
   if {$raise > 0} {
     set candidates {}
@@ -139,7 +152,7 @@ proc eco_balance_ports {limit margin cell} {
     set delay [expr {$raise * [llength $sinks] / $gated + 0.05}]
     foreach entry $candidates {
       lassign $entry gate count latest_below
-      set need [expr {min($delay, $latest - $latest_below - 0.05)}]
+      set need [expr {min($delay, $latest - $latest_below - 0.05, 0.45)}]
       if {$need <= 0.05} continue
       set added [eco_delay_pin [$gate findITerm CLK] $need $cell [$gate getName]_mean_delay]
       puts [format "pi_clk gate %s: %d sinks, %.3f ns added" [$gate getName] $count $added]

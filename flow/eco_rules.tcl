@@ -129,6 +129,120 @@ proc eco_capacitance_repair {fraction count cell prefix} {
   return $repaired
 }
 
+# Pins whose slew exceeds a fraction of their limit on the loaded parasitics, read from the slew check
+# (the first count pins by slack, in ns to two decimals). The passes before the last ECO repair design
+# rules on estimates, and in run final-24 eleven inputs in the buffer switch reached 2.69 ns at slow
+# (limit 2.507) behind sg13g2_a21oi_2 drivers on about 0.4 pF of routed wire. Each driver is repaired
+# once, as for capacitance: a buffer takes the next size, any other driver a buffer beside it.
+proc eco_slew_repair {fraction count cell prefix} {
+  sta::redirect_string_begin
+  sta::report_slew_checks NULL $count 0 0 [sta::scenes] max
+  set report [sta::redirect_string_end]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set done {}
+  set parsed 0
+  set repaired 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slew slack]} continue
+    incr parsed
+    if {$slew <= $fraction * $limit} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "eco_slew_repair: pin $name of the report not found" }
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    # The report is read once, so a driver repaired for one of its loads is passed over for the others
+    set inst [$driver getInst]
+    if {[$inst getName] in $done} continue
+    lappend done [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isBlock]} continue
+    set driver_inst [sta::find_instance [$inst getName]]
+    if {$driver_inst eq "NULL"} { error "eco_slew_repair: driver [$inst getName] not found by the timer" }
+    set driver_name [get_full_name $driver_inst]
+    set index [lsearch $sizes [$master getName]]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      set bigger [lindex $sizes [expr {$index + 1}]]
+      replace_cell $driver_inst $bigger
+      puts "slew: $name $slew ns against $limit, [$master getName] resized to $bigger"
+    } else {
+      lassign [$inst getLocation] x y
+      set buffer [insert_buffer -buffer_cell $cell -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_slew -net_name ${prefix}_slew_net]
+      puts "slew: $name $slew ns against $limit, [$master getName] $driver_name given [get_full_name $buffer]"
+    }
+    incr repaired
+  }
+  # A report that yields no line is a parse failure, not a clean design
+  if {!$parsed} { error "eco_slew_repair: no pin read from the slew report" }
+  puts "slew repairs: $repaired of $parsed pins read"
+  return $repaired
+}
+
+# Register clock pins whose slew exceeds a threshold (ns, worst corner loaded). Sign-off holds clock pins
+# to 150 ps at typical, and in run final-24 a register at the far end of a leaf net read 190.87 ps there
+# (0.41 ns at slow in the flow's extraction). The leaf's driver takes the next buffer size, or, at the
+# largest, the pins over the threshold move to a buffer of their own beside them.
+proc eco_clock_pin_slew {threshold cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set over [dict create]
+  set read 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+    foreach pin_name {CLK GATE_N} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set slew [get_property [get_pins "[$inst getName]/$pin_name"] slew_max]
+      if {![string is double -strict $slew]} { error "eco_clock_pin_slew: no slew at [$inst getName]/$pin_name" }
+      incr read
+      if {$slew > $threshold} { dict lappend over [[$iterm getNet] getName] [list $iterm $slew] }
+    }
+  }
+  if {!$read} { error "eco_clock_pin_slew: no clock pin read" }
+  set repaired 0
+  dict for {net_name entries} $over {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "eco_clock_pin_slew: net $net_name has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set index [lsearch $sizes $master]
+    foreach entry $entries { puts [format "clock pin slew: %s %.3f ns" [[[lindex $entry 0] getInst] getName] [lindex $entry 1]] }
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      set bigger [lindex $sizes [expr {$index + 1}]]
+      set driver_inst [sta::find_instance [$inst getName]]
+      if {$driver_inst eq "NULL"} { error "eco_clock_pin_slew: driver [$inst getName] not found by the timer" }
+      replace_cell $driver_inst $bigger
+      puts "clock pin slew: $net_name driver $master resized to $bigger"
+    } else {
+      set pins {}
+      set xs {}
+      set ys {}
+      foreach entry $entries {
+        set iterm [lindex $entry 0]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name ${prefix}_clock_slew -net_name ${prefix}_clock_slew_net]
+      puts "clock pin slew: $net_name driver $master, [llength $pins] pins given [get_full_name $buffer]"
+    }
+    incr repaired
+  }
+  puts "clock pin slew repairs: $repaired nets, $read pins read"
+  return $repaired
+}
+
 # Buffers on failing setup paths that carry no wire: fanout one, and their input's driver within span
 # (um, Manhattan) of their load. Hold buffers are kept, and so is any buffer on a path whose hold slack
 # is below hold_floor (ns).

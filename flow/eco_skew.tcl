@@ -14,8 +14,8 @@
 # (sized on the second pass's estimate), the pi_clk port skew 5 ps over its limit (balanced in the first
 # pass with the clock nets as estimated), and one shift-mode driver 6 fF over its capacitance limit (the
 # scan enable's repair, whose nets the functional mode holds constant). The stage balances the port
-# registers again, sizes (no new buffer on a long net), repairs hold, and repairs capacitance with the
-# test inputs free.
+# registers again, repairs clock-pin slew, sizes (no new buffer on a long net), repairs slew as
+# extracted, then hold, and capacitance with the test inputs free.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
@@ -156,21 +156,27 @@ set masters [cell_masters]
 set_reroute_layers
 global_route -start_incremental
 
-# pi_clk port registers against the mean of every pi_clk sink, on the extraction (flow/eco_ports.tcl). The
-# margin is 0.3 ns here: on final-15's shift ECO this session read a mean of 4.496 ns and the latest port
-# register at 4.759 ns, while sign-off read 4.231 and 4.754 ns (0.522 ns, 5 ps over the limit); the cause
-# of the 0.265 ns between the two means was not found.
-eco_balance_ports 0.517 0.3 sg13g2_buf_4
+# pi_clk port registers against the mean of every pi_clk sink, on the extraction (flow/eco_ports.tcl), by
+# the edge that each register acts on
+eco_balance_ports 0.517 0.15 sg13g2_buf_4
 
 # One sg13g2_buf_4 (about 0.13 ns at slow, 0.06 ns at fast) in front of a gate; 0.15 and 0.10 ns are
 # allowed for it, with 0.05 ns of margin beyond
 eco_gate_skew sg13g2_buf_4 0.15 0.10 0.05 eco_skew
 eco_fresh_checkpoint "after the gate skew"
 
+# Clock pins over 0.22 ns at slow, about 140 ps at typical, where sign-off allows 150 ps
+eco_clock_pin_slew 0.22 sg13g2_buf_8 eco_skew
+eco_fresh_checkpoint "after the clock pin slew"
+
 # Sizing and pin swaps alone, on the extracted nets
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
 eco_fresh_checkpoint "after sizing"
+
+# Slew as extracted, 10 % below each pin's limit
+eco_slew_repair 0.9 400 sg13g2_buf_4 eco_skew
+eco_fresh_checkpoint "after the slew repair"
 
 # Hold for what the port balancing and the gate skew took, judged as in flow/eco.tcl
 set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
