@@ -511,6 +511,12 @@ timed against ``spi_sclk`` alone. Only ``rst_n`` resets the pointers of the
 clock-crossing FIFOs. A hold empties a FIFO by discarding one word a cycle
 on its read side, so each Gray pointer still steps by one, and the output
 FIFO reads as full to the core until the hold has ended on both sides.
+Whether a BIST start cuts work short is judged where the hold meets it. The
+start itself samples the core's loading, running, draining and waiting
+work. The output side raises a ``pi_clk`` flag when the clear finds a beat
+on the pins that is not a result's last or discards a queued word, and the
+flag reaches ``clk`` through a two-flop synchronizer. The input side counts
+a tile as lost when its clear discards a beat that carries ``pi_sot``.
 Only ``rst_n`` changes a ``po_`` output between rising edges of ``pi_clk``.
 ``pi_clk`` is free-running.
 In test mode every reset, the SPI and TAP ones included, is taken straight

@@ -22,6 +22,7 @@ mutants-3 5f53f0b    26 of 30        14 of 20          none
 mutants-4 761e596    27 of 30        14 of 20          stuck SRAM cell runs, CORE_RESET across a
                                                        pass end
 mutants-5 761e596    29 of 30        14 of 20          none
+mutants-6 0b06a30    27 of 30        14 of 20          none
 ========= ========== =============== ================= ==========================================
 
 mutants-2 ran the RTL of aeb59fe with the first bench additions, before they
@@ -154,3 +155,30 @@ result that waited through ``PORT_RESET`` can start its drain one
 that drain, so a test that refused the earlier beat would test more than the
 specification. The mutant's real effect is the settling time that the
 second stage gives, which a simulation without metastability cannot show.
+
+4. The BIST abort on the port side
+==================================
+
+mutants-6 ran ``make mutants JOBS=4`` on the RTL of ``129d82b``, which judges
+a cut result on the ``pi_clk`` side, with the bench of ``a82d712`` (870 s).
+The draw follows the RTL, so its numbers differ from mutants-5. Its main draw
+keeps two survivors of earlier draws, the write-back tag's valid bit without
+its reset (mutant 7 here) and the engine clock gate's test enable stuck at 1
+(mutant 22), and adds one:
+
+.. code-block:: text
+
+   survivor 19 (all): rtl/mpe_pixel_out.sv:135: '!empty && !beat[18]' stuck at 0,
+   in the logic of u_core.u_pixel_out.cut
+
+The term flags a hold that finds a beat on the pins which is not a result's
+last. Whenever that happens, the rest of the result is in one of three
+places, and each is seen without the term. Words already written to the
+output FIFO are discarded by the same clear, one a cycle while it lasts,
+which sets the flag through the discard term. A beat held in the drain
+serializer waits only while the FIFO is full, so the clear discards words
+then as well. Beats still to be read from the tile buffer keep
+``st_draining`` at 1, which the BIST start samples on the ``clk`` side in
+the cycle of the start. ``BIST_ABORT`` is therefore set at every such start
+with the term stuck at 0, and no test from the pins can tell the two apart.
+The term stays, since it states the rule where the hold meets the pins.
