@@ -91,16 +91,20 @@ proc eco_sinks_below {net} {
 proc eco_mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
 # Delay cells between a pin and its net, one at a time, the newest nearest the pin, until their own
-# delays reach the amount needed. Returns the delay added.
+# delays reach the amount needed. Returns the delay added. The second functional pass runs this file
+# again, so a name that the first pass took is skipped.
 proc eco_delay_pin {iterm need cell prefix} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   lassign [[$iterm getInst] getLocation] x y
   set added 0.0
   set count 0
+  set index 0
   while {$added < $need - 0.03} {
     if {$count >= 16} { error "$prefix: 16 delay cells give only $added of $need ns" }
-    set name ${prefix}_$count
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set name ${prefix}_$index
+    incr index
     set stage [odb::dbInst_create $block $master $name]
     if {$stage eq "NULL"} { error "cell $name could not be made: the name is taken" }
     $stage setLocation $x $y
