@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
 
-.PHONY: all model bench mutants coverage synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
+.PHONY: all model bench mutants coverage synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold eco_last final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
 
 all: place
 
@@ -34,7 +34,7 @@ coverage:
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
-synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold final gds views clock_report route_report timing checks check_floorplan picture:
+synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold eco_last final gds views clock_report route_report timing checks check_floorplan picture:
 	$(FLOW) $@
 
 .PHONY: handoff handoff_timing handoff_power handoff_ir
@@ -86,7 +86,7 @@ signoff:
 	$(FLOW) gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/$(DESIGN) || status=1; \
-	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_flush || status=1; \
+	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains_final.txt $(BUILD)/scan_flush || status=1; \
 	scripts/reset_xcheck.sh $(BUILD)/xcheck_final $(BUILD)/final.v || status=1; \
 	scripts/power_ratio.sh $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final_typ.spef || status=1; \
 	$(FLOW) route_report || status=1; \

@@ -18,7 +18,7 @@ SDC     := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP   := $(FLOW)/setup.tcl $(FLOW)/bondpad.lef
 MODES   := func shift bist
 
-.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
+.PHONY: all synth floorplan scan grid global place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold eco_last final views gds clock_report route_report timing picture congestion checks check_floorplan ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -103,8 +103,8 @@ $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1)_extract.md5
 	@FLOW_STAGE=$(1) $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)_extract.log 2>&1 || { tail -n 30 $(BUILD)/$(1)_extract.log; exit 1; }
 $(1)_extract: $(BUILD)/$(1)_slow.spef
 endef
-$(foreach stage,route eco eco2 eco_shift eco_skew,$(eval $(call extract_stage,$(stage))))
-.PHONY: route_extract eco_extract eco2_extract eco_shift_extract eco_skew_extract
+$(foreach stage,route eco eco2 eco_shift eco_skew eco_hold,$(eval $(call extract_stage,$(stage))))
+.PHONY: route_extract eco_extract eco2_extract eco_shift_extract eco_skew_extract eco_hold_extract
 
 # Repair on the routed database's own parasitics, functional constraints first, then shift hold, each
 # routing again only the nets it changed
@@ -138,10 +138,17 @@ $(BUILD)/eco_hold.md5: $(BUILD)/eco_skew.odb $(BUILD)/eco_skew_slow.spef $(BUILD
 $(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.md5
 	$(call run_openroad,eco_hold,$(FLOW)/eco_hold.tcl)
 
+# Scan links out of a synchronizer's first stage and the last setup misses, on the extracted result (see
+# eco_last.tcl); it also writes the chain list that the scan flush reads
+$(BUILD)/eco_last.md5: $(BUILD)/eco_hold.odb $(BUILD)/eco_hold_slow.spef $(BUILD)/eco_hold_fast.spef $(BUILD)/stitch.odb $(FLOW)/eco_last.tcl $(FLOW)/reroute.tcl $(FLOW)/names.tcl $(FLOW)/check_inputs.tcl $(SDC) $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/eco_last.odb $(BUILD)/scan_chains_final.txt &: $(BUILD)/eco_last.md5
+	$(call run_openroad,eco_last,$(FLOW)/eco_last.tcl)
+
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and layout
 # ----------------------------------------------------------------------------
-FINAL_FROM ?= eco_hold
+FINAL_FROM ?= eco_last
 CORNERS    := slow typ fast
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
@@ -227,6 +234,7 @@ eco2:      $(BUILD)/eco2.odb
 eco_shift: $(BUILD)/eco_shift.odb
 eco_skew:  $(BUILD)/eco_skew.odb
 eco_hold:  $(BUILD)/eco_hold.odb
+eco_last:  $(BUILD)/eco_last.odb
 
 # ----------------------------------------------------------------------------
 # Reports

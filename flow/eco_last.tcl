@@ -1,0 +1,192 @@
+# ============================================================================
+# eco_last.tcl : scan links and last setup misses on the routed result
+# ============================================================================
+# Run final-25's sign-off found two misses on eco_hold that no earlier stage looks for. The stitch had
+# put a synchronizer's first stage last among chain 13's pi_clk flops, so that it drove the lockup latch
+# into the clk flops (crossings: stage 1 must feed one flop of its own clock and nothing else); the stitch
+# keeps a first stage off a chain's scan output but not off its lockup latch. And one write-back data
+# register missed setup by 0.137 ns at slow, on a path that the earlier passes had read met on their own
+# extraction. This stage moves the nearest earlier flop of the chain between such a first stage and its
+# latch, sizes for setup on the routed stage's extraction, repairs hold, and routes only what changed.
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] check_inputs.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] names.tcl]
+
+# Nets with a non-default rule are routed afresh whenever a routed database is routed again, as in
+# flow/eco_shift.tcl, where the reason is recorded (DRT-0206 on the forwarded clock's trunk)
+proc destroy_rule_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "wires destroyed on nets with a non-default rule: $destroyed"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chain queries
+# ----------------------------------------------------------------------------
+# A synchronizer's first stage, as flow/stitch.tcl names it
+proc first_stage {inst} { return [string match */stage_reg [$inst getName]] }
+
+# The sequential cell that drives a scan input, through the hold buffers on the link
+proc chain_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "scan input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no sequential source"
+}
+
+# The scan input that a flop's scan output reaches, through hold buffers: the next flop's SCD or a
+# lockup latch's D
+proc chain_sink {inst} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$load getName]])} { return $iterm }
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
+    }
+  }
+  error "flop [$inst getName] drives no scan input"
+}
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+open_stage eco_hold {slow fast}
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
+flatten_tool_names
+foreach corner {slow fast} { read_spef -corner $corner $build/eco_hold_$corner.spef }
+report_worst_slack -max
+report_worst_slack -min
+
+destroy_rule_wires
+set before  [net_signatures]
+set masters [cell_masters]
+set_reroute_layers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Scan links
+# ----------------------------------------------------------------------------
+# Chain order as stitched, with each moved flop taken out and put back just before its latch
+set chains [dict create]
+set lines {}
+set file [open $build/scan_chains.txt]
+while {[gets $file line] >= 0} {
+  lappend lines $line
+  if {[lindex $line 0] eq "element"} { dict lappend chains [lindex $line 1] [lindex $line 3] }
+}
+close $file
+
+set moved 0
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} continue
+  set latch_input [$latch findITerm D]
+  set stage [chain_source $latch_input]
+  if {![first_stage $stage]} continue
+
+  # The nearest earlier flop that is no first stage, and its neighbours in the chain
+  set candidate $stage
+  set next_flop $stage
+  while {[first_stage $candidate]} {
+    set next_flop $candidate
+    set candidate [chain_source [$candidate findITerm SCD]]
+    if {[string match scan_lockup_* [$candidate getName]]} { error "chain at [$latch getName]: no flop to move before it" }
+  }
+  set candidate_input [$candidate findITerm SCD]
+  set next_input [chain_sink $candidate]
+  if {[$next_input getInst] ne $next_flop} { error "chain at [$latch getName]: [$candidate getName] is not followed by [$next_flop getName]" }
+
+  # The links keep their hold buffers: the candidate's own link goes to its successor, the link out of
+  # the first stage to the candidate, and the candidate's old link out to the latch
+  set net_in    [$candidate_input getNet]
+  set net_out   [$next_input getNet]
+  set net_latch [$latch_input getNet]
+  $next_input disconnect
+  $next_input connect $net_in
+  $candidate_input disconnect
+  $candidate_input connect $net_latch
+  $latch_input disconnect
+  $latch_input connect $net_out
+  puts "scan link: [$candidate getName] moved from before [$next_flop getName] to before [$latch getName], after [$stage getName]"
+
+  # The same move in the chain list
+  dict for {chain elements} $chains {
+    set from [lsearch -exact $elements [$candidate getName]]
+    if {$from < 0} continue
+    set elements [lreplace $elements $from $from]
+    set to [lsearch -exact $elements [$latch getName]]
+    if {$to < 0} { error "chain $chain: [$latch getName] not listed after [$candidate getName]" }
+    dict set chains $chain [linsert $elements $to [$candidate getName]]
+  }
+  incr moved
+}
+puts "scan links moved: $moved"
+
+# The chain list for the scan flush, in the stitch's format
+set file [open $build/scan_chains_final.txt w]
+set written {}
+foreach line $lines {
+  if {[lindex $line 0] ne "element"} {
+    puts $file $line
+    continue
+  }
+  set chain [lindex $line 1]
+  if {$chain in $written} continue
+  lappend written $chain
+  set position 0
+  foreach name [dict get $chains $chain] {
+    set kind [expr {[string match scan_lockup_* $name] ? "lockup" : "flop"}]
+    puts $file "element $chain $position $name $kind"
+    incr position
+  }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Setup and hold as extracted
+# ----------------------------------------------------------------------------
+# Sizing and pin swaps alone, with 0.2 ns of margin for the difference between this extraction and
+# sign-off's on the miss above
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
+report_worst_slack -max
+
+# The pixel outputs' hold comes from their delay chains and is judged one corner at a time
+set_false_path -hold -to [get_ports {po_data[*] po_valid po_sot po_eol}]
+repair_timing -hold -hold_margin 0.08 -skip_gate_cloning
+report_worst_slack -min
+puts "eco_last: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
+
+place_changed $masters
+global_connect
+check_inputs
+
+destroy_changed_wires $before
+global_route -end_incremental -allow_congestion
+route_changes eco_last
+repair_routed_antennas eco_last
+
+save_stage eco_last
