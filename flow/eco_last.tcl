@@ -102,8 +102,9 @@ close $file
 
 set moved 0
 foreach latch [$block getInsts] {
-  if {![string match scan_lockup_* [$latch getName]]} continue
+  # The latches' reset ties share their name
   set latch_input [$latch findITerm D]
+  if {![string match scan_lockup_* [$latch getName]] || $latch_input eq "NULL"} continue
   set stage [chain_source $latch_input]
   if {![first_stage $stage]} continue
 
