@@ -32,7 +32,8 @@ proc destroy_rule_wires {} {
 # A synchronizer's first stage, as flow/stitch.tcl names it
 proc first_stage {inst} { return [string match */stage_reg [$inst getName]] }
 
-# The sequential cell that drives a scan input, through the hold buffers on the link
+# The sequential cell that drives a scan input, through the hold buffers on the link, or NULL at a
+# chain's head, which a port drives
 proc chain_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -45,7 +46,7 @@ proc chain_source {iterm} {
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
-  error "scan input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no sequential source"
+  return NULL
 }
 
 # The scan input that a flop's scan output reaches, through hold buffers: the next flop's SCD or a
@@ -106,7 +107,7 @@ foreach latch [$block getInsts] {
   set latch_input [$latch findITerm D]
   if {![string match scan_lockup_* [$latch getName]] || $latch_input eq "NULL"} continue
   set stage [chain_source $latch_input]
-  if {![first_stage $stage]} continue
+  if {$stage eq "NULL" || ![first_stage $stage]} continue
 
   # The nearest earlier flop that is no first stage, and its neighbours in the chain
   set candidate $stage
@@ -114,7 +115,9 @@ foreach latch [$block getInsts] {
   while {[first_stage $candidate]} {
     set next_flop $candidate
     set candidate [chain_source [$candidate findITerm SCD]]
-    if {[string match scan_lockup_* [$candidate getName]]} { error "chain at [$latch getName]: no flop to move before it" }
+    if {$candidate eq "NULL" || [string match scan_lockup_* [$candidate getName]]} {
+      error "chain at [$latch getName]: no flop to move before it"
+    }
   }
   set candidate_input [$candidate findITerm SCD]
   set next_input [chain_sink $candidate]
