@@ -91,13 +91,15 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Scan links
 # ----------------------------------------------------------------------------
-# Chain order as stitched, with each moved flop taken out and put back just before its latch
+# Chain order as stitched, with each moved flop taken out and put back just before its latch. The
+# lines are split on spaces, not read as Tcl lists, so that the names keep their escaped brackets.
 set chains [dict create]
 set lines {}
 set file [open $build/scan_chains.txt]
 while {[gets $file line] >= 0} {
   lappend lines $line
-  if {[lindex $line 0] eq "element"} { dict lappend chains [lindex $line 1] [lindex $line 3] }
+  set fields [split $line " "]
+  if {[lindex $fields 0] eq "element"} { dict lappend chains [lindex $fields 1] [lindex $fields 3] }
 }
 close $file
 
@@ -153,11 +155,12 @@ puts "scan links moved: $moved"
 set file [open $build/scan_chains_final.txt w]
 set written {}
 foreach line $lines {
-  if {[lindex $line 0] ne "element"} {
+  set fields [split $line " "]
+  if {[lindex $fields 0] ne "element"} {
     puts $file $line
     continue
   }
-  set chain [lindex $line 1]
+  set chain [lindex $fields 1]
   if {$chain in $written} continue
   lappend written $chain
   set position 0
