@@ -7,7 +7,8 @@
 # keeps a first stage off a chain's scan output but not off its lockup latch. And one write-back data
 # register missed setup by 0.137 ns at slow, on a path that the earlier passes had read met on their own
 # extraction. This stage moves the nearest earlier flop of the chain between such a first stage and its
-# latch, sizes for setup on the routed stage's extraction, repairs hold, and routes only what changed.
+# latch, sizes for setup on the routed stage's extraction, gives the hold delay cells on paths that still
+# miss a smaller size where hold allows, repairs hold, and routes only what changed.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
@@ -68,6 +69,55 @@ proc chain_sink {inst} {
     }
   }
   error "flop [$inst getName] drives no scan input"
+}
+
+# A hold delay cell on a path that still misses setup takes the next smaller delay cell, one step at a
+# time, while the endpoint keeps the hold floor (ns, worst loaded corner) and gains setup. In run
+# final-25 the write-back data register wr_data_odd[80] missed setup by 0.092 ns at slow behind an
+# sg13g2_dlygate4sd3_1 of 0.67 ns, with 0.359 ns of hold slack at fast.
+proc eco_shorter_hold_cells {setup_margin hold_floor} {
+  set smaller [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+                           sg13g2_dlygate4sd1_1 sg13g2_buf_2]
+  # Names are taken from the paths first: a later timing query frees the path objects
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    set end_pin [$path_end pin]
+    if {[$end_pin is_top_level_port]} continue
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      if {[string match hold* [file tail [get_full_name $inst]]] && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    if {[llength $cells]} { lappend ends [list [get_full_name $end_pin] [lsort -unique $cells]] }
+  }
+  set swaps 0
+  foreach entry $ends {
+    lassign $entry end_name cells
+    foreach cell_name $cells {
+      set inst [sta::find_instance $cell_name]
+      while {[dict exists $smaller [get_property $inst ref_name]]} {
+        set from [get_property $inst ref_name]
+        set setup_before [get_property [get_pins $end_name] slack_max]
+        replace_cell $inst [dict get $smaller $from]
+        set setup_after [get_property [get_pins $end_name] slack_max]
+        set hold_after  [get_property [get_pins $end_name] slack_min]
+        if {$hold_after < $hold_floor || $setup_after <= $setup_before} {
+          replace_cell $inst $from
+          break
+        }
+        puts [format "hold cell %s: %s to %s, %s setup %.3f -> %.3f ns, hold %.3f ns" $cell_name $from \
+          [dict get $smaller $from] $end_name $setup_before $setup_after $hold_after]
+        incr swaps
+        if {$setup_after >= $setup_margin} break
+      }
+    }
+  }
+  puts "hold cells made smaller: $swaps"
+  return $swaps
 }
 
 # ----------------------------------------------------------------------------
@@ -176,9 +226,15 @@ close $file
 # Setup and hold as extracted
 # ----------------------------------------------------------------------------
 # Sizing and pin swaps alone, with 0.2 ns of margin for the difference between this extraction and
-# sign-off's on the miss above
+# sign-off's on the miss above. The lockup latches' D endpoints borrow and read a slack of 0.000 ns, so a
+# repair with a margin counts them as failing and sizes down the hold cells on their scan-in paths, which
+# cost 1.25 ns of shift hold at scan_lockup_head_14 in run final-25 (flow/eco_hold.tcl records the same
+# at final-16); they are left out of this repair.
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+set_false_path -setup -to [get_pins scan_lockup_*/D]
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
+report_worst_slack -max
+eco_shorter_hold_cells 0.2 0.15
 report_worst_slack -max
 
 # The pixel outputs' hold comes from their delay chains and is judged one corner at a time
