@@ -105,7 +105,10 @@ tile lost to a full FIFO (`9d7c559`, `266f451`), SPI reads and writes have
 their own handshakes (`fe77319`), a waiting tile's marker is chosen before a
 new tile's load (`2e8e944`), and the SPI deselect reaches the core through a
 `spi_sclk` flop, so that `spi_cs_n` is timed against `spi_sclk` alone
-(`f555cd3`). Every later RTL change needs a reason from a report, a review
+(`f555cd3`); and for a later report, a BIST start judges what it cuts short
+where its hold meets each port, so that a result sent in full sets
+`TILE_DONE` alone and a tile taken at the pins sets `BIST_ABORT`
+(`129d82b`). Every later RTL change needs a reason from a report, a review
 or a failing test, written in its commit message. The core width at freeze
 is 3,199.68 um (core 3,199.68 x 1,708.56 um, die 3,950.40 x 2,450 um, 9.68
 mm2).
@@ -114,12 +117,14 @@ mm2).
 
 Mutants that survive the bench are weaknesses of the tests, listed here
 because the bars were met without them. In the draw of `signoff --only
-mutants` on the RTL of `f555cd3` (main draw 28 of 30, control 14 of 20,
-with the stuck-cell runs; 86.7 % and 70 % by the design's own bench) they
-are the write-back tag's valid bit without its reset, the engine clock
-gate's test enable stuck at 1, the sequencer's set-up condition stuck at 1
-(three mutants), a lane-array stage enable, one arm of the BIST state
-decode, and the first stage of the port-reset synchronizer.
+mutants` on the RTL of `129d82b` with the bench of `a82d712` (main draw 27
+of 30, control 14 of 20, with the stuck-cell runs; 83.3 % and 70 % by the
+design's own bench) they are the write-back tag's valid bit without its
+reset, the engine clock gate's test enable stuck at 1, the output port's
+cut flag without its term for a beat on the pins that is not a result's
+last, the sequencer's set-up condition stuck at 1 (three mutants), a
+lane-array stage enable, one arm of the BIST state decode, and the first
+stage of the port-reset synchronizer.
 `runs/mutants.rst` argues why no test from the pins can see most of them;
 the clock gate's test enable has no test yet. The BIST fail bits and write
 enable are caught only by the stuck-cell runs, a second bench that a
@@ -132,8 +137,12 @@ output changes only on a rising edge of `pi_clk` allows 0.5 ns after the
 edge, not the 6.9 ns output budget, and a `clk`-timed change within 0.5 ns
 of a `pi_clk` edge would pass it. The test of a waiting tile's marker
 against a first beat hits the one-cycle window at one of its five offsets,
-so a shift of the bench's clock phase could move the window off them.  After an overflow, the loss record
-takes the place of one more beat, and a run of `pi_sot` beats takes the
+so a shift of the bench's clock phase could move the window off them. The
+BIST sweeps place Update-DR in half-cycle steps of `pi_clk` and simulate no
+metastability, so the five-cycle bound of Interface Specification 6.2 rests
+on its derivation between those steps (the sweep measured 4.10 to 4.60
+cycles). After an overflow, the loss record takes the
+place of one more beat, and a run of `pi_sot` beats takes the
 core exactly as long as it takes the port, so `OVERFLOW` can occur with
 `clk` only slightly below twice `pi_clk`. A frame whose `spi_cs_n` falls
 before `rst_n` rises and whose clock starts after may be taken, since the
