@@ -386,36 +386,35 @@ macros is an estimate.
 8.3 Recorded figures
 --------------------
 
-The figures below come from run final-24 (RTL and constraints at
-``f555cd3``, flow at ``b5f55e7``, record in ``runs/runs.rst``): ``make
-signoff`` for the sign-off column, ``make route_report`` for the routed
-clock figures and ``make handoff`` for the reports of section 8.2. The views
-of section 8.1 were written by ``make views`` at ``af46d54`` from the same
-final database.
+The figures below come from run final-25 (RTL, constraints and flow at
+``1974a9a``, record in ``runs/runs.rst``): ``make signoff`` for the
+sign-off column and ``make handoff`` for the reports of section 8.2 and
+the clock figures, all on the same final database.
 
 =============================== ================================================ ====================
 Figure                          Value                                            Source
 =============================== ================================================ ====================
-Setup and hold, every mode      met at slow, typical and fast                    ``signoff`` slack
-Slew at slow                    11 pins over, worst 2.69 ns (limit 2.507) in     ``signoff`` electrical
-                                the buffer switch
-``pi_clk`` port registers       0.596 ns from the mean at slow (limit 0.517),    ``signoff`` clocks
-                                at the chain-15 head latch
-``clk`` port registers,         1.923 ns from the mean at slow (limit 1.5)       ``signoff`` clocks
-``shift``
-Clock-pin slew, typical         190.87 ps at 4 of 9,700 pins (limit 150)         ``signoff`` clocks
-``clk`` insertion, slow         3.140 to 4.970 ns, skew 1.830 ns                 ``make route_report``
-``clk`` insertion, typical      2.009 to 3.103 ns, skew 1.094 ns                 ``make route_report``
-``clk`` insertion, fast         1.362 to 2.062 ns, skew 0.700 ns                 ``make route_report``
-Core power, full load           77.87 mW at typical (cells 34.49, clock 22.53,   ``handoff_power.txt``
+Setup and hold, every mode      met at slow, typical and fast; setup 0.000 ns at ``signoff`` slack
+                                latch endpoints that borrow, +0.194 ns at flop
+                                endpoints, hold +0.088 ns
+Slew, capacitance, fanout       no pin over its limit                            ``signoff`` electrical
+Port registers and clock pins   within their windows and the slew limit          ``signoff`` clocks
+Setup on the views, slow        -0.058 ns at 5 write-back endpoints in ``func``  ``handoff_timing.txt``
+                                and ``bist`` (sign-off's extraction: +0.194 ns)
+``clk`` insertion, slow         3.071 to 4.810 ns, skew 1.738 ns                 ``handoff_timing.txt``
+``clk`` insertion, typical      1.926 to 3.015 ns, skew 1.089 ns                 ``handoff_timing.txt``
+``clk`` insertion, fast         1.279 to 2.010 ns, skew 0.731 ns                 ``handoff_timing.txt``
+Core power, full load           76.31 mW at typical (cells 34.09, clock 21.36,   ``handoff_power.txt``
                                 SRAMs 20.86), pads 13.78 mW
-Idle and partial load           12.27 % and 25.03 % of full load                 ``handoff_power.txt``
-Static IR drop, pads as sources VDD 5.300 mV, VSS 5.737 mV at full load; 6.625   ``handoff_ir.txt``
-                                and 7.171 mV at 1.25 times (limit 24 mV)
-Pad map                         matches ``doc/pad_map.txt``                      ``make views``
+Idle and partial load           11.34 % and 23.86 % of full load                 ``handoff_power.txt``
+Static IR drop, pads as sources VDD 5.487 mV, VSS 5.320 mV at full load; 6.859   ``handoff_ir.txt``
+                                and 6.650 mV at 1.25 times (limit 24 mV)
 =============================== ================================================ ====================
 
-The chip is not signed off. The open items are listed in ``signoff/pending``.
+The views' slow parasitics read the write-back paths about 0.25 ns slower
+than sign-off's own extraction, so the setup of the slow view errs on the
+safe side there; the cause is not yet found. The chip is not signed off.
+The open items are listed in ``signoff/pending``.
 
 9. Not checked
 ==============

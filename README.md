@@ -11,7 +11,7 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-24 (`FLOW_STAGE=final
+The picture shows the final database of run final-25 (`FLOW_STAGE=final
 flow/picture.tcl` and `flow/picture.py`): the pad ring in green with its
 pads in red, the twelve SRAMs in blue with their Metal5 straps, and the
 signal wiring over the standard cells in the centre. `doc/layout_place.png`
@@ -19,66 +19,59 @@ shows an earlier placed design.
 
 ## Status
 
-**The chip is not signed off.** Run final-24 is the `make signoff` of the
-RTL, constraints and flow at `f555cd3`, from a fresh clone with an empty
-`build/` (8 threads, `JOBS="8 --record"`), continued at `b5f55e7` from its
-`eco` stage after the router stopped in `eco2` (`runs/runs.rst`); its
-views and routed clock report were made again at `af46d54` with sign-off's
-corner scaling. Its sign-off failed two checks: `electrical`, with 11 pins
-over the slew limit at slow (2.69 ns against 2.507 ns, in the buffer
-switch), and `clocks`, with the `pi_clk` port window (0.596 ns against
-0.517 ns, at the chain-15 head latch), the clock-pin slew at typical (190.87
-ps against 150) and the `shift` window of `clk` (1.923 ns against 1.5). The
-verdict was `SIGNOFF FAIL dumai_mpe` with 27 checks passed, drc (3 of 3,
-6,026 s), LVS (22 of 22) and `slack` (60 of 60) among them. In the same make the
-scan flush, the four-state reset check and the power ratios passed, and
-`make route_report` failed the `clk` targets at every corner (insertion
-4.970 ns and skew 1.830 ns at slow, against 3.5 and 0.7 ns), so the make
-ended `make signoff: FAIL` at 05:57 UTC.
+**The chip is not signed off yet.** Run final-25 is the `make signoff` of the
+RTL, constraints and flow at `1974a9a`, in a clone of `06e45f3` with an
+empty `build/` (8 threads, `JOBS="8 --record"`) that was brought forward to
+`1974a9a` while it ran, each time before the stages that the new commits
+touch ran again (`runs/runs.rst` gives each step). Its first two sign-offs
+were stopped on `crossings` and `slack`, which `flow/eco_last.tcl` now
+answers. The third sign-off, on the database of `1974a9a`, had passed 28
+checks by 12:15 UTC, among them `slack` (60 of 60), `clocks` (27 of 27),
+`electrical` (28 of 28), `crossings` (30 of 30) and LVS (22 of 22), with drc
+still running; the scan flush, the four-state reset check, the power ratios
+and `make route_report` follow it in the same make.
 
 Open items, with their best figures (`signoff/pending`):
 
-| Item | Target | Final-24 | Best figure, run | Cause |
+| Item | Target | Final-25 | Best figure, run | Cause |
 |---|---|---|---|---|
-| `clk` insertion, slow | at most 3.5 ns | 4.970 ns | 4.181 ns, final-22 (nominal extraction, not signed off) | the write-back registers sit behind 0.9 ns delay chains that the clamp prefix's setup needs |
-| `clk` skew, slow | at most 0.7 ns | 1.830 ns | 1.215 ns, final-22 (nominal extraction, not signed off) | macro clock pins taken early and write-back gates late, against a target over every sink |
-| Hold buffers | at most 500 after the tree | 3,154 | 2,095, final-20 (not signed off) | hold at the SRAM pins and the scan links is repaired by buffers, not by a clock relation |
-| Slew at slow | no pin over its limit | 11 pins, 2.69 ns (2.507) | none over, final-22 (not signed off) | logic drivers on long wire in the buffer switch, which no stage repairs on extracted nets; the repair of final-22 is to be written again |
-| `pi_clk` port window | within 0.517 ns | 0.596 ns | 0.298 ns, final-22 (not signed off) | the chain-15 head latch opens on the falling edge, and the flow balances on the rising one; the active-edge balancing of final-22 is to be written again |
-| Clock-pin slew, typical | at most 150 ps | 190.87 ps | 131.47 ps, final-22 (not signed off) | leaves at the end of a long clock net; the driver sizing of final-22 is to be written again |
-| `shift` `clk` window | within 1.5 ns | 1.923 ns | 1.519 ns, final-22 (not signed off) | the pixel tree sits behind the `pi_clk` mux, which drives 0.5 pF over 1.3 mm |
-| Setup at global route | at least +0.3 ns | -0.98 ns (TNS -152.20) | -0.35 ns, final-23 (not signed off) | the write-back registers behind the clamp prefix's last stage |
+| `clk` insertion, slow | at most 3.5 ns | 4.810 ns (hand-off views) | 4.181 ns, final-22 (nominal extraction, not signed off) | the write-back registers sit behind 0.9 ns delay chains that the clamp prefix's setup needs |
+| `clk` skew, slow | at most 0.7 ns | 1.738 ns (hand-off views) | 1.215 ns, final-22 (nominal extraction, not signed off) | macro clock pins taken early and write-back gates late, against a target over every sink |
+| Hold buffers | at most 500 after the tree | 2,308 inserted (stage logs) | 2,095, final-20 (not signed off) | hold at the SRAM pins and the scan links is repaired by buffers, not by a clock relation |
+| Setup at global route | at least +0.3 ns | -0.88 ns (TNS -109.20) | -0.35 ns, final-23 (not signed off) | the write-back registers behind the clamp prefix's last stage |
+| Hand-off views' setup, slow | met, as at sign-off | -0.058 ns at 5 write-back endpoints | met, final-24 | the views' slow SPEF reads these paths about 0.25 ns slower than sign-off's own extraction (+0.194 ns there); the cause is not found |
 
-The targets below are the specification's. Figures are from run final-24
+The targets below are the specification's. Figures are from run final-25
 unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup 0.000 ns in `func` and `bist` (latch endpoints that borrow), +0.503 ns in `shift`; hold +0.063 ns | `signoff` slack |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup 0.000 ns in `func` and `bist` at latch endpoints that borrow, +0.194 ns at flop endpoints, +0.362 ns in `shift`; hold +0.088 ns | `signoff` slack |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
-| Cells | about 30,000 planned | 52,401 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, every corner | **missed**: 3.140 to 4.970 ns at slow (skew 1.830); typical 2.009 to 3.103 ns (1.094); fast 1.362 to 2.062 ns (0.700, just over) | `make route_report` |
-| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | **missed**: 0.596 ns (`pi_clk`, slow), 1.923 ns (`shift`, slow) | `signoff` clocks |
-| Clock-pin slew | <= 150 ps at typical | **missed**: 190.87 ps, 4 of 9,700 pins | `signoff` clocks |
-| Electrical | no slew or capacitance miss | **missed**: 11 pins at 2.69 ns (2.507 ns) at slow | `signoff` electrical |
-| Idle power | <= 15 % of full load | 12.27 % (9.56 of 77.87 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff` |
-| Partial-load power | <= 30 % of full load | 25.03 % (19.49 of 77.87 mW) | same |
-| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.625 mV, VSS 7.171 mV | `make handoff` |
-| Static IR drop | <= 1.6 % at full load | 0.524 % (6.289 mV) | `signoff` ir |
+| Cells | about 30,000 planned | 52,408 in the synthesized netlist; the locked ceiling is 60,000 | `signoff` size |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, every corner | **missed**: 3.071 to 4.810 ns at slow (skew 1.738); typical 1.926 to 3.015 ns (1.089); fast 1.279 to 2.010 ns (0.731) | `make handoff` (views' parasitics) |
+| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | met; `shift` 1.206 ns at slow | `signoff` clocks |
+| Clock-pin slew | <= 150 ps at typical | met | `signoff` clocks |
+| Electrical | no slew or capacitance miss | met, 28 of 28 | `signoff` electrical |
+| Idle power | <= 15 % of full load | 11.34 % (8.65 of 76.31 mW core power, typical) | `make handoff` |
+| Partial-load power | <= 30 % of full load | 23.86 % (18.21 of 76.31 mW) | same |
+| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.859 mV, VSS 6.650 mV | `make handoff` |
+| Static IR drop | <= 1.6 % at full load | passed, 2 of 2 items | `signoff` ir |
 | Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim |
-| Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains (606 and 605 flops) at 5 and 40 ns tester drive | `scripts/scan_flush.sh` in `make signoff` |
-| Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh` in `make signoff` |
-| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | lines 99.3 %, branches 98.4 %; mutants 28 of 30 and 14 of 20 | `signoff` coverage and mutants |
+| Scan | 16 chains, flushed at 20 MHz | runs after the sign-off in the same make | `scripts/scan_flush.sh` in `make signoff` |
+| Four-state reset | no control output unknown after reset | runs after the sign-off in the same make | `scripts/reset_xcheck.sh` in `make signoff` |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | lines 99.2 %, branches 98.3 %; mutants 27 of 30 and 14 of 20 | `signoff` coverage and mutants |
+| Crossings | every crossing synchronized or argued | 30 of 30 | `signoff` crossings |
 | Routing, antennas | no violation, no open | passed | `signoff` routing, antenna |
 | LVS | clean | 22 of 22 items | `signoff` lvs |
-| DRC | clean | no marker, 3 of 3 items (6,026 s) | `signoff` drc |
+| DRC | clean | running at the time of this entry | `signoff` drc |
 
 `make signoff` rebuilds through the GDS, runs every check in one run, then
 the project's scripts on the final netlist and the `clk` targets on the
 routed database, and fails when any of them fails. `.ci/run` on a clean
-clone of `62a516b` with no HOME set ended with `7 passed, 0 failed` in 12
-min 52 s.
+clone of `1a63185` with no HOME set ended with `7 passed, 0 failed` in 14
+min 56 s.
 
 The size differs from the plan. Synthesis at 16 lanes gives about 52,000
 cells against the 30,000 of the requirements (32,100 in the plan's unit
@@ -161,11 +154,18 @@ resistances from a stage database has to restore the kit's (the drop
 solver does, in `scripts/handoff_ir.tcl`); every ECO stage destroys and
 reroutes the wires of all 3,500 nets on macro and pad pins, and the
 router's repair of the macro pin access can leave violations in one stage
-that the next one clears (59 after `eco2` of final-24, 0 after
+that the next one clears (66 after `eco2` of final-25, 0 after
 `eco_shift`); the router can also stop with DRT-0206 on a net with a
 non-default rule, which the ECO stages answer by routing those nets again;
-and `flow/clock.tcl` balances the tree with ideal clocks, which holds for
-the tool's tree builder but would not for a tree built by other means.
+`flow/clock.tcl` balances the tree with ideal clocks, which holds for
+the tool's tree builder but would not for a tree built by other means;
+the stitch keeps a synchronizer's first stage off a chain's scan output but
+not off a lockup latch, which `eco_last` mends on the routed database by
+moving a flop in between; the port balancing reads each register's late
+arrival, about 5 % longer than the midway arrival that the budgets count,
+which errs on the safe side; and the hand-off views' slow SPEF reads the
+write-back paths about 0.25 ns slower than sign-off's own extraction, for
+a cause not yet found.
 
 ## Test command
 
