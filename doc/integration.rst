@@ -388,8 +388,9 @@ macros is an estimate.
 
 The figures below come from run final-25 (RTL, constraints and flow at
 ``1974a9a``, record in ``runs/runs.rst``): ``make signoff`` for the
-sign-off column and ``make handoff`` for the reports of section 8.2 and
-the clock figures, all on the same final database.
+sign-off column, ``make route_report`` for the routed clock figures and
+``make handoff`` for the reports of section 8.2, all on the same routed
+database. Sign-off gave ``SIGNOFF PASS``.
 
 =============================== ================================================ ====================
 Figure                          Value                                            Source
@@ -398,23 +399,28 @@ Setup and hold, every mode      met at slow, typical and fast; setup 0.000 ns at
                                 latch endpoints that borrow, +0.194 ns at flop
                                 endpoints, hold +0.088 ns
 Slew, capacitance, fanout       no pin over its limit                            ``signoff`` electrical
-Port registers and clock pins   within their windows and the slew limit          ``signoff`` clocks
+``pi_clk`` port registers       0.306 ns from the mean at slow (limit 0.517)     ``signoff`` clocks
+``clk`` port registers,         1.206 ns from the mean at slow (limit 1.5)       ``signoff`` clocks
+``shift``
+Clock-pin slew, typical         132.86 ps at most (limit 150)                    ``signoff`` clocks
 Setup on the views, slow        -0.058 ns at 5 write-back endpoints in ``func``  ``handoff_timing.txt``
                                 and ``bist`` (sign-off's extraction: +0.194 ns)
-``clk`` insertion, slow         3.071 to 4.810 ns, skew 1.738 ns                 ``handoff_timing.txt``
-``clk`` insertion, typical      1.926 to 3.015 ns, skew 1.089 ns                 ``handoff_timing.txt``
-``clk`` insertion, fast         1.279 to 2.010 ns, skew 0.731 ns                 ``handoff_timing.txt``
+``clk`` insertion, slow         3.071 to 4.810 ns, skew 1.738 ns                 ``make route_report``
+``clk`` insertion, typical      1.926 to 3.015 ns, skew 1.089 ns                 ``make route_report``
+``clk`` insertion, fast         1.279 to 2.010 ns, skew 0.731 ns                 ``make route_report``
 Core power, full load           76.31 mW at typical (cells 34.09, clock 21.36,   ``handoff_power.txt``
                                 SRAMs 20.86), pads 13.78 mW
 Idle and partial load           11.34 % and 23.86 % of full load                 ``handoff_power.txt``
 Static IR drop, pads as sources VDD 5.487 mV, VSS 5.320 mV at full load; 6.859   ``handoff_ir.txt``
                                 and 6.650 mV at 1.25 times (limit 24 mV)
+Pad map                         matches ``doc/pad_map.txt``                      ``make views``
 =============================== ================================================ ====================
 
-The views' slow parasitics read the write-back paths about 0.25 ns slower
-than sign-off's own extraction, so the setup of the slow view errs on the
-safe side there; the cause is not yet found. The chip is not signed off.
-The open items are listed in ``signoff/pending``.
+With the same total resistance and capacitance as sign-off's slow
+parasitics, timing on the views puts each cell of the write-back paths 1
+to 5 % later than sign-off does, so the slow view errs on the safe side
+there; the cause is not yet found. The ``clk`` insertion and skew targets
+are missed. The open items are listed in ``signoff/pending``.
 
 9. Not checked
 ==============

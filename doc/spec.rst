@@ -862,8 +862,8 @@ given in the Interface Specification, section 6.
 13. Scan
 ========
 
-Every flop is scanned, those of the SPI and TAP domains included. The 9,694
-scan flops form 16 chains, fourteen of 606 and two of 605, each running from
+Every flop is scanned, those of the SPI and TAP domains included. The 9,698
+scan flops form 16 chains, two of 607 and fourteen of 606, each running from
 ``pi_data[i]`` to ``po_data[i]``, as the table at the end of this section
 lists. In ``shift`` the test clock multiplexer at each domain
 root selects the ``clk`` pad, every reset comes from ``rst_n``, and
@@ -882,7 +882,9 @@ Within a stripe the flops under one clock gate follow each other, so that a
 chain crosses between two gates' trees as seldom as possible. Such a link
 carries the skew between the two trees as a hold requirement in ``shift``,
 and chains that mixed the groups needed about 1,750 hold buffers on their
-links. The last flop of a chain is never a synchronizer's first stage. Each
+links. The last flop of a chain is never a synchronizer's first stage, and
+neither is the flop ahead of a lockup latch, which the last ECO stage
+(``flow/eco_last.tcl``) ensures on the routed database. Each
 ``po_data`` pad is fed through a multiplexer that selects the chain's end
 while ``test_mode`` is high.
 
@@ -900,10 +902,12 @@ length in both runs.
 ================ ======= ============ ============================================
 Chains           Flops   Lockups      Head of the chain
 ================ ======= ============ ============================================
-0-11             606     0            ``clk`` flops only
-12, 13           606     1            221 ``pi_clk`` flops each
-14               605     2            head latch, 77 ``spi_sclk`` flops
-15               605     2            head latch, 62 ``tap_tck`` flops
+0, 1             607     0            ``clk`` flops only
+2-11             606     0            ``clk`` flops only
+12               606     1            222 ``pi_clk`` flops
+13               606     1            221 ``pi_clk`` flops
+14               606     2            head latch, 77 ``spi_sclk`` flops
+15               606     2            head latch, 62 ``tap_tck`` flops
 ================ ======= ============ ============================================
 
 14. Targets
