@@ -147,8 +147,8 @@ core cannot see `spi_cs_n` low before the frame's first edge.
 
 The flow's weaknesses, from the run records: the functional ECO's sizing
 counts a latch endpoint that borrows as failing and speeds up its input
-even where the time it takes back is hold in `shift`, which the last stage
-`eco_hold` repairs after the fact; the gate-skew rule of `eco_skew` judges
+even where the time it takes back is hold in `shift`, which `eco_hold`
+repairs after the fact and `eco_last` keeps out of its own sizing; the gate-skew rule of `eco_skew` judges
 its hold allowance in `func` alone; the shift session's hold repair, with a
 50 ns period, places delay cells on functional paths that the functional
 session then cannot use; the wire-estimate calibration
@@ -167,8 +167,9 @@ the stitch keeps a synchronizer's first stage off a chain's scan output but
 not off a lockup latch, which `eco_last` mends on the routed database by
 moving a flop in between; the port balancing reads each register's late
 arrival, about 5 % longer than the midway arrival that the budgets count,
-which errs on the safe side; and timing on the hand-off views puts each cell 1 to 5 % later than
-sign-off does, with the same total parasitics, for a cause not yet found.
+which errs on the safe side; and timing on the hand-off views puts each
+cell 1 to 5 % later than sign-off does, with the same total parasitics, for
+a cause not yet found.
 
 ## Test command
 
