@@ -74,7 +74,7 @@ unless another run is named.
 `make signoff` rebuilds through the GDS, runs every check in one run, then
 the project's scripts on the final netlist and the `clk` targets on the
 routed database, and fails when any of them fails. `.ci/run` on a clean
-clone of `1a63185` with no HOME set ended with `7 passed, 0 failed` in 14
+clone of `233cf5a` with no HOME set ended with `7 passed, 0 failed` in 10
 min 56 s.
 
 The size differs from the plan. Synthesis at 16 lanes gives about 52,000
