@@ -419,8 +419,10 @@ Pad map                         matches ``doc/pad_map.txt``                     
 With the same total resistance and capacitance as sign-off's slow
 parasitics, timing on the views puts each cell of the write-back paths 1
 to 5 % later than sign-off does, so the slow view errs on the safe side
-there; the cause is not yet found. The ``clk`` insertion and skew targets
-are missed. The open items are listed in ``signoff/pending``.
+there; the cause is not yet found. The chip is not signed off: the
+sign-off command passes, and ``make signoff`` fails the ``clk`` insertion
+and skew targets (4.810 ns and 1.738 ns at slow, against 3.5 and 0.7 ns).
+The open items are listed in ``signoff/pending``.
 
 9. Not checked
 ==============

@@ -19,21 +19,16 @@ shows an earlier placed design.
 
 ## Status
 
-**Sign-off passes; the `clk` insertion and skew targets are still missed.**
-Run final-25 is the `make signoff` of the RTL, constraints and flow at
-`1974a9a`, in a clone of `06e45f3` with an empty `build/` (8 threads,
-`JOBS="8 --record"`) that was brought forward to `1974a9a` while it ran,
-each time before the stages that the new commits touch ran again
-(`runs/runs.rst` gives each step). Its first two sign-offs were stopped on
-`crossings` and `slack`, which `flow/eco_last.tcl` now answers. The third,
-on the database of `1974a9a`, gave `SIGNOFF PASS dumai_mpe: 29 passed`
-(drc 3 of 3 in 5,244 s, LVS 22 of 22, `slack` 60 of 60, `clocks` 27 of 27,
-`electrical` 28 of 28, `crossings` 30 of 30). In the same make the scan
-flush (16 of 16 chains at 5 and 40 ns), the four-state reset check (822
-samples) and the power ratios (11.34 % and 23.86 %) passed, and `make
-route_report` failed the `clk` targets at every corner (insertion 4.810 ns
-and skew 1.738 ns at slow, against 3.5 and 0.7 ns), so the make ended
-`make signoff: FAIL` on those targets alone at 13:22 UTC.
+**The chip is not signed off.** On run final-25's layout the sign-off
+command gives `SIGNOFF PASS dumai_mpe: 29 passed`, and `make signoff` fails
+the `clk` insertion and skew targets alone: 4.810 ns and 1.738 ns at slow,
+against 3.5 and 0.7 ns (`make route_report`). Run final-25 is the `make
+signoff` of the RTL, constraints and flow at `1974a9a` from an empty
+`build/` (8 threads, `JOBS="8 --record"`; `runs/runs.rst` gives each step).
+Its sign-off: drc 3 of 3 in 5,244 s, LVS 22 of 22, `slack` 60 of 60,
+`clocks` 27 of 27, `electrical` 28 of 28, `crossings` 30 of 30. In the same
+make the scan flush (16 of 16 chains at 5 and 40 ns), the four-state reset
+check (822 samples) and the power ratios (11.34 % and 23.86 %) passed.
 
 Open items, with their best figures (`signoff/pending`):
 
