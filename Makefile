@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 FLOW    := $(MAKE) -f flow/Makefile --no-print-directory
 
-.PHONY: all model bench mutants coverage synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold eco_last final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
+.PHONY: all libraries model bench mutants coverage synth place stitch clock route_global route eco eco2 eco_shift eco_skew eco_hold eco_last final gds views route_report clock_report timing checks check_floorplan early xcheck ci signoff clean
 
 all: place
 
@@ -53,7 +53,7 @@ xcheck: synth
 # Every step runs even after a failure, and the tally is the last line. Mutants
 # take about seven minutes on six cores and coverage about a minute on three,
 # so both run beside the flow.
-CI_STEPS := model bench ci-flow xcheck early
+CI_STEPS := libraries model bench ci-flow xcheck early
 
 ci:
 	@mkdir -p build
@@ -76,6 +76,14 @@ ci:
 
 ci-flow:
 	$(FLOW) ci
+
+# The flow and sign-off read the same cell and pad Liberty at every corner; the case with the kit's
+# default release must fail the check
+libraries:
+	python3 scripts/check_libraries.py flow/setup.tcl $(CONFIG)
+	@if python3 scripts/check_libraries.py flow/setup.tcl tests/cases/libraries_kit_default.toml; then \
+	  echo "libraries: the check passed tests/cases/libraries_kit_default.toml, which it must fail"; exit 1; \
+	else echo "libraries: tests/cases/libraries_kit_default.toml fails as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off

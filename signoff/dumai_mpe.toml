@@ -11,20 +11,25 @@ odb   = "build/dumai_mpe/final.odb"
 gds   = "build/dumai_mpe/final.gds"
 
 # ----------------------------------------------------------------------------
-# Corners, with the pad library beside the cells
+# Corners: the cell Liberty that the flow and the hand-off views read (flow/setup.tcl), with the pad
+# library beside it. The kit's default cell Liberty for sign-off is an earlier release of the same
+# library, with cell delays up to 5 % shorter at slow; make libraries checks that the two lists agree.
 # ----------------------------------------------------------------------------
 [[corner]]
 name      = "slow_1p08V_125C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 role      = "slow"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 role      = "typical"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
