@@ -217,8 +217,9 @@ raise no interrupt. Results leave in the order of the tiles, and
 Scan uses the pixel pads. With ``test_mode`` at 1 every scanned flop is
 clocked from the ``clk`` pad through the test clock multiplexer of its
 domain, and every reset follows ``rst_n``. The 16 chains and their lengths
-are given in the Specification, section 13, and the stitch stage lists each
-chain's order in ``build/dumai_mpe/scan_chains.txt``. Chain i runs from
+are given in the Specification, section 13, and the last ECO stage lists each
+chain's order in the final layout in
+``build/dumai_mpe/scan_chains_final.txt``. Chain i runs from
 ``pi_data[i]`` to ``po_data[i]``.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. The macros are
 not in the chains, and BIST covers them.
@@ -254,9 +255,10 @@ chain whose first flop takes the falling edge has a lockup latch ahead of
 it, open while the clock is low, so that the first flop takes the bit driven
 anywhere in the previous cycle, as a rising-edge flop would. Every chain is
 therefore as many shift cycles long as it has flops whenever the tester
-changes ``pi_data`` within the cycle. The stitch stage lists each chain, its lockup latches and
-its order in ``build/dumai_mpe/scan_chains.txt``, and ``make signoff`` flushes
-every chain on the final netlist with ``scripts/scan_flush.sh``.
+changes ``pi_data`` within the cycle. ``build/dumai_mpe/scan_chains_final.txt``
+lists each chain, its lockup latches and its order in the final layout, and
+``make signoff`` flushes every chain on the final netlist with
+``scripts/scan_flush.sh`` in that order.
 
 6.2 Memory BIST
 ---------------
@@ -343,12 +345,23 @@ File                         Written by                        Content
 ``final_bist.sdc``                                             resolved to the built tree
 ``final_pads.txt``           ``scripts/pad_map.tcl``           pad map with pad and bond pad centres, checked
                                                                against ``doc/pad_map.txt``
-``scan_chains.txt``          ``flow/stitch.tcl``               scan chains, lockup latches and flop order
+``scan_chains_final.txt``    ``flow/eco_last.tcl``             scan chains, lockup latches and flop order of the
+                                                               final layout (the stitch's ``scan_chains.txt`` with
+                                                               any flop that the last ECO stage moved)
 ============================ ================================= =====================================================
 
 The final stage also writes ``final.v``, ``final.lef`` and ``final.sdc``
 (``func`` only) for the flow's own checks and sign-off. The files above are
 the ones to hand over.
+
+The flow, the views and sign-off time the standard cells and pads with the
+Liberty files of the kit's ``libs.ref`` folder (``sg13g2_stdcell`` release
+0.1.4), which ``flow/setup.tcl`` names and the sign-off configuration's
+corners name again; ``make libraries`` checks that the two lists agree. An
+earlier release of the same Liberty (0.1.3), installed with the OpenROAD
+flow scripts' platform for this kit, has cells up to 5 % faster at slow:
+timing the views with it reads up to 0.25 ns more setup slack than the
+figures of section 8.3.
 
 8.2 Reports
 -----------
