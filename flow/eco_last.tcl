@@ -1,14 +1,14 @@
 # ============================================================================
 # eco_last.tcl : scan links and last setup misses on the routed result
 # ============================================================================
-# Run final-25's sign-off found two misses on eco_hold that no earlier stage looks for. The stitch had
-# put a synchronizer's first stage last among chain 13's pi_clk flops, so that it drove the lockup latch
-# into the clk flops (crossings: stage 1 must feed one flop of its own clock and nothing else); the stitch
-# keeps a first stage off a chain's scan output but not off its lockup latch. And one write-back data
-# register missed setup by 0.137 ns at slow, on a path that the earlier passes had read met on their own
-# extraction. This stage moves the nearest earlier flop of the chain between such a first stage and its
-# latch, sizes for setup on the routed stage's extraction, gives the hold delay cells on paths that still
-# miss a smaller size where hold allows, repairs hold, and routes only what changed.
+# The stitch keeps a synchronizer's first stage off a chain's scan output but not off its lockup latch,
+# where crossings fails it (stage 1 must feed one flop of its own clock and nothing else). And the ECO
+# stages before this one time the nets that they change on estimates, so their last setup misses show
+# only once the result is routed and extracted. This stage moves the nearest earlier flop of the chain
+# between such a first stage and its latch; sizes for setup on the routed stage's extraction, with size
+# changes alone, and reads that extraction again; gives a register still short of setup a later capture
+# where its own paths allow it; gives the hold delay cells on paths that still miss a smaller size where
+# hold allows; repairs hold; and routes only what changed.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] check_inputs.tcl]
@@ -118,6 +118,94 @@ proc eco_shorter_hold_cells {setup_margin hold_floor} {
   }
   puts "hold cells made smaller: $swaps"
   return $swaps
+}
+
+# A register whose setup slack at slow stays below the threshold after sizing takes a clock buffer in front of
+# its own clock pin, so that it captures later, where its launch paths keep the buffer's delay plus the
+# margin, its D keeps the hold margin at every loaded corner, and its clock pin stays no later than the
+# latest sink of its clock. The buffer is taken out again when the register does not gain setup or loses
+# its hold margin. Slacks and arrivals are the timer's, in ns.
+proc eco_capture_skew {threshold cell margin hold_margin prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set latest [dict create]
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $threshold] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    lappend registers [get_full_name [$pin instance]]
+  }
+  set delayed 0
+  set index 0
+  foreach name [lsort -unique $registers] {
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+    set clock_iterm [$inst findITerm CLK]
+    set d_pin [sta::find_pin $name/D]
+    if {$clock_iterm eq "NULL" || $d_pin eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set clock_pin [sta::find_pin $name/CLK]
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_full_name [lindex $clocks 0]]
+    if {![dict exists $latest $clock]} {
+      set arrival 0.0
+      foreach sink [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set arrival [expr {max($arrival, [get_property $sink arrival_max_rise])}]
+      }
+      dict set latest $clock $arrival
+    }
+    set launch 1e3
+    foreach out {Q Q_N} {
+      set q [sta::find_pin $name/$out]
+      if {$q ne "NULL"} { set launch [expr {min($launch, [get_property $q slack_max])}] }
+    }
+    set setup_before [get_property $d_pin slack_max]
+    set hold_before  [get_property $d_pin slack_min]
+    set arrival_before [get_property $clock_pin arrival_max_rise]
+
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set buffer_name ${prefix}_$index
+    incr index
+    set old_net [get_nets -of_objects $clock_pin]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # insert_buffer may add a number to the names given; the new buffer is the clock pin's driver
+    set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+    [$clock_iterm getNet] setSigType CLOCK
+
+    set added [expr {[get_property $clock_pin arrival_max_rise] - $arrival_before}]
+    set setup_after [get_property $d_pin slack_max]
+    set hold_after  [get_property $d_pin slack_min]
+    set launch_after 1e3
+    foreach out {Q Q_N} {
+      set q [sta::find_pin $name/$out]
+      if {$q ne "NULL"} { set launch_after [expr {min($launch_after, [get_property $q slack_max])}] }
+    }
+    set keep [expr {$setup_after > $setup_before && $hold_after >= $hold_margin && $launch_after >= $margin \
+      && $arrival_before + $added <= [dict get $latest $clock]}]
+    puts [format "capture skew %s (%s): +%.3f ns at the clock pin, setup %.3f -> %.3f ns, hold %.3f -> %.3f ns, launch %.3f -> %.3f ns, %s" \
+      $name [$buffer getName] $added $setup_before $setup_after $hold_before $hold_after $launch $launch_after \
+      [expr {$keep ? "kept" : "taken out"}]]
+    if {$keep} {
+      incr delayed
+      continue
+    }
+    # Taken out through the timer's own edits, so that the clock pin is timed on its old net again
+    set new_net [get_nets -of_objects $clock_pin]
+    set buffer_cell [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+    disconnect_pin $new_net $clock_pin
+    delete_instance $buffer_cell
+    delete_net $new_net
+    connect_pin $old_net $clock_pin
+    set setup_now [get_property $d_pin slack_max]
+    if {abs($setup_now - $setup_before) > 0.005} {
+      error "capture skew $name: setup $setup_now ns after the buffer was taken out, $setup_before ns before"
+    }
+  }
+  puts "registers given a later capture: $delayed of [llength [lsort -unique $registers]]"
+  return $delayed
 }
 
 # ----------------------------------------------------------------------------
@@ -230,9 +318,22 @@ close $file
 # repair with a margin counts them as failing and sizes down the hold cells on their scan-in paths, which
 # cost 1.25 ns of shift hold at scan_lockup_head_14 in run final-25 (flow/eco_hold.tcl records the same
 # at final-16); they are left out of this repair.
+#
+# Buffer removal and pin swaps are left out as well: a removed buffer leaves its driver's net, and a swap
+# leaves both nets, with loads that the extraction read here does not reach, so that such a net is timed
+# as if it had no wire and the repair counts gains that routing takes back. A size change keeps the pin
+# names, so reading the extraction again after the repair annotates every net that the routed stage had,
+# and the steps below work from that reading.
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_false_path -setup -to [get_pins scan_lockup_*/D]
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffering -max_passes 20
+report_parasitic_annotation
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_pin_swap -max_passes 20
+report_worst_slack -max
+foreach corner {slow fast} { read_spef -corner $corner $build/eco_hold_$corner.spef }
+report_parasitic_annotation
+report_worst_slack -max
+eco_capture_skew 0.15 sg13g2_buf_2 0.3 0.10 eco_last_capture
 report_worst_slack -max
 eco_shorter_hold_cells 0.2 0.15
 report_worst_slack -max
