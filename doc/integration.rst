@@ -399,8 +399,8 @@ macros is an estimate.
 8.3 Recorded figures
 --------------------
 
-The figures below come from run final-25 (RTL, constraints and flow at
-``1974a9a``, record in ``runs/runs.rst``): ``make signoff`` for the
+The figures below come from run final-26 (RTL, constraints and flow at
+``1c270ea``, record in ``runs/runs.rst``): ``make signoff`` for the
 sign-off column, ``make route_report`` for the routed clock figures and
 ``make handoff`` for the reports of section 8.2, all on the same routed
 database. Sign-off gave ``SIGNOFF PASS``.
@@ -409,32 +409,28 @@ database. Sign-off gave ``SIGNOFF PASS``.
 Figure                          Value                                            Source
 =============================== ================================================ ====================
 Setup and hold, every mode      met at slow, typical and fast; setup 0.000 ns at ``signoff`` slack
-                                latch endpoints that borrow, +0.194 ns at flop
-                                endpoints, hold +0.088 ns
+                                latch endpoints that borrow, +0.080 ns at flop
+                                endpoints, hold +0.059 ns
 Slew, capacitance, fanout       no pin over its limit                            ``signoff`` electrical
 ``pi_clk`` port registers       0.306 ns from the mean at slow (limit 0.517)     ``signoff`` clocks
-``clk`` port registers,         1.206 ns from the mean at slow (limit 1.5)       ``signoff`` clocks
+``clk`` port registers,         1.199 ns from the mean at slow (limit 1.5)       ``signoff`` clocks
 ``shift``
-Clock-pin slew, typical         132.86 ps at most (limit 150)                    ``signoff`` clocks
-Setup on the views, slow        -0.058 ns at 5 write-back endpoints in ``func``  ``handoff_timing.txt``
-                                and ``bist`` (sign-off's extraction: +0.194 ns)
-``clk`` insertion, slow         3.071 to 4.810 ns, skew 1.738 ns                 ``make route_report``
-``clk`` insertion, typical      1.926 to 3.015 ns, skew 1.089 ns                 ``make route_report``
-``clk`` insertion, fast         1.279 to 2.010 ns, skew 0.731 ns                 ``make route_report``
-Core power, full load           76.31 mW at typical (cells 34.09, clock 21.36,   ``handoff_power.txt``
+Clock-pin slew, typical         133.95 ps at most (limit 150)                    ``signoff`` clocks
+Setup and hold on the views     met at every mode and corner; hold +0.059 ns     ``handoff_timing.txt``
+``clk`` insertion, slow         3.071 to 4.801 ns, skew 1.730 ns                 ``make route_report``
+``clk`` insertion, typical      1.926 to 3.011 ns, skew 1.085 ns                 ``make route_report``
+``clk`` insertion, fast         1.279 to 2.008 ns, skew 0.729 ns                 ``make route_report``
+Core power, full load           76.32 mW at typical (cells 34.10, clock 21.36,   ``handoff_power.txt``
                                 SRAMs 20.86), pads 13.78 mW
 Idle and partial load           11.34 % and 23.86 % of full load                 ``handoff_power.txt``
-Static IR drop, pads as sources VDD 5.487 mV, VSS 5.320 mV at full load; 6.859   ``handoff_ir.txt``
-                                and 6.650 mV at 1.25 times (limit 24 mV)
+Static IR drop, pads as sources VDD 5.487 mV, VSS 5.321 mV at full load; 6.859   ``handoff_ir.txt``
+                                and 6.651 mV at 1.25 times (limit 24 mV)
 Pad map                         matches ``doc/pad_map.txt``                      ``make views``
 =============================== ================================================ ====================
 
-With the same total resistance and capacitance as sign-off's slow
-parasitics, timing on the views puts each cell of the write-back paths 1
-to 5 % later than sign-off does, so the slow view errs on the safe side
-there; the cause is not yet found. The chip is not signed off: the
-sign-off command passes, and ``make signoff`` fails the ``clk`` insertion
-and skew targets (4.810 ns and 1.738 ns at slow, against 3.5 and 0.7 ns).
+The chip is not signed off: the sign-off command passes, and ``make
+signoff`` fails the ``clk`` insertion and skew targets (4.801 ns and 1.730
+ns at slow, against 3.5 and 0.7 ns).
 The open items are listed in ``signoff/pending``.
 
 9. Not checked

@@ -11,7 +11,7 @@ flat level, `dumai_mpe`.
 
 ![Routed design](doc/layout_final.png)
 
-The picture shows the final database of run final-25 (`FLOW_STAGE=final
+The picture shows the final database of run final-26 (`FLOW_STAGE=final
 flow/picture.tcl` and `flow/picture.py`): the pad ring in green with its
 pads in red, the twelve SRAMs in blue with their Metal5 straps, and the
 signal wiring over the standard cells in the centre. `doc/layout_place.png`
@@ -19,58 +19,62 @@ shows an earlier placed design.
 
 ## Status
 
-**The chip is not signed off.** On run final-25's layout the sign-off
+**The chip is not signed off.** On run final-26's layout the sign-off
 command gives `SIGNOFF PASS dumai_mpe: 29 passed`, and `make signoff` fails
-the `clk` insertion and skew targets alone: 4.810 ns and 1.738 ns at slow,
-against 3.5 and 0.7 ns (`make route_report`). Run final-25 is the `make
-signoff` of the RTL, constraints and flow at `1974a9a` from an empty
-`build/` (8 threads, `JOBS="8 --record"`; `runs/runs.rst` gives each step).
-Its sign-off: drc 3 of 3 in 5,244 s, LVS 22 of 22, `slack` 60 of 60,
-`clocks` 27 of 27, `electrical` 28 of 28, `crossings` 30 of 30. In the same
-make the scan flush (16 of 16 chains at 5 and 40 ns), the four-state reset
-check (822 samples) and the power ratios (11.34 % and 23.86 %) passed.
+the `clk` insertion and skew targets alone: 4.801 ns and 1.730 ns at slow,
+against 3.5 and 0.7 ns (`make route_report`). Run final-26 is the `make
+signoff` of the RTL, constraints and flow at `1c270ea` (8 threads,
+`JOBS="8 --record"`), in a build folder that holds final-25's stages up to
+`eco_hold`, whose inputs `1c270ea` leaves unchanged (a clean make of those
+stages wrote the same databases byte for byte); `runs/runs.rst` gives each
+step. Its sign-off: drc 3 of 3 in 6,021 s, LVS 22 of 22, `slack` 60 of
+60, `clocks` 27 of 27, `electrical` 28 of 28, `crossings` 30 of 30. In the
+same make the scan flush (16 of 16 chains at 5 and 40 ns), the four-state
+reset check (822 samples) and the power ratios (11.34 % and 23.86 %)
+passed. Sign-off, the flow and the hand-off views time the cells with one
+Liberty release, which `make libraries` checks, and `make handoff` meets
+setup and hold at every mode and corner.
 
 Open items, with their best figures (`signoff/pending`):
 
-| Item | Target | Final-25 | Best figure, run | Cause |
+| Item | Target | Final-26 | Best figure, run | Cause |
 |---|---|---|---|---|
-| `clk` insertion, slow | at most 3.5 ns | 4.810 ns | 4.181 ns, final-22 (nominal extraction, not signed off) | the write-back registers sit behind 0.9 ns delay chains that the clamp prefix's setup needs |
-| `clk` skew, slow | at most 0.7 ns | 1.738 ns | 1.215 ns, final-22 (nominal extraction, not signed off) | macro clock pins taken early and write-back gates late, against a target over every sink |
+| `clk` insertion, slow | at most 3.5 ns | 4.801 ns | 4.181 ns, final-22 (nominal extraction, not signed off) | the write-back registers sit behind 0.9 ns delay chains that the clamp prefix's setup needs |
+| `clk` skew, slow | at most 0.7 ns | 1.730 ns | 1.215 ns, final-22 (nominal extraction, not signed off) | macro clock pins taken early and write-back gates late, against a target over every sink |
 | Hold buffers | at most 500 after the tree | 2,364 | 2,095, final-20 (not signed off) | hold at the SRAM pins and the scan links is repaired by buffers, not by a clock relation |
 | Setup at global route | at least +0.3 ns | -0.88 ns (TNS -109.20) | -0.35 ns, final-23 (not signed off) | the write-back registers behind the clamp prefix's last stage |
-| Hand-off views' setup, slow | met, as at sign-off | -0.058 ns at 5 write-back endpoints | met, final-24 | with the same total resistance and capacitance as sign-off's slow SPEF, the views' timing puts every cell on these paths 1 to 5 % later than sign-off does, 0.24 ns over the path (+0.194 ns at sign-off); the cause is not found |
 
-The targets below are the specification's. Figures are from run final-25
+The targets below are the specification's. Figures are from run final-26
 unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup 0.000 ns in `func` and `bist` at latch endpoints that borrow, +0.194 ns at flop endpoints, +0.362 ns in `shift`; hold +0.088 ns | `signoff` slack |
+| Core clock, every mode | 116 MHz, slack >= 0 at slow and fast | met: setup 0.000 ns in `func` and `bist` at latch endpoints that borrow, +0.080 ns at flop endpoints, +0.079 ns in `shift`; hold +0.059 ns | `signoff` slack |
 | Full-tile pass | <= 1,040 cycles at 16 lanes | 1,040 | `signoff` goals, `test=workload` |
 | Lanes | 8 to 16 | 16 | `FIGURE lanes` |
 | Cells | about 30,000 planned | 52,408 in the synthesized netlist (52,059 as `signoff` size counts them); the locked ceiling is 60,000 | `signoff` size |
-| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, every corner | **missed**: 3.071 to 4.810 ns at slow (skew 1.738); typical 1.926 to 3.015 ns (1.089); fast 1.279 to 2.010 ns (0.731) | `make route_report` |
-| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | met: 0.306 ns (`pi_clk`, slow), 1.206 ns (`shift`, slow) | `signoff` clocks |
-| Clock-pin slew | <= 150 ps at typical | met, 132.86 ps | `signoff` clocks |
+| Clock insertion and skew | <= 3.5 ns, <= 0.7 ns, every corner | **missed**: 3.071 to 4.801 ns at slow (skew 1.730); typical 1.926 to 3.011 ns (1.085); fast 1.279 to 2.008 ns (0.729) | `make route_report` |
+| Port registers | within 0.517 ns of the clock's mean (`pi_clk`), 1.5 ns in `shift` | met: 0.306 ns (`pi_clk`, slow), 1.199 ns (`shift`, slow) | `signoff` clocks |
+| Clock-pin slew | <= 150 ps at typical | met, 133.95 ps | `signoff` clocks |
 | Electrical | no slew or capacitance miss | met, 28 of 28 | `signoff` electrical |
-| Idle power | <= 15 % of full load | 11.34 % (8.65 of 76.31 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff` |
-| Partial-load power | <= 30 % of full load | 23.86 % (18.21 of 76.31 mW) | same |
-| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.859 mV, VSS 6.650 mV | `make handoff` |
-| Static IR drop | <= 1.6 % at full load | 0.502 % (6.02 mV) | `signoff` ir |
+| Idle power | <= 15 % of full load | 11.34 % (8.65 of 76.32 mW core power, typical) | `scripts/power_ratio.sh` in `make signoff` |
+| Partial-load power | <= 30 % of full load | 23.86 % (18.21 of 76.32 mW) | same |
+| IR drop, hand-off | <= 2 % (24 mV) at 1.25 times full load | VDD 6.859 mV, VSS 6.651 mV | `make handoff` |
+| Static IR drop | <= 1.6 % at full load | 0.506 % (6.07 mV) | `signoff` ir |
 | Memory BIST | all 12 macros pass on the final netlist | 24 of 24 | `signoff` gatesim |
 | Scan | 16 chains, flushed at 20 MHz | 16 of 16 chains (607 and 606 flops) at 5 and 40 ns tester drive | `scripts/scan_flush.sh` in `make signoff` |
 | Four-state reset | no control output unknown after reset | none over 822 samples | `scripts/reset_xcheck.sh` in `make signoff` |
-| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | lines 99.2 %, branches 98.3 %; mutants 27 of 30 and 14 of 20 | `signoff` coverage and mutants |
+| Coverage, mutants | 90 %; 26 of 30 and 14 of 20 | lines 99.3 %, branches 98.4 %; mutants 27 of 30 and 14 of 20 | `signoff` coverage and mutants |
 | Crossings | every crossing synchronized or argued | 30 of 30 | `signoff` crossings |
 | Routing, antennas | no violation, no open | passed | `signoff` routing, antenna |
 | LVS | clean | 22 of 22 items | `signoff` lvs |
-| DRC | clean | no marker, 3 of 3 items (5,244 s) | `signoff` drc |
+| DRC | clean | no marker, 3 of 3 items (6,021 s) | `signoff` drc |
 
 `make signoff` rebuilds through the GDS, runs every check in one run, then
 the project's scripts on the final netlist and the `clk` targets on the
 routed database, and fails when any of them fails. `.ci/run` on a clean
-clone of `233cf5a` with no HOME set ended with `7 passed, 0 failed` in 10
-min 56 s.
+clone of `1c270ea` with no HOME set ended with `8 passed, 0 failed` in 16
+min 42 s, beside the sign-off run.
 
 The size differs from the plan. Synthesis at 16 lanes gives about 52,000
 cells against the 30,000 of the requirements (32,100 in the plan's unit
@@ -162,9 +166,13 @@ the stitch keeps a synchronizer's first stage off a chain's scan output but
 not off a lockup latch, which `eco_last` mends on the routed database by
 moving a flop in between; the port balancing reads each register's late
 arrival, about 5 % longer than the midway arrival that the budgets count,
-which errs on the safe side; and timing on the hand-off views puts each
-cell 1 to 5 % later than sign-off does, with the same total parasitics, for
-a cause not yet found.
+which errs on the safe side; the ECO stages before `eco_last` repair setup
+with buffer removal and pin swaps, whose gains their own sessions count on
+nets that the extraction they read no longer reaches, so each stage's own
+figure is better than the next stage's extraction shows (`eco_last` sizes
+alone for that reason); and the stage stamps hold their inputs' absolute
+paths, so that a checkout at another path runs every stage again, though
+no input has changed.
 
 ## Test command
 
@@ -172,7 +180,10 @@ a cause not yet found.
 make ci
 ```
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench`,
+It runs `make libraries` (the flow and the sign-off configuration name the
+same cell and pad Liberty at every corner, and the check fails on
+`tests/cases/libraries_kit_default.toml`), the reference model's self-test,
+`signoff run --only lock,design,bench`,
 `--only mutants` and `--only coverage` (the last two beside the flow), the flow
 through placement with its checks (unconstrained endpoints, SDC names that
 match nothing, illegal macros, unconnected supplies, and the floorplan and
