@@ -359,9 +359,9 @@ Liberty files of the kit's ``libs.ref`` folder (``sg13g2_stdcell`` release
 0.1.4), which ``flow/setup.tcl`` names and the sign-off configuration's
 corners name again; ``make libraries`` checks that the two lists agree. An
 earlier release of the same Liberty (0.1.3), installed with the OpenROAD
-flow scripts' platform for this kit, has cells up to 5 % faster at slow:
-timing the views with it reads up to 0.25 ns more setup slack than the
-figures of section 8.3.
+flow scripts' platform for this kit, has cells up to 5 % faster at slow: on
+the write-back paths of run final-25 it read 0.25 ns more setup slack than
+the 0.1.4 release did on the same parasitics.
 
 8.2 Reports
 -----------
